@@ -1,0 +1,469 @@
+Teruel-CFR specification
+========================
+
+Teruel-CFR is the crest-factor reduction stage of an eight-chain
+hybrid-beamforming radio unit. It takes four digital beams of 16-bit I/Q at
+245.76 MS/s, forms eight antenna signals, finds their peaks, and subtracts
+cancellation pulses whose coefficients are projected back into the beams'
+space, so that the beam nulls survive. The result leaves as a 256-bit antenna
+stream for the predistortion block. The block runs on one 1.0 GHz clock in
+ASAP7 and has three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (planned)
+     - SRAMs
+   * - top
+     - ``cfr_top``
+     - 1
+     - 10,000 own
+     - none
+   * - lane partition
+     - ``cfr_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 24,000 each
+     - 4 each
+   * - projection partition
+     - ``cfr_projection``
+     - ``u_projection``
+     - 20,000
+     - 4
+
+Lane k drives antennas 2k and 2k+1. The ports of every level are in the
+interface note. The sizing parameter ``PULSE_GENERATORS`` (generators per
+antenna, accepted 2 to 6) is a constant of ``cfr_pkg``, so every level sees
+the same value.
+
+Slots
+-----
+
+The pipeline is driven by slots. The top issues a slot token at most once
+every four cycles. A token carries a sample, one configuration word, or
+nothing. Lanes and the projection partition advance by one slot for every
+token and do nothing between tokens, so without backpressure the latency
+from input to output is fixed in cycles, whatever mix of samples,
+configuration words and empty slots the stream holds. Tokens are withheld
+only for backpressure.
+
+Slots are numbered from 0 after reset, by every unit that counts them. A
+window is the eight slots 8w to 8w+7, and w modulo 16 is the window tag that
+travels with peak records, coefficients and matrix writes. Samples are
+numbered from 0 after reset, modulo 256, in the order they are accepted.
+
+We use these constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``SLOT_CYCLES``
+     - 4
+     - least spacing of tokens
+   * - ``WINDOW_SLOTS``
+     - 8
+     - slots in a window
+   * - ``DELAY_SLOTS`` (D)
+     - 61
+     - delay-line depth in slots
+   * - ``ARM_SLOTS``
+     - 28
+     - window w's coefficients are armed with token 8w+28
+   * - ``LANE_CHAIN_CYCLES``
+     - 12
+     - lane token in to its antenna beat out
+   * - ``PORT_CYCLES``
+     - 2
+     - beat bus and antenna chain through a lane
+   * - ``INPUT_DEPTH``
+     - 2
+     - input buffer entries
+   * - ``OUTPUT_DEPTH``
+     - 8
+     - output FIFO entries
+   * - ``CREDITS``
+     - 8
+     - tokens that may be in flight to the output FIFO
+   * - ``CREDIT_RETURN_CYCLES``
+     - 3
+     - east column to west column
+   * - ``ENABLE_CYCLES``
+     - 8
+     - end of reset to the first ``beam_ready``
+
+Delay depth
+~~~~~~~~~~~
+
+A window's peak is decided with token 8w+8, because the local-maximum test of
+slot 8w+7 needs the sample of slot 8w+8. The peak loop from that decision to
+coefficients in every lane is budgeted at 72 cycles, which is 18 tokens at
+full rate. We arm at token 8w+28, two tokens later, so that the coefficient
+waits in the lane and the arming slot never depends on when it arrived.
+
+A pulse around reference sample n covers samples n-32 to n+31. The worst
+case is a peak in the window's first slot 8w. Sample n-32 was in slot
+8w-32-g, where g is the number of slots without a sample among the 32 before
+n, and it leaves the delay line in slot 8w-32-g+D. The whole pulse plays when
+that is not before the arming slot 8w+28, that is D >= 60+g. At 245.76 MS/s
+one slot in 59 is empty, so g = 1 in normal operation and D = 61. A pulse
+whose start has passed when it is armed (after a run of configuration slots)
+begins at the matching pulse offset.
+
+Top
+---
+
+Input buffer and slot tokens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's front end is exactly this cycle model, which the reference model
+follows. Per cycle c, with register values as they are during c:
+
+- ``beam_ready`` = enabled and count < 2, where count is the input buffer's
+  occupancy.
+- A beat is accepted when ``beam_valid`` and ``beam_ready`` are both 1.
+- A token issues at the edge that ends cycle c when enabled, at least three
+  cycles have passed since the previous token (``since`` = 3), and credits > 0.
+  It takes the buffer head if count > 0, else it is an empty slot. A beat
+  accepted in cycle c can leave in a token no earlier than the edge that ends
+  cycle c+1.
+- count, ``since`` (0 after a token, counting up to 3) and credits are updated
+  at the same edge: credits(c+1) = credits(c) - issue(c) + returned(c).
+
+A sample beat becomes a sample slot with the next sample index. A
+configuration word becomes a lane write, a matrix write or an empty slot, as
+the packet parser decides.
+
+The token is in the top's slot register in cycle c+1 and, through one station
+in the west column, at the pins of lanes 0 and 2 and the projection partition
+in cycle c+2. Lanes 1 and 3 see it two cycles later through the lanes' port
+registers.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A packet is a header word with ``beam_first`` = 1 followed by data words, the
+last of which has ``beam_last`` = 1. A header with ``beam_last`` = 1 ends the
+packet with no data. Every word uses one slot. The header's slot is empty. Each
+data word is one write of ``beam_data[63:0]`` to the address in the header
+plus the number of data words before it.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [2:0]
+     - target: 0 lane weights, 1 pulse table, 2 lane registers, 3 matrix P, 4 matrix W
+   * - [4:3]
+     - lane (targets 0 to 2)
+   * - [5]
+     - broadcast to all four lanes (targets 0 to 2)
+   * - [17:8]
+     - start address
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - target
+     - address
+     - data
+   * - 0 lane weights
+     - {set[4:0], beam[1:0]}, 7 bits
+     - antenna 2k weight I [11:0], Q [23:12]; antenna 2k+1 I [35:24], Q [47:36]
+   * - 1 pulse table
+     - {pulse[2:0], word[4:0]}, 8 bits
+     - pulse samples 2·word [15:0] and 2·word+1 [31:16]; both copies are written
+   * - 2 lane registers
+     - 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select
+     - threshold [15:0] (unsigned), pulse select [2:0]
+   * - 3 matrix P
+     - {set[4:0], k[2:0], half}, 9 bits
+     - P[2·half][k] at [31:0], P[2·half+1][k] at [63:32]
+   * - 4 matrix W
+     - {set[4:0], k[2:0], half}, 9 bits
+     - W[k][2·half] at [31:0], W[k][2·half+1] at [63:32]
+
+A complex entry holds I at [15:0] and Q at [31:16] of its 32 bits. Addresses
+wrap within their width. A header with a target above 4 drops the packet. A
+``beam_first`` inside a packet ends that packet and starts a new one. After
+reset, configuration words are dropped until one with ``beam_first``. A sample
+beat inside a packet is a sample and leaves the packet open.
+
+Lane writes travel on the beat bus and are taken by the lane that the header
+names, or by all lanes with broadcast. Matrix writes travel on the ``cfg_*``
+bus to the projection partition, with the window tag of their slot, in the
+same cycle as the token would reach the partition.
+
+Output merge and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every token gives one chain beat at the east column, from lanes 1 and 3 at
+once, ``LANE_CHAIN_CYCLES`` after the token reached lane 1. The east column
+registers the two 128-bit halves, so a token issued at the edge ending cycle c
+arrives at the output FIFO's input in cycle c+17. A chain beat that carries
+antenna data is pushed into the FIFO at the edge ending that cycle and can be
+offered on ``ant_valid`` from cycle c+18. ``ant_valid`` is 1 whenever the FIFO
+holds a beat, with the oldest on ``ant_data``, and a beat leaves in every
+cycle with ``ant_valid`` and ``ant_ready``.
+
+A credit is released in the cycle a chain beat without data arrives, and in
+the cycle a beat leaves the FIFO, so two may be released in one cycle. A
+credit released in cycle c is returned in cycle c+3 and can be used from cycle
+c+4. Eight credits cover the round trip of 21 cycles at full rate, so
+the top withholds tokens only when ``ant_ready`` holds the FIFO back.
+
+Lane
+----
+
+Beamformer
+~~~~~~~~~~
+
+For a sample slot, antenna a of the lane (a = 2k or 2k+1) is
+
+.. code-block:: none
+
+   accI = sum over b of (sI[b]·wI[a][b] - sQ[b]·wQ[a][b])
+   accQ = sum over b of (sI[b]·wQ[a][b] + sQ[b]·wI[a][b])
+   xI = sat16((accI + 1024) >> 11)
+   xQ = sat16((accQ + 1024) >> 11)
+
+with beam samples s (16 bits signed), weights w of the sample's set (12 bits
+signed, so 2048 is unity), ``>>`` an arithmetic shift (floor), and sat16
+clipping to -32768..32767. The weight SRAM holds one word for each set and
+beam, read on four cycles of the slot, and two complex multiply-accumulates
+run each cycle. A weight write takes a slot without a sample, so a sample
+uses the weights as written by every earlier slot.
+
+Delay line and flags
+~~~~~~~~~~~~~~~~~~~~
+
+Every token writes the slot's antenna pair (64 bits, antenna 2k in [31:0]) to
+the two-port SRAM and reads the pair written D tokens earlier. Beside the
+SRAM, flip-flops hold for each of the D slots in flight a valid flag (the slot
+carried a sample) and the sample's set. The valid flags are reset to 0, so an
+empty slot, or one from before a reset, gives no antenna beat. The lane
+counts the valid samples that leave the delay line, modulo 256, from 0 after
+reset. That count is the delayed sample's index m.
+
+Peak detector
+~~~~~~~~~~~~~
+
+For every slot and antenna, P = xI² + xQ² (unsigned, 32 bits) if the slot
+carries a sample, else P = 0. The threshold T is the antenna's register as it
+stands when the slot is processed (a write in an earlier slot counts). A
+sample in slot s is a candidate when
+
+- P(s) > T²,
+- P(s) >= P(s-1), and
+- P(s) > P(s+1),
+
+where P of a slot before the first after reset is 0. The window's peak is the
+candidate in slots 8w to 8w+7 with the largest P, the earliest on a tie. Its
+sample index n, its set, I/Q and the threshold T used in its comparison are
+kept with it.
+
+A crest that spans a window boundary therefore gives one peak, at its
+maximum. A candidate at the top of a plateau of equal samples is the last
+sample of the plateau. A window with no candidate has no peak.
+
+Peak scaler
+~~~~~~~~~~~
+
+The excess of the peak is e = x(1 - T/|x|). The magnitude is the integer
+square root m = floor(sqrt(P)), so m >= T. The quotient q = T/m uses the
+normalized reciprocal with one restoring division step first, as in
+Accuracy Scalable Approximate Divider Based on Restoring Division, sections 2
+and 3, with the Taylor series of 1/b to the seventh power of y = 1 - b, taken
+as three factors:
+
+.. code-block:: none
+
+   k   = position of the leading one of m             (0..15)
+   bn  = m << (15 - k)                                (b = bn / 2^16, 0.5 <= b < 1)
+   y   = 65536 - bn                                   (1..32768)
+   y2  = (y · y) >> 16
+   y4  = (y2 · y2) >> 16
+   f12 = ((65536 + y) · (65536 + y2)) >> 16
+   r   = (f12 · (65536 + y4)) >> 16                   (about 2^16 / b)
+   q1  = 1 if 2T >= m else 0                          (restoring step)
+   R1  = 2T - q1·m
+   q16 = (q1 << 15) + ((R1 · r) >> (k + 2))           (q · 2^16)
+   s16 = 65536 - min(q16, 65536)
+   eI  = (xI · s16 + 32768) >> 16
+   eQ  = (xQ · s16 + 32768) >> 16
+   excess = m - T
+
+The series is cut after y^7, so r is low by at most y^8/(1-y) relative, which
+is 0.39% at y = 0.5 (m a power of two) and less elsewhere. The restoring step
+halves the share of q that rests on r, so the error of q is at most 0.2% of q
+plus three units of 2^-16 from truncation. The lane sends one record for each
+antenna, antenna 2k first, in consecutive cycles, with the window tag, hit,
+n, set, excess and e. A window with no peak on an antenna gives a record with
+hit = 0 and the other fields 0.
+
+Coefficients and arming
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Coefficient beats from the projection partition wait in a queue of four
+windows. With token 8w+28, the lane arms the queued coefficients of window w
+(tag w modulo 16) if they are there, one for each antenna. Arming happens
+before the token's delayed sample is processed. A coefficient of an older
+window still in the queue at that point is dropped. At full rate the
+coefficients arrive at least 8 cycles before their arming token.
+
+Pulse generators
+~~~~~~~~~~~~~~~~
+
+Each antenna has ``PULSE_GENERATORS`` generators. A generator holds an active
+pulse and one pending pulse, each a coefficient c (complex, 16 bits), a
+reference index n, a set, and the pulse select taken from the register when it
+was armed. An armed coefficient takes
+
+1. the lowest-numbered generator with no active pulse, else
+2. the lowest-numbered generator with no pending pulse whose active pulse ends
+   before the new one starts, that is (n_new - n_active) modulo 256 is in 64
+   to 127, else
+3. nothing: the coefficient is dropped.
+
+For each valid delayed sample, with index m and set s, a generator's pulse
+offset is o = (m - n + 32) modulo 256. If o < 64 and s equals the pulse's set,
+the generator adds c·p[o] to the sample, where p is the selected pulse of 64
+real samples (16 bits signed, 32768 is unity). Samples of another set get
+nothing. When o = 63 the pulse ends and the pending pulse, if any, becomes
+active from the next valid sample. An offset of 64 or more means the pulse has
+not started yet.
+
+A generator's next table word is prefetched, so a table port serves at most
+three generator reads and one configuration write in a slot at any parameter
+value up to 6. A pulse-table write to the pulse that a generator plays gives
+that generator undefined samples, so the source rewrites only a pulse that is
+not selected and then selects it.
+
+Combiner
+~~~~~~~~
+
+For each antenna, S = the sum over its generators of c·p[o] (I and Q
+separately, exact), and
+
+.. code-block:: none
+
+   yI = sat16((xI·32768 - SI + 16384) >> 15)
+   yQ = sat16((xQ·32768 - SQ + 16384) >> 15)
+
+A valid delayed sample gives an antenna beat. The lane's own antenna pair
+goes to ``ant_out_data[127:64]`` next to the chained pair from the lane
+before it.
+
+Projection partition
+--------------------
+
+Gather and reference
+~~~~~~~~~~~~~~~~~~~~
+
+The partition gathers the eight records of a window (lanes 1 and 3 arrive two
+cycles after lanes 0 and 2). If no antenna has a hit, the window has no
+projection. Otherwise the reference is the hit antenna with the largest
+excess, the lowest antenna on a tie. Its index n and set are the window's.
+The excess vector e has entry k equal to antenna k's e if antenna k has a hit
+at index n, and 0 otherwise. Peaks at other instants of the window are not
+cancelled.
+
+Two stages
+~~~~~~~~~~
+
+.. code-block:: none
+
+   b[j] = sat16((sum over k of P[j][k]·e[k] + 16384) >> 15)    j = 0..3
+   c[k] = sat16((sum over j of W[k][j]·b[j] + 16384) >> 15)    k = 0..7
+
+Complex products are exact, rounding applies to I and Q separately, and the
+matrices are those of the window's set (16 bits signed, 32768 is unity). Four
+complex multiply-accumulates run each cycle, one stage takes eight cycles,
+and the two stages share the multipliers. Coefficient c[k] goes to lane k/2
+as antenna k modulo 2, with the window tag, n and the set.
+
+Matrix writes
+~~~~~~~~~~~~~
+
+A matrix write carries the tag of the window of its slot. It waits in a queue
+until every window up to and including its own has been projected, or found
+to have no peak, and then goes to its SRAM in a cycle when the stages are
+idle. A projection of window w starts only when no queued write has a tag
+before w. So window w is projected with every write from slots before 8w and
+none from slot 8w on. The queue holds 24 writes, which covers a full-rate
+packet across three windows.
+
+Latency and throughput
+----------------------
+
+Every slot is at least four cycles, so the block takes at most one sample
+every four cycles. Without backpressure a sample accepted in cycle a leaves
+its token at the edge ending cycle a+1 to a+4, and its antenna beat is offered
+on ``ant_valid`` 4D + 18 cycles after that edge, so the latency is 263 to 266
+cycles against the 400 allowed.
+
+The peak loop is measured from the cycle that token 8w+8 is at lane 0's
+``beam_in_token`` to the cycle the last coefficient of window w is at a
+lane's ``coef_valid``. It must be at most 72 cycles. The budget is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - cycles
+   * - lane: decision token at the pin to the second peak record at the pin
+     - 34
+   * - peak bus, with lanes 1 and 3 two cycles behind
+     - 4
+   * - projection: last record at the pin to the last coefficient at the pin
+     - 30
+   * - coefficient bus
+     - 2
+   * - reserve
+     - 2
+
+Arming with token 8w+28 leaves the coefficients 8 cycles beyond the 72 before
+they are needed, so a loop of up to 80 cycles still cancels exactly. The
+72-cycle figure is the specification's bound, and the testbench's monitor
+holds the design to it.
+
+Reset
+-----
+
+``rst_n`` is sampled on the clock. The top pipelines it to every partition
+and holds ``beam_ready`` low until every partition has left reset. Exactly,
+if ``rst_n`` is sampled low in cycle r-1 and high in cycle r, the front end is
+enabled from cycle r + ``ENABLE_CYCLES``, with an empty input buffer,
+``since`` = 3 and eight credits. So ``beam_ready`` can first be 1 in cycle
+r+8, and the first token can issue at the edge that ends that cycle. Reset clears slot, packet, window,
+queue, generator, delay-line flag, credit and FIFO state. Samples accepted
+before a reset are lost, and so are matrix writes still queued. SRAM contents
+are kept. The lane registers take their reset values: thresholds 65535, so no
+sample is a peak, and pulse select 0. A beat accepted in the cycle that
+``rst_n`` is first sampled low is lost with the others.
+
+Clock gates wrap the ASAP7 ICG cell with its test enable on ``scan_en``, and
+every wrapper's enable includes the partition's reset, so a synchronous reset
+reaches every gated register.
+
+Clocking and floorplan
+----------------------
+
+There is one clock, ``clk``, and no asynchronous input. Mode ``func`` runs
+it at 1.0 ns with ``scan_en`` = 0, mode ``shift`` at 10.0 ns with
+``scan_en`` = 1. The top's tree drives its own registers and the five
+partition clock pins, balanced with the insertion delay that each partition's
+timing view reports. SRAM clock pins hang on the register tree.
+
+The die has a west column (input, parser, distribution) and an east column
+(antenna merge, FIFO, output), each 8 um wide, around two rows of lanes with
+the projection partition between them. Lanes 2 and 3 are mirrored about x, so
+every lane's south edge faces the projection partition. Lanes route on M1 to
+M6, the top on M1 to M7, and M8 and M9 carry power. The outlines follow from
+56% utilization and are frozen at RTL freeze. The port budgets are in the
+port budget note.

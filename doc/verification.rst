@@ -1,0 +1,93 @@
+Teruel-CFR verification plan
+============================
+
+The reference model (``model/``) is bit-exact and cycle-exact at the ports.
+It follows the specification, including the front end's cycle model, and
+writes every run's stimulus and expected output into ``tests/cases/``. The
+top testbench (``tb/``) drives the stimulus into ``cfr_top``, compares every
+antenna beat in order, and checks the cycle of every accepted input beat and
+every output beat. The partitions are tested where they stand.
+
+Case files
+----------
+
+Each run has a folder ``tests/cases/RUN/`` with these files, all read with
+``$readmemh``, one record a line, most significant field first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - record
+     - fields
+   * - ``counts.hex``
+     - 32 bits, four lines
+     - beats, events, expected beats, cycles to run
+   * - ``beats.hex``
+     - 176 bits
+     - offer cycle [175:144], flags [143:136] = {5'b0, last, first, config}, set [135:128], data [127:0]
+   * - ``accepts.hex``
+     - 32 bits
+     - the cycle beat i is accepted, or ffffffff if it never is
+   * - ``events.hex``
+     - 64 bits
+     - cycle [63:32], kind [31:24], value [23:0]
+   * - ``expected.hex``
+     - 296 bits
+     - segment [295:288], cycle [287:256], ``ant_data`` [255:0]
+
+Cycles count rising edges from time 0, so cycle 0 is the first clock period.
+Every run starts with ``rst_n`` low in cycles 0 to 9. Beat i is offered, with
+``beam_valid`` = 1 and its fields, from cycle max(offer cycle, cycle after beat
+i-1 was accepted) until it is accepted. ``ant_ready`` starts at 1. Event kind
+1 sets ``ant_ready`` to the value from its cycle on. Event kind 2 drives
+``rst_n`` low for ``value`` cycles from its cycle. A segment is the output
+between two resets. An expected beat's cycle is the cycle in which it leaves
+on ``ant_valid`` and ``ant_ready``. The run ends after the cycles to run, and
+every expected beat must have left by then.
+
+Runs
+----
+
+At most twelve runs, under 40 seconds together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+     - covers
+   * - ``workload``
+     - configuration, then samples offered in every cycle with peaks on random antennas; prints ``FIGURE cycles_per_sample`` and ``FIGURE latency_cycles``
+     - throughput, latency, power activity
+   * - ``radio_rate``
+     - samples at 245.76 MS/s, a 64-word packet between two samples, a stream that stops and resumes
+     - R1
+   * - ``set_change``
+     - set changes with peaks within 32 samples before and after, peaks at two instants of one window
+     - R5, R8, R9
+   * - ``matrix_rewrite``
+     - a set's matrices rewritten right after its last window, and inside a window whose peak is before the write
+     - R7, second review case 3
+   * - ``backpressure``
+     - random source gaps and random ``ant_ready``
+     - R1, second review case 2
+   * - ``density``
+     - ``PULSE_GENERATORS`` peak windows per 64 samples, then one more
+     - R6, R11
+   * - ``full_scale``
+     - full-scale beams and saturating weights
+     - saturation and rounding
+   * - ``reset_traffic``
+     - reset in mid-traffic, a beat offered in the first cycle after reset
+     - R2, R3
+   * - ``reset_packet``
+     - reset in mid-packet and the rest of the cut packet, a packet cut by ``beam_first``
+     - R4
+   * - ``threshold_crest``
+     - a threshold raised while a candidate waits, crests across window boundaries, a late start after configuration slots
+     - second review cases 1 and 4
+
+The peak-loop monitor (``tb/cfr_peak_loop_monitor.sv``) is bound to the
+partition ports and prints ``FIGURE peak_loop_cycles``. The project's own check
+runs it with the bench and holds it to 72.
