@@ -189,9 +189,11 @@ plus the number of data words before it.
      - W[k][2·half] at [31:0], W[k][2·half+1] at [63:32]
 
 A complex entry holds I at [15:0] and Q at [31:16] of its 32 bits. Addresses
-wrap within their width. A header with a target above 4 drops the packet. A
-``beam_first`` inside a packet ends that packet and starts a new one. After
-reset, configuration words are dropped until one with ``beam_first``. A sample
+wrap within their width. A header with a target above 4 drops the packet, and
+a write to a lane register address above 2 is ignored. A ``beam_first`` inside
+a packet ends that packet and starts a new one. Configuration words outside a
+packet are dropped, and after reset every word is outside a packet until one
+with ``beam_first``. A sample
 beat inside a packet is a sample and leaves the packet open.
 
 Lane writes travel on the beat bus and are taken by the lane that the header
@@ -298,10 +300,11 @@ as three factors:
    eQ  = (xQ · s16 + 32768) >> 16
    excess = m - T
 
-The series is cut after y^7, so r is low by at most y^8/(1-y) relative, which
-is 0.39% at y = 0.5 (m a power of two) and less elsewhere. The restoring step
-halves the share of q that rests on r, so the error of q is at most 0.2% of q
-plus three units of 2^-16 from truncation. The lane sends one record for each
+The series is cut after y^7, so r is low by y^8 relative plus truncation,
+which is at most 0.39% (at m = 32771, next to a power of two) and far less
+elsewhere. The error of q is at most 0.4% of q plus three units of 2^-16, and
+for q of one half or more, where the restoring step takes half of q exactly,
+at most 0.2% of q plus three units. The lane sends one record for each
 antenna, antenna 2k first, in consecutive cycles, with the window tag, hit,
 n, set, excess and e. A window with no peak on an antenna gives a record with
 hit = 0 and the other fields 0.
@@ -315,6 +318,9 @@ windows. With token 8w+28, the lane arms the queued coefficients of window w
 before the token's delayed sample is processed. A coefficient of an older
 window still in the queue at that point is dropped. At full rate the
 coefficients arrive at least 8 cycles before their arming token.
+
+A pulse-select write takes effect for coefficients armed from the next token
+on.
 
 Pulse generators
 ~~~~~~~~~~~~~~~~
