@@ -302,9 +302,10 @@ as three factors:
 
 The series is cut after y^7, so r is low by y^8 relative plus truncation,
 which is at most 0.39% (at m = 32771, next to a power of two) and far less
-elsewhere. The error of q is at most 0.4% of q plus three units of 2^-16, and
-for q of one half or more, where the restoring step takes half of q exactly,
-at most 0.2% of q plus three units. The lane sends one record for each
+elsewhere. q is never above T/m. Over every m from 1 to 46341 and every T up
+to m, q is low by at most 0.2% of q where 2T >= m, because the restoring step
+takes half of q exactly, and by at most 0.42% of q plus one unit of 2^-16
+where 2T < m. The clamp of q16 never binds. The lane sends one record for each
 antenna, antenna 2k first, in consecutive cycles, with the window tag, hit,
 n, set, excess and e. A window with no peak on an antenna gives a record with
 hit = 0 and the other fields 0.
