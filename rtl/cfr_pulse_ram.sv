@@ -1,0 +1,48 @@
+// Pulse-table SRAM with its request and read data registered beside the macro.
+module cfr_pulse_ram (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,        // {pulse, word}
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic        request_enable;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_data;
+  logic [31:0] macro_data;
+
+  // REQUEST
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_enable <= 1'b0;
+    end else begin
+      request_enable <= enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= write;
+    request_address <= address;
+    request_data <= write_data;
+  end
+
+  // MACRO
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (request_enable),
+    .we_in   (request_write),
+    .addr_in (request_address),
+    .wd_in   (request_data),
+    .rd_out  (macro_data)
+  );
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
