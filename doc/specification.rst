@@ -410,9 +410,11 @@ Latency and throughput
 
 Every slot is at least four cycles, so the block takes at most one sample
 every four cycles. Without backpressure a sample accepted in cycle a leaves
-its token at the edge ending cycle a+1 to a+4, and its antenna beat is offered
-on ``ant_valid`` 4D + 18 cycles after that edge, so the latency is 263 to 266
-cycles against the 400 allowed.
+in a token at the edge ending cycle a+1 to a+4 if the input buffer was empty,
+and its antenna beat is offered on ``ant_valid`` 4D + 18 cycles after that
+edge, so the latency is 263 to 266 cycles. A source that offers a beat in
+every cycle keeps one beat waiting in the buffer, which adds up to three
+cycles, so the latency is at most 269 cycles against the 400 allowed.
 
 The peak loop is measured from the cycle that token 8w+8 is at lane 0's
 ``beam_in_token`` to the cycle the last coefficient of window w is at a

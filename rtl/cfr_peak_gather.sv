@@ -118,7 +118,7 @@ module cfr_peak_gather
     end
 
     // The two lanes of a group share one record path.
-    a_one_lane : assert property (@(posedge clk) disable iff (reset) !(peak_valid[EVEN] && peak_valid[ODD]));
+    a_one_lane : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(peak_valid[EVEN] && peak_valid[ODD]));
   end
 
   // REFERENCE

@@ -2,7 +2,7 @@
 package cfr_pkg;
 
   // SIZING
-  localparam int PULSE_GENERATORS = 4;    // generators per antenna, 2 to 6
+  localparam int PULSE_GENERATORS = 2;    // generators per antenna, 2 to 6, set from the first synthesis
 
   // SLOT TIMING
   localparam int SLOT_CYCLES = 4;
