@@ -197,7 +197,9 @@ module cfr_projection_engine
     // A 16 x 16 product takes two stages. The first multiplies by the signed
     // high byte and the unsigned low byte of the multiplier apart. The second
     // adds the two into the product, kept as high * 2^16 + low so that no
-    // adder further on spans the whole 36-bit sum.
+    // adder further on spans the whole 36-bit sum. The low partial is widened
+    // by concatenation, because one synthesis front end sign-extends a size
+    // cast of a part-select taken from a signed type.
     for (genvar product = 0; product < 4; product++) begin : g_product
       logic signed [7:0] multiplier_high;
       logic signed [8:0] multiplier_low;
@@ -208,7 +210,7 @@ module cfr_projection_engine
       always_ff @(posedge pipe_clk) begin
         partial_high[mac][product] <= multiplicand[product] * multiplier_high;
         partial_low[mac][product] <= multiplicand[product] * multiplier_low;
-        piece_low[mac][product] <= {1'b0, partial_high[mac][product][7:0], 8'h00} + 17'(partial_low[mac][product][15:0]);
+        piece_low[mac][product] <= {1'b0, partial_high[mac][product][7:0], 8'h00} + {1'b0, partial_low[mac][product][15:0]};
         piece_high[mac][product] <= 16'(partial_high[mac][product] >>> 8) + 16'(partial_low[mac][product] >>> 16);
       end
     end
