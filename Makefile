@@ -1,0 +1,171 @@
+include tools/tools.mk
+
+BUILD := build/flow
+REAL_BUILD = $(shell readlink -f build)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEVELS := lane projection top
+
+.PHONY: all FORCE floorplan-check $(foreach level,$(LEVELS),synth-$(level) place-$(level) equiv-$(level) floorplan-check-$(level)) \
+  views-lane views-projection
+all: place-lane place-projection place-top
+
+# LEVELS
+top_lane := cfr_lane
+top_projection := cfr_projection
+top_top := cfr_top
+design_lane := designs/cfr_lane.json
+design_projection := designs/cfr_projection.json
+design_top := design.json
+macros_lane := fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32
+macros_projection := fakeram_256x64
+macros_top :=
+blackboxes_top := cfr_lane cfr_projection
+rejoin_top := u_lane0.scan_in=scan_in
+
+# RTL
+# Each level reads the files that its design description lists, unless FILES_level is given.
+files_of = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+FILES_lane ?= $(call files_of,$(design_lane))
+FILES_projection ?= $(call files_of,$(design_projection))
+FILES_top ?= $(call files_of,$(design_top))
+
+# Synthesis reads a copy of the RTL, which the equivalence check reads again later, so
+# that both see the same text.
+snapshot = $(addprefix $(CURDIR)/$(BUILD)/$(1)/synth/rtl/,$(notdir $(FILES_$(1))))
+
+# LIBRARIES
+# Setup at SS, hold at FF, over the three threshold flavours; the SRAMs have typical views only.
+flavours := LVT RVT SLVT
+kit_libs = $(foreach vt,$(flavours),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+macro_libs = $(foreach macro,$(macros_$(1)),$(LIB_DIR)/$(macro).lib)
+view_libs_top = $(BUILD)/lane/views/cfr_lane_$(1).lib $(BUILD)/projection/views/cfr_projection_$(1).lib
+view_lefs_top = $(BUILD)/lane/views/cfr_lane.lef $(BUILD)/projection/views/cfr_projection.lef
+
+# The platform overwrites DONT_USE_CELLS from a design's configuration, so it is given on
+# the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# STAMPS
+# A stage runs again when the content of its inputs or its settings changes. Its stamp
+# holds their checksums and is rewritten only when they differ.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' $(if $(filter top,$(1)),VIEW_LIBS_SLOW='$(abspath $(call view_libs_top,slow))' \
+  VIEW_LIBS_FAST='$(abspath $(call view_libs_top,fast))' VIEW_LEFS='$(abspath $(view_lefs_top))')
+results = $(BUILD)/$(1)/orfs/results/asap7/$(top_$(1))/base
+view_inputs = $(if $(filter top,$(1)),$(call view_libs_top,slow) $(call view_libs_top,fast) $(view_lefs_top))
+
+define level_rules
+# SYNTHESIS
+$(BUILD)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$@,$$(FILES_$(1)) $(SYNTH_SCRIPT) constraints/$(top_$(1)).func.sdc,$(SYNTH_VERSION) $(SYNTH_THREADS) $(call kit_libs,SS) $(call macro_libs,$(1)) $(blackboxes_$(1)))
+
+$(BUILD)/$(1)/synth/$(top_$(1)).v: $(BUILD)/$(1)/synth.stamp
+	@echo "synthesis of $(top_$(1))"
+	@rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth/rtl
+	@cp $$(FILES_$(1)) $(BUILD)/$(1)/synth/rtl/
+	@SYNTH_FILES='$$(call snapshot,$(1))' SYNTH_LIBERTY='$(call kit_libs,SS) $(call macro_libs,$(1))' \
+	  SYNTH_SDC=constraints/$(top_$(1)).func.sdc SYNTH_BLACKBOXES='$(blackboxes_$(1))' \
+	  $$(call run_synthesis,$(top_$(1)),$(BUILD)/$(1)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth/synth.log
+
+synth-$(1): $(BUILD)/$(1)/synth/$(top_$(1)).v
+
+# FLOORPLAN
+# The netlist of synthesis stands in for the flow's own synthesis step. Outline, SRAMs,
+# pins, scan swap, taps and power grid.
+$(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth/$(top_$(1)).v $(if $(filter top,$(1)),views-lane views-projection)
+	$$(call stamp,$$@,$(BUILD)/$(1)/synth/$(top_$(1)).v flow/common.mk flow/$(top_$(1))/config.mk \
+	  flow/scripts/floorplan.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl constraints/$(top_$(1)).func.sdc \
+	  $(call view_inputs,$(1)),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
+	@echo "floorplan of $(top_$(1))"
+	@mkdir -p $(call results,$(1))
+	@cp $(BUILD)/$(1)/synth/$(top_$(1)).v $(call results,$(1))/1_2_yosys.v
+	@cp constraints/$(top_$(1)).func.sdc $(call results,$(1))/1_2_yosys.sdc
+	@$$(call orfs,$(1)) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 || (tail -30 $(BUILD)/$(1)/floorplan.log; exit 1)
+	@DATABASE=$(call results,$(1))/2_floorplan.odb DEF_FILE=$$@ $$(call run_pnr_script,flow/scripts/write_def.tcl,$(BUILD)/$(1)/write_def.log)
+
+# PLACEMENT
+# Global placement with the chains stitched, then resizing and legal placement. The
+# timing report is the slow corner in mode func.
+$(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/floorplan.def
+	$$(call stamp,$$@,$(BUILD)/$(1)/floorplan.def flow/common.mk flow/$(top_$(1))/config.mk flow/scripts/scan_stitch.tcl \
+	  flow/scripts/report_place.tcl constraints/$(top_$(1)).func.sdc $(call view_inputs,$(1)),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.stamp
+	@echo "placement of $(top_$(1))"
+	@$$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1 || (tail -30 $(BUILD)/$(1)/place.log; exit 1)
+	@DATABASE=$(call results,$(1))/3_place.odb DEF_FILE=$$@ $$(call run_pnr_script,flow/scripts/write_def.tcl,$(BUILD)/$(1)/write_def.log)
+	@mkdir -p $(BUILD)/$(1)/reports
+	@DATABASE=$(call results,$(1))/3_place.odb MODE_SDC=constraints/$(top_$(1)).func.sdc \
+	  SLOW_LIBS='$(call kit_libs,SS) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,slow))' \
+	  REPORT_FILE=$(BUILD)/$(1)/reports/place_timing.txt \
+	  $$(call run_pnr_script,flow/scripts/report_place.tcl,$(BUILD)/$(1)/report_place.log)
+	@cat $(BUILD)/$(1)/reports/place_timing.txt.summary
+
+place-$(1): $(BUILD)/$(1)/placed.def
+
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL that synthesis read, with
+# scan_en low.
+$(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.def
+	@DATABASE=$(call results,$(1))/3_place.odb NETLIST_FILE=$$@ $$(call run_pnr_script,flow/scripts/write_netlist.tcl,$(BUILD)/$(1)/write_netlist.log)
+
+equiv-$(1): $(BUILD)/$(1)/placed.v
+	@echo "equivalence of $(top_$(1))"
+	$$(call run_equivalence,$(top_$(1)),$(REAL_BUILD)/$(1)/equiv,$(CURDIR)/$(BUILD)/$(1)/placed.v,$$(call snapshot,$(1)),$(call kit_libs,SS) $(call macro_libs,$(1)),$(CURDIR)/$(BUILD)/$(1)/synth/stages,$(blackboxes_$(1)),$(rejoin_$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS
+# LEF and Liberty of each placed partition for the top, one corner a session.
+# $(1) level, $(2) corner, $(3) library corner
+write_view = DATABASE=$(call results,$(1))/3_place.odb MODE_SDC=constraints/$(top_$(1)).func.sdc VIEW_CORNER=$(2) \
+  CORNER_LIBS='$(call kit_libs,$(3)) $(call macro_libs,$(1))' VIEW_DIR=$(BUILD)/$(1)/views \
+  $(call run_pnr_script,flow/scripts/write_views.tcl,$(BUILD)/$(1)/views/$(2).log)
+
+define view_rules
+$(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/placed.def
+	$$(call stamp,$$@,$(BUILD)/$(1)/placed.def flow/scripts/write_views.tcl constraints/$(top_$(1)).func.sdc,$(PNR_VERSION) $(PNR_THREADS))
+
+$(BUILD)/$(1)/views/$(top_$(1)).lef: $(BUILD)/$(1)/views.stamp
+	@echo "views of $(top_$(1))"
+	@mkdir -p $(BUILD)/$(1)/views
+	@$$(call write_view,$(1),slow,SS)
+	@$$(call write_view,$(1),typical,TT)
+	@$$(call write_view,$(1),fast,FF)
+
+views-$(1): $(BUILD)/$(1)/views/$(top_$(1)).lef
+endef
+
+$(foreach level,lane projection,$(eval $(call view_rules,$(level))))
+
+# FLOORPLAN CHECK
+# Holds each placed level and its flow settings to the floorplan and scan targets.
+kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+check_lefs = $(kit_lefs) $(foreach macro,$(macros_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(if $(filter top,$(1)),$(view_lefs_top))
+
+define check_rules
+floorplan-check-$(1): $(BUILD)/$(1)/placed.def
+	@LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def CONFIG_FILES='flow/common.mk flow/$(top_$(1))/config.mk' \
+	  LEF_FILES='$(call check_lefs,$(1))' openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/floorplan_check.log 2>&1; \
+	  status=$$$$?; grep -E '^(ok|FAIL|floorplan check)' $(BUILD)/$(1)/floorplan_check.log; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+
+FORCE:
