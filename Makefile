@@ -154,12 +154,13 @@ $(foreach level,lane projection,$(eval $(call view_rules,$(level))))
 
 # FLOORPLAN CHECK
 # Holds each placed level and its flow settings to the floorplan and scan targets.
+# FLOORPLAN_CHECK_CONFIG adds a settings file last, to try the check on a bad input.
 kit_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 check_lefs = $(kit_lefs) $(foreach macro,$(macros_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) $(if $(filter top,$(1)),$(view_lefs_top))
 
 define check_rules
 floorplan-check-$(1): $(BUILD)/$(1)/placed.def
-	@LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def CONFIG_FILES='flow/common.mk flow/$(top_$(1))/config.mk' \
+	@LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def CONFIG_FILES='flow/common.mk flow/$(top_$(1))/config.mk $(FLOORPLAN_CHECK_CONFIG)' \
 	  LEF_FILES='$(call check_lefs,$(1))' openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/floorplan_check.log 2>&1; \
 	  status=$$$$?; grep -E '^(ok|FAIL|floorplan check)' $(BUILD)/$(1)/floorplan_check.log; exit $$$$status
 endef
@@ -167,5 +168,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/ci.sh
 
 FORCE:

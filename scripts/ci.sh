@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Checks of every landing; prints one line per check and a closing count.
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+check() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok    $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A check of our own must fail on its known bad input.
+refuses() {
+  ! "$@"
+}
+
+cases_current() {
+  python3 model/cases.py && git diff --exit-code --stat -- tests/cases
+}
+
+# MODEL AND CASES
+check model python3 model/test_model.py
+check cases cases_current
+
+# FUNCTION
+check bench signoff run signoff/cfr_top.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+check peak_loop scripts/check_peak_loop.sh
+check peak_loop_bad_input refuses scripts/check_peak_loop.sh tests/cases/peak_loop_bad.log
+
+# FLOW OF THE LANE
+check place_lane make place-lane
+check equiv_lane make equiv-lane
+check floorplan_lane make floorplan-check-lane
+check floorplan_bad_input refuses make floorplan-check-lane FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_bad_lane.mk
+
+# CONSTRAINTS AT EVERY LEVEL
+check synth_projection make synth-projection
+check synth_top make synth-top
+check early_lane signoff run signoff/cfr_lane.toml --early build/flow/lane/placed.def --out build/ci/early_lane
+check early_projection signoff run signoff/cfr_projection.toml --early build/flow/projection/synth/cfr_projection.v --out build/ci/early_projection
+check early_top signoff run signoff/cfr_top.toml --early build/flow/top/synth/cfr_top.v --out build/ci/early_top
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
