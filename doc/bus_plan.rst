@@ -64,7 +64,7 @@ channels.
      - east column to west column
      - 2
      - none
-     - two, one in each column's reach
+     - two, after the east column's release register
      - 3
 
 The beat bus carries the slot token, the sample and configuration flags,
