@@ -39,3 +39,12 @@ define run_equivalence
 @sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$(foreach lib,$(5),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(2)/job.yaml
 @cd $(2) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# SIMULATION
+SIM_EXE := poppy
+
+# A four-state run of a bench from unknown registers, which fails on $error or a failed
+# assertion: $(1) top module, $(2) file list, $(3) log.
+define run_simulation
+$(SIM_EXE) sim --seed 1 --top $(1) -f $(2) > $(3) 2>&1
+endef
