@@ -10,6 +10,8 @@ LEVELS := lane projection top
   views-lane views-projection
 all: place-lane place-projection place-top
 
+include checks.mk
+
 # LEVELS
 top_lane := cfr_lane
 top_projection := cfr_projection

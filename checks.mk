@@ -1,0 +1,57 @@
+.PHONY: checks simulation scan-shift-check scan-shift-bad-input reset-x-check reset-x-bad-input \
+  slvt-check slvt-bad-input channels-check channels-bad-input
+
+# The checks read what the flow has built and never start a flow step themselves, so run
+# the placement of every level and the partition views first. A missing file fails the check.
+CHECKS_BUILD := build/checks
+placed_netlists := $(foreach level,lane projection top,build/flow/$(level)/placed.v)
+
+# A check of our own must fail on its bad input.
+# $(1) the check's command, $(2) its name
+define refuses
+if $(1); then echo "$(2): the bad input passed"; exit 1; else echo "$(2): the bad input failed, as it must"; fi
+endef
+
+checks: scan-shift-check scan-shift-bad-input reset-x-check reset-x-bad-input slvt-check slvt-bad-input \
+  channels-check channels-bad-input
+
+# SIMULATION
+# One bench for a check script, from the file list SIM_FILES, with its log in SIM_LOG.
+simulation:
+	@$(call run_simulation,$(SIM_TOP),$(SIM_FILES),$(SIM_LOG))
+
+# SCAN SHIFT
+# Every chain of every level in the placed netlists, the top with its partitions.
+scan-shift-check:
+	@scripts/check_scan_shift.py
+
+# The lane's netlist with two scan flip-flops swapped, and with one chain cut.
+scan-shift-bad-input:
+	@mkdir -p $(CHECKS_BUILD)/scan_shift_bad
+	@for mode in swap cut; do \
+	  python3 tests/cases/scan_shift_bad.py $$mode build/flow/lane/placed.v $(CHECKS_BUILD)/scan_shift_bad/cfr_lane_$$mode.v || exit 1; \
+	  $(call refuses,scripts/check_scan_shift.py lane --netlist cfr_lane=$(CHECKS_BUILD)/scan_shift_bad/cfr_lane_$$mode.v \
+	    --out $(CHECKS_BUILD)/scan_shift_bad/$$mode > $(CHECKS_BUILD)/scan_shift_bad/$$mode.log,scan shift ($$mode)); \
+	  grep -E '^  (chain [0-9]: .*expected|scan shift:|FAIL)' $(CHECKS_BUILD)/scan_shift_bad/$$mode.log | head -4; \
+	done
+
+# RESET FROM X
+reset-x-check:
+	@scripts/check_reset_x.sh
+
+reset-x-bad-input:
+	@$(call refuses,scripts/check_reset_x.sh tests/cases/reset_x_bad.patch,reset X)
+
+# SLVT SHARE
+slvt-check:
+	@scripts/check_slvt.py $(placed_netlists)
+
+slvt-bad-input:
+	@$(call refuses,scripts/check_slvt.py tests/cases/slvt_bad.v,SLVT share)
+
+# CHANNELS AND OUTLINES
+channels-check:
+	@scripts/check_channels.py build/flow/top/placed.def
+
+channels-bad-input:
+	@$(call refuses,scripts/check_channels.py tests/cases/channels_bad.def,channels)
