@@ -155,9 +155,19 @@ module cfr_lane
     .gated_clk (in_clk)
   );
 
+  // The flags are reset, because the gate is open during reset and the lane before may
+  // still send unknown flags then.
   always_ff @(posedge in_clk) begin
-    in_sample <= beam_in_sample;
-    in_config <= beam_in_config;
+    if (reset) begin
+      in_sample <= 1'b0;
+      in_config <= 1'b0;
+    end else begin
+      in_sample <= beam_in_sample;
+      in_config <= beam_in_config;
+    end
+  end
+
+  always_ff @(posedge in_clk) begin
     in_set <= beam_in_set;
     in_index <= beam_in_index;
     in_target <= beam_in_target;
@@ -185,8 +195,16 @@ module cfr_lane
   );
 
   always_ff @(posedge out_clk) begin
-    beam_out_sample <= in_sample;
-    beam_out_config <= in_config;
+    if (reset) begin
+      beam_out_sample <= 1'b0;
+      beam_out_config <= 1'b0;
+    end else begin
+      beam_out_sample <= in_sample;
+      beam_out_config <= in_config;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
     beam_out_set <= in_set;
     beam_out_index <= in_index;
     beam_out_target <= in_target;
