@@ -44,6 +44,13 @@ check equiv_lane make equiv-lane
 check floorplan_lane make floorplan-check-lane
 check floorplan_bad_input refuses make floorplan-check-lane FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_bad_lane.mk
 
+# OWN CHECKS OF THE LANE
+check reset_x make reset-x-check
+check reset_x_bad_input make reset-x-bad-input
+check slvt_lane scripts/check_slvt.py build/flow/lane/placed.v
+check slvt_bad_input refuses scripts/check_slvt.py tests/cases/slvt_bad.v
+check scan_shift_lane scripts/check_scan_shift.py lane --out build/ci/scan_shift
+
 # CONSTRAINTS AT EVERY LEVEL
 check synth_projection make synth-projection
 check synth_top make synth-top
