@@ -82,7 +82,11 @@ module cfr_matrix_queue
     end
   end
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && count == 5'(DEPTH)));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(write_valid && count == 5'(DEPTH)));
+    end
+  end
 
   // RELEASE
   // Window tags wrap at 16, so order is judged on the distance between tags.

@@ -118,7 +118,11 @@ module cfr_peak_gather
     end
 
     // The two lanes of a group share one record path.
-    a_one_lane : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(peak_valid[EVEN] && peak_valid[ODD]));
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(peak_valid[EVEN] && peak_valid[ODD]));
+      end
+    end
   end
 
   // REFERENCE

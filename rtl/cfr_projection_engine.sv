@@ -117,7 +117,11 @@ module cfr_projection_engine
 
   // The gather holds one window, so the next may not complete before this
   // projection has started and run its course.
-  a_window_spacing : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(window_projection && (pending || running)));
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(window_projection && (pending || running)));
+    end
+  end
 
   // Writes may follow once the last row of W has been read.
   assign window_finished = window_empty | (step == W_READ_LAST);
