@@ -55,3 +55,27 @@ channels-check:
 
 channels-bad-input:
 	@$(call refuses,scripts/check_channels.py tests/cases/channels_bad.def,channels)
+
+# FLAT TIMING
+# The top with its partitions from the sign-off runs' netlists and parasitics, at the slow
+# and fast corners in both modes, with the setup and hold slack of each top-level bus.
+.PHONY: flat-timing
+FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs = $(foreach vt,LVT RVT SLVT,$(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(FLAT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x64,$(FLAT_LIB_DIR)/$(macro).lib)
+
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@for mode in func shift; do for corner in SS FF; do \
+	  CORNER=$$corner MODE=$$mode LIBS='$(call flat_libs,'$$corner')' SIGNOFF_DIR=build/signoff \
+	    REPORT_FILE=$(CHECKS_BUILD)/flat/$$mode\_$$corner.txt sta -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	    > $(CHECKS_BUILD)/flat/$$mode\_$$corner.log 2>&1 || { echo "flat timing: $$mode $$corner did not run"; exit 1; }; \
+	  grep -v '^#' $(CHECKS_BUILD)/flat/$$mode\_$$corner.txt; \
+	done; done > $(CHECKS_BUILD)/flat/summary.txt; status=$$?; cat $(CHECKS_BUILD)/flat/summary.txt; \
+	  [ $$status -eq 0 ] && scripts/check_flat_timing.py $(CHECKS_BUILD)/flat/summary.txt
+
+.PHONY: flat-timing-bad-input
+flat-timing-bad-input:
+	@$(call refuses,scripts/check_flat_timing.py tests/cases/flat_timing_bad.txt,flat timing)

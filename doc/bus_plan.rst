@@ -127,5 +127,67 @@ against the 400 allowed.
 Flat slack
 ----------
 
-Setup and hold slack for each bus, flat across the levels from extracted
-parasitics, needs the routed levels and is not measured yet.
+We time the top flat with its five partitions, from the final netlists and
+the parasitics that the sign-off runs extracted (each partition's read under
+its instance path), with the top's SDC of each mode and the clock trees
+propagated (``make flat-timing``, ``scripts/flat_timing.tcl``). Setup is taken
+at SS and hold at FF. The runs used the routed lane of commit 4ee95ca, the
+routed projection partition of commit e1f9fe4 and the routed top of commit
+25b7470. The credit return runs inside the top and is timed by the top's own
+sign-off run.
+
+.. list-table:: Slack in ps
+   :header-rows: 1
+
+   * - bus
+     - setup, ``func``
+     - hold, ``func``
+     - setup, ``shift``
+     - hold, ``shift``
+   * - beat bus, west column to lanes 0 and 2
+     - 295.2
+     - 88.1
+     - 9295.2
+     - 117.5
+   * - beat bus, lane to lane
+     - 404.8
+     - 102.1
+     - 9435.8
+     - 109.9
+   * - antenna chain, lane to lane
+     - 582.6
+     - 66.4
+     - none
+     - none
+   * - antenna chain, lanes 1 and 3 to the east column
+     - 220.4
+     - 45.3
+     - 9220.4
+     - 117.1
+   * - peak
+     - 550.3
+     - 66.0
+     - 9550.3
+     - 66.0
+   * - coefficient
+     - 455.5
+     - 72.3
+     - 9455.5
+     - 72.3
+   * - matrix writes
+     - 459.0
+     - 85.7
+     - 9618.0
+     - 85.7
+   * - whole flat design
+     - 24.0
+     - 12.2
+     - 7531.5
+     - 15.3
+
+In mode ``shift`` the antenna chain between lanes has no timed path, because
+every register behind those pins is a scan flip-flop whose chain input
+``scan_en`` selects. The closest margins are the antenna chain into the east
+column (setup +220.4 ps, hold +45.3 ps), and the whole design's worst is a
+projection SRAM read register to its first partial product (setup +24.0 ps)
+and a hold of +12.2 ps at FF.

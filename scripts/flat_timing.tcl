@@ -1,0 +1,64 @@
+# Flat timing of the top with its partitions, from the sign-off runs' final netlists and
+# parasitics. Environment: CORNER (SS or FF), MODE (func or shift), LIBS, SIGNOFF_DIR (the
+# folder holding cfr_top, cfr_lane and cfr_projection of the sign-off runs), REPORT_FILE.
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set runs $::env(SIGNOFF_DIR)
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+# NETLISTS
+foreach level {cfr_lane cfr_projection cfr_top} {
+  read_verilog $runs/$level/layout/final.v
+}
+link_design cfr_top
+# The tree is built, so the port budgets count from the mean clock arrival, as in sign-off.
+set ::clock_tree_built 1
+read_sdc constraints/cfr_top.$mode.sdc
+
+# PARASITICS
+# Each partition's own nets come from its own extraction, read under every instance path.
+read_spef $runs/cfr_top/parasitics/$corner.spef
+foreach instance {u_lane0 u_lane1 u_lane2 u_lane3} {
+  read_spef -path $instance $runs/cfr_lane/parasitics/$corner.spef
+}
+read_spef -path u_projection $runs/cfr_projection/parasitics/$corner.spef
+set_propagated_clock [all_clocks]
+
+# BUSES
+# A bus is named by the partition pins that its paths cross.
+set buses {
+  beat_west      {u_lane0/beam_in_* u_lane2/beam_in_*}
+  beat_lanes     {u_lane1/beam_in_* u_lane3/beam_in_*}
+  antenna_lanes  {u_lane1/ant_in_data* u_lane3/ant_in_data*}
+  antenna_east   {u_lane1/ant_out_* u_lane3/ant_out_*}
+  peak           {u_projection/peak*}
+  coefficient    {u_projection/coef*}
+  matrix_writes  {u_projection/cfg_*}
+}
+
+set report [open $::env(REPORT_FILE) w]
+puts $report "# bus mode corner setup_slack_ps hold_slack_ps pins"
+foreach {bus patterns} $buses {
+  set pins [get_pins $patterns]
+  set row [list $bus $mode $corner]
+  foreach delay {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      lappend row none
+    } else {
+      lappend row [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
+    }
+  }
+  lappend row [llength $pins]
+  puts $report [join $row " "]
+}
+
+# WHOLE DESIGN
+puts $report "# worst of the whole flat design"
+puts $report "all $mode $corner [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] -"
+close $report
+report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_FILE).paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT_FILE).paths
