@@ -91,3 +91,14 @@ At most twelve runs, under 40 seconds together in Verilator.
 The peak-loop monitor (``tb/cfr_peak_loop_monitor.sv``) is bound to the
 partition ports and prints ``FIGURE peak_loop_cycles``. The project's own check
 runs it with the bench and holds it to 72.
+
+Assertions
+----------
+
+The RTL's invariants (table-port conflicts, queue overflows, token spacing,
+one record path for two lanes) are immediate assertions that are compiled
+only where ``CFR_CHECKS`` is defined. ``tb/run.sh`` defines it, so every run
+of ours checks them from the bench's known start. Sign-off's gate simulation
+starts the other levels' RTL from random state, in which the invariants are
+broken for the few cycles before the partitions' pipelined reset arrives, so
+it runs without them.

@@ -68,12 +68,14 @@ module cfr_beamformer
     end
   end
 
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(token && |token_delay[SLOT_CYCLES-1:1]));
       assert (!(weight_write && weight_read));
     end
   end
+`endif
 
   // WEIGHT READS
   // Beam b of a sample slot is read in cycle b after the token, while the set still holds.

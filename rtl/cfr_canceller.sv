@@ -190,10 +190,12 @@ module cfr_canceller
   assign out_valid = sample_delay[7];
 
   // CHECKS
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(sample_strobe && delayed_index != next_index));
     end
   end
+`endif
 
 endmodule

@@ -133,10 +133,12 @@ module cfr_coef_queue
   end
 
   // CHECKS
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(coef_valid && entry_valid[write_position] && !retire[write_position]));
     end
   end
+`endif
 
 endmodule

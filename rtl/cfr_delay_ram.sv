@@ -35,11 +35,13 @@ module cfr_delay_ram (
   end
 
   // The two ports may run in one cycle, but never on one word.
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(write && read && write_address == read_address));
     end
   end
+`endif
 
   // MACRO
   // The mask is active high, so every bit of a word is written.

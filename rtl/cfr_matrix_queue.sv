@@ -82,11 +82,13 @@ module cfr_matrix_queue
     end
   end
 
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(write_valid && count == 5'(DEPTH)));
     end
   end
+`endif
 
   // RELEASE
   // Window tags wrap at 16, so order is judged on the distance between tags.

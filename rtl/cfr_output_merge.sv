@@ -128,10 +128,12 @@ module cfr_output_merge
 
   // CHECKS
   // The credits bound the beats in flight, so a push never meets a full FIFO.
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!pin_reset && ring_push) begin
       assert (ring_count != COUNT_WIDTH'(RING_DEPTH));
     end
   end
+`endif
 
 endmodule

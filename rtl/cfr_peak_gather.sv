@@ -118,11 +118,13 @@ module cfr_peak_gather
     end
 
     // The two lanes of a group share one record path.
+`ifdef CFR_CHECKS
     always_ff @(posedge clk) begin
       if (!reset) begin
         assert (!(peak_valid[EVEN] && peak_valid[ODD]));
       end
     end
+`endif
   end
 
   // REFERENCE

@@ -71,6 +71,7 @@ module cfr_peak_scaler (
   end
 
   // pairs only, and a hit over its threshold
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(in_valid && valid_pipe[1] && valid_pipe[2]));
@@ -79,6 +80,7 @@ module cfr_peak_scaler (
       assert (!(in_valid && in_hit && in_power <= in_threshold * in_threshold));
     end
   end
+`endif
 
   assign square = valid_pipe[SQUARE_STAGE];
   assign series = valid_pipe[SERIES_STAGE];

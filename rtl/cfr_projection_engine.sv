@@ -117,11 +117,13 @@ module cfr_projection_engine
 
   // The gather holds one window, so the next may not complete before this
   // projection has started and run its course.
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(window_projection && (pending || running)));
     end
   end
+`endif
 
   // Writes may follow once the last row of W has been read.
   assign window_finished = window_empty | (step == W_READ_LAST);

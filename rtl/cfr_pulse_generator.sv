@@ -151,10 +151,12 @@ module cfr_pulse_generator (
   end
 
   // CHECKS
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(step && arm));
     end
   end
+`endif
 
 endmodule

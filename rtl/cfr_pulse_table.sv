@@ -104,11 +104,13 @@ module cfr_pulse_table
 
   // CHECKS
   // A write waits for one token at most, and no generator steps while its word is urgent.
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(pulse_write && write_pending && !write_go));
       assert (!(step && |urgent));
     end
   end
+`endif
 
 endmodule

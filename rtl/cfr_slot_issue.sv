@@ -115,10 +115,12 @@ module cfr_slot_issue
   end
 
   // CHECKS
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (!pin_reset && !reset) begin
       assert (credits <= CREDIT_WIDTH'(CREDITS));
     end
   end
+`endif
 
 endmodule

@@ -599,10 +599,12 @@ module cfr_top
 
   // CHECKS
   // Lanes 1 and 3 see the same tokens at the same time, so only lane 1 drives the merge.
+`ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && enable_east) begin
       assert (lane3_ant_out_slot == lane1_ant_out_slot && lane3_ant_out_valid == lane1_ant_out_valid);
     end
   end
+`endif
 
 endmodule
