@@ -17,6 +17,9 @@ PNR_EXE := /usr/local/bin/laypnr
 PNR_THREADS := 4
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null)
 
+# The repair step of the ECO on a routed database (flow/scripts/eco.tcl).
+PNR_ECO_REPAIR := tools/eco_repair.tcl
+
 # A script in a fresh session, with the environment of the caller.
 define run_pnr_script
 $(PNR_EXE) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
