@@ -7,7 +7,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEVELS := lane projection top
 
 .PHONY: all FORCE floorplan-check $(foreach level,$(LEVELS),synth-$(level) place-$(level) equiv-$(level) floorplan-check-$(level)) \
-  views-lane views-projection
+  $(foreach level,$(LEVELS),cts-$(level) grt-$(level) route-$(level) eco-$(level) gds-$(level)) views-lane views-projection
 all: place-lane place-projection place-top
 
 include checks.mk
@@ -45,6 +45,7 @@ kit_libs = $(foreach vt,$(flavours),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
 macro_libs = $(foreach macro,$(macros_$(1)),$(LIB_DIR)/$(macro).lib)
 view_libs_top = $(BUILD)/lane/views/cfr_lane_$(1).lib $(BUILD)/projection/views/cfr_projection_$(1).lib
 view_lefs_top = $(BUILD)/lane/views/cfr_lane.lef $(BUILD)/projection/views/cfr_projection.lef
+view_gds_top = $(BUILD)/lane/final.gds $(BUILD)/projection/final.gds
 
 # The platform overwrites DONT_USE_CELLS from a design's configuration, so it is given on
 # the command line. DFFHQx4 has no scan twin.
@@ -59,10 +60,11 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
+orfs = env -u MAKEFILES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(PNR_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' $(if $(filter top,$(1)),VIEW_LIBS_SLOW='$(abspath $(call view_libs_top,slow))' \
-  VIEW_LIBS_FAST='$(abspath $(call view_libs_top,fast))' VIEW_LEFS='$(abspath $(view_lefs_top))')
+  VIEW_LIBS_FAST='$(abspath $(call view_libs_top,fast))' VIEW_LEFS='$(abspath $(view_lefs_top))' \
+  VIEW_GDS='$(abspath $(view_gds_top))')
 results = $(BUILD)/$(1)/orfs/results/asap7/$(top_$(1))/base
 view_inputs = $(if $(filter top,$(1)),$(call view_libs_top,slow) $(call view_libs_top,fast) $(view_lefs_top))
 
@@ -87,7 +89,8 @@ synth-$(1): $(BUILD)/$(1)/synth/$(top_$(1)).v
 # pins, scan swap, taps and power grid.
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth/$(top_$(1)).v $(if $(filter top,$(1)),views-lane views-projection)
 	$$(call stamp,$$@,$(BUILD)/$(1)/synth/$(top_$(1)).v flow/common.mk flow/$(top_$(1))/config.mk \
-	  flow/scripts/floorplan.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl constraints/$(top_$(1)).func.sdc \
+	  flow/scripts/floorplan.tcl flow/scripts/pdn.tcl $(if $(filter top,$(1)),flow/scripts/pdn_top.tcl) flow/scripts/scan_swap.tcl \
+	  constraints/$(top_$(1)).func.sdc \
 	  $(call view_inputs,$(1)),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
 
 $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
@@ -131,16 +134,103 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# ROUTING STAGES
+# Clock tree, global route, detailed route with fillers, the ECO on the routed database,
+# final report and GDS. Each stage keeps its own stamp and restarts only when its inputs
+# change. The ECO and the stages after it run in the flow variant final, so that the
+# routed database of the base variant stays as the router left it.
+fill_cells := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+final_results = $(BUILD)/$(1)/orfs/results/asap7/$(top_$(1))/final
+route_settings = flow/common.mk tools/flow.mk flow/$(top_$(1))/config.mk constraints/$(top_$(1)).func.sdc $(call view_inputs,$(1))
+slow_libs = $(call kit_libs,SS) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,slow))
+fast_libs = $(call kit_libs,FF) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,fast))
+
+define route_rules
+# CLOCK TREE
+$(BUILD)/$(1)/cts.stamp: FORCE $(BUILD)/$(1)/placed.def
+	$$(call stamp,$$@,$(call results,$(1))/3_place.odb $(call route_settings,$(1)) flow/scripts/cts_pre.tcl \
+	  flow/scripts/cts_post.tcl,$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(call results,$(1))/4_cts.odb: $(BUILD)/$(1)/cts.stamp
+	@echo "clock tree of $(top_$(1))"
+	@$$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1 || (tail -30 $(BUILD)/$(1)/cts.log; exit 1)
+
+cts-$(1): $(call results,$(1))/4_cts.odb
+
+# GLOBAL ROUTE
+# The router stops on overflow. The summary gives setup and hold at both corners, to be
+# judged before detailed routing starts.
+$(BUILD)/$(1)/grt.stamp: FORCE $(call results,$(1))/4_cts.odb
+	$$(call stamp,$$@,$(call results,$(1))/4_cts.odb $(call route_settings,$(1)) flow/scripts/grt_summary.tcl,$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(call results,$(1))/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp
+	@echo "global route of $(top_$(1))"
+	@$$(call orfs,$(1)) do-5_1_grt > $(BUILD)/$(1)/grt.log 2>&1 || (tail -30 $(BUILD)/$(1)/grt.log; exit 1)
+	@cat $(BUILD)/$(1)/orfs/reports/asap7/$(top_$(1))/base/grt_summary.txt
+
+grt-$(1): $(call results,$(1))/5_1_grt.odb
+
+# DETAILED ROUTE
+$(BUILD)/$(1)/route.stamp: FORCE $(call results,$(1))/5_1_grt.odb
+	$$(call stamp,$$@,$(call results,$(1))/5_1_grt.odb $(call route_settings,$(1)),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/route.stamp
+	@echo "detailed route of $(top_$(1))"
+	@$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/$(1)/route.log 2>&1 || \
+	  (tail -30 $(BUILD)/$(1)/route.log; exit 1)
+	@DATABASE=$(call results,$(1))/5_route.odb DEF_FILE=$$@ $$(call run_pnr_script,flow/scripts/write_def.tcl,$(BUILD)/$(1)/write_def.log)
+
+route-$(1): $(BUILD)/$(1)/routed.def
+
+# ECO
+# Timing repair on extracted parasitics at both corners, with the changed nets routed
+# again. The report holds the slack before and after.
+$(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/routed.def
+	$$(call stamp,$$@,$(call results,$(1))/5_route.odb $(call route_settings,$(1)) flow/scripts/eco.tcl $(PNR_ECO_REPAIR), \
+	  $(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(call final_results,$(1))/5_route.odb: $(BUILD)/$(1)/eco.stamp
+	@echo "ECO of $(top_$(1))"
+	@mkdir -p $(call final_results,$(1)) $(BUILD)/$(1)/reports
+	@DATABASE=$(call results,$(1))/5_route.odb ECO_DATABASE=$$@ MODE_SDC=constraints/$(top_$(1)).func.sdc SCAN_EN_FREE=1 \
+	  SLOW_LIBS='$(call slow_libs,$(1))' FAST_LIBS='$(call fast_libs,$(1))' DONT_USE_CELLS='$(DONT_USE)' \
+	  FILL_CELLS='$(fill_cells)' HOLD_SLACK_MARGIN=15 SETUP_SLACK_MARGIN=0 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
+	  MAX_ROUTING_LAYER=$(max_layer_$(1)) ECO_REPAIR_SCRIPT=$(PNR_ECO_REPAIR) REPORT_FILE=$(BUILD)/$(1)/reports/eco.txt \
+	  $$(call run_pnr_script,flow/scripts/eco.tcl,$(BUILD)/$(1)/eco.log)
+	@cp $(call results,$(1))/5_route.sdc $(call final_results,$(1))/5_route.sdc
+	@cat $(BUILD)/$(1)/reports/eco.txt
+
+eco-$(1): $(call final_results,$(1))/5_route.odb
+
+# FINAL REPORT AND GDS
+# The GDS is merged with the kit's cells, and the final DEF is written from the same
+# database, so that both show the same layout.
+$(BUILD)/$(1)/final.def: $(call final_results,$(1))/5_route.odb $(if $(filter top,$(1)),$(view_gds_top))
+	@echo "final report and GDS of $(top_$(1))"
+	@$$(call orfs,$(1)) FLOW_VARIANT=final do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  > $(BUILD)/$(1)/finish.log 2>&1 || (tail -30 $(BUILD)/$(1)/finish.log; exit 1)
+	@cp $(call final_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	@DATABASE=$(call final_results,$(1))/6_final.odb DEF_FILE=$$@ $$(call run_pnr_script,flow/scripts/write_def.tcl,$(BUILD)/$(1)/write_def.log)
+
+gds-$(1): $(BUILD)/$(1)/final.def
+endef
+
+max_layer_lane := M6
+max_layer_projection := M6
+max_layer_top := M7
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
 # PARTITION VIEWS
-# LEF and Liberty of each placed partition for the top, one corner a session.
+# LEF and Liberty of each routed partition for the top, one corner a session.
 # $(1) level, $(2) corner, $(3) library corner
-write_view = DATABASE=$(call results,$(1))/3_place.odb MODE_SDC=constraints/$(top_$(1)).func.sdc VIEW_CORNER=$(2) \
+write_view = DATABASE=$(call final_results,$(1))/6_final.odb MODE_SDC=constraints/$(top_$(1)).func.sdc VIEW_CORNER=$(2) \
   CORNER_LIBS='$(call kit_libs,$(3)) $(call macro_libs,$(1))' VIEW_DIR=$(BUILD)/$(1)/views \
   $(call run_pnr_script,flow/scripts/write_views.tcl,$(BUILD)/$(1)/views/$(2).log)
 
 define view_rules
-$(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/placed.def
-	$$(call stamp,$$@,$(BUILD)/$(1)/placed.def flow/scripts/write_views.tcl constraints/$(top_$(1)).func.sdc,$(PNR_VERSION) $(PNR_THREADS))
+$(BUILD)/$(1)/views.stamp: FORCE $(BUILD)/$(1)/final.def
+	$$(call stamp,$$@,$(BUILD)/$(1)/final.def flow/scripts/write_views.tcl constraints/$(top_$(1)).func.sdc,$(PNR_VERSION) $(PNR_THREADS))
 
 $(BUILD)/$(1)/views/$(top_$(1)).lef: $(BUILD)/$(1)/views.stamp
 	@echo "views of $(top_$(1))"
@@ -170,6 +260,56 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+
+# PICTURES
+# A small picture of each routed level for the documents, drawn from its final DEF. The
+# pictures are committed, and this rule makes them again.
+define picture_rules
+doc/$(top_$(1)).png: $(BUILD)/$(1)/final.def
+	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(call check_lefs,$(1))' DEF_FILE=$$< IMAGE=$$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
+	  (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),doc/$(top_$(level)).png)
+
+# SIGN-OFF
+# Every level from the RTL to GDS, then the sign-off command at each level, the
+# partitions first, and the project's own checks. A failed build stops it. After that
+# every run and check goes ahead, and the target fails if any of them failed.
+SIGNOFF_CORES := 8
+signoff_levels := cfr_lane cfr_projection cfr_top
+
+.PHONY: signoff signoff-build signoff-runs signoff-checks
+signoff:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory signoff-build
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-runs || status=1; \
+	  $(MAKE) --no-print-directory signoff-checks || status=1; \
+	  exit $$status
+
+signoff-build:
+	$(MAKE) --no-print-directory gds-lane gds-projection
+	$(MAKE) --no-print-directory views-lane views-projection
+	$(MAKE) --no-print-directory gds-top
+
+# The runs go one after another, as each takes much of the machine's memory and cores.
+signoff-runs:
+	@status=0; for design in $(signoff_levels); do \
+	  signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) --out build/signoff/$$design || status=1; \
+	done; exit $$status
+
+signoff-checks:
+	@mkdir -p build/signoff
+	@status=0; \
+	  python3 model/test_model.py > build/signoff/model.log 2>&1 || { echo "FAIL model"; status=1; }; \
+	  scripts/check_peak_loop.sh > build/signoff/peak_loop.log 2>&1 || { echo "FAIL peak loop"; status=1; }; \
+	  $(MAKE) --no-print-directory floorplan-check || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -48,14 +48,33 @@ export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+# The tree builder spends skew on timing unless it is bounded, and sign-off holds the
+# registers on port paths close to the mean arrival, so skew is bounded at 20 ps.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SCRIPTS_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(SCRIPTS_HOOKS)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Margins in ps, the unit of the libraries.
+export CTS_SKEW_LIMIT = 20
+
+# TIMING REPAIR
+# Margins in ps, the unit of the libraries. Both corners are repaired at every step.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# ROUTING
+# GLOBAL ROUTE
+# Global routing stops on any overflow. Its timing goes to grt_summary.txt.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS_HOOKS)/grt_summary.tcl
+
+# DETAILED ROUTE AND FILL
+# The fill step places filler cells in every gap of the rows. The kit has no metal
+# density rules, so there is no metal fill.
+export USE_FILL = 0
+
+# FINISH
+# The lane's register file has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ROUTER OPTIONS
+include $(PROJECT_DIR)/tools/flow.mk

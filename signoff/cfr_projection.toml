@@ -43,6 +43,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
+# UNREAD INPUTS
+# The four lanes run on one window count, so lane 0's tag stands for all of them.
+[[allow]]
+what = "unread_input"
+names = ["peak1_window", "peak2_window", "peak3_window"]
+reason = "every lane sends the same window tag, and the gather reads lane 0's alone"
+
 # SRAMS
 [[macro]]
 name = "fakeram_256x64"

@@ -1,6 +1,8 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins the leaf net of the register clocked nearest to it, so the
-# SRAM is clocked with the registers that feed and take its data.
+# Each SRAM clock pin gets a buffer of its own, driven from the net that feeds the leaf
+# buffer of the registers clocked nearest to it. The SRAM is then clocked with the
+# registers that feed and take its data, and its pin and wire add no load to their leaf,
+# whose slew would otherwise break the clock pin limit.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -10,6 +12,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend leaves [list $x $y [$clock getNet]]
 }
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst pin
   set iterm [$inst findITerm $pin]
@@ -23,8 +26,24 @@ foreach entry $::sram_clock_pins {
       set best [lindex $leaf 2]
     }
   }
-  $iterm connect $best
-  puts "clock: [$inst getName]/$pin on [$best getName]"
+  set leaf_buffer ""
+  foreach load [$best getITerms] {
+    if {[$load isOutputSignal]} {
+      set leaf_buffer [$load getInst]
+    }
+  }
+  set trunk [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$count]
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "clock: [$inst getName]/$pin on [$buffer getName] beside [$leaf_buffer getName]"
+  incr count
 }
 
 # PORT BUDGETS AFTER THE TREE

@@ -151,14 +151,19 @@ switch $design {
     set lane_width $::env(LANE_WIDTH)
     set lane_height $::env(LANE_HEIGHT)
     set projection_height $::env(PROJECTION_HEIGHT)
-    set east_x [expr {$column + $lane_width + $column}]
     set projection_y [expr {$lane_height + $channel}]
     set north_y [expr {$projection_y + $projection_height + $channel}]
-    place_macro -macro_name [lindex $lanes 0] -location [list $column $north_y] -orientation R0
+
+    # The partitions' pins lie on the 48 nm track grid, and place_macro rounds a column
+    # edge up onto it, which widened the west column and the channel between the lanes to
+    # 8.016 and 8.004 um. Both columns are therefore taken down onto the grid here.
+    set west_x [expr {floor($column / 0.048) * 0.048}]
+    set east_x [expr {floor(($west_x + $lane_width + $column) / 0.048) * 0.048}]
+    place_macro -macro_name [lindex $lanes 0] -location [list $west_x $north_y] -orientation R0
     place_macro -macro_name [lindex $lanes 1] -location [list $east_x $north_y] -orientation R0
-    place_macro -macro_name [lindex $lanes 2] -location [list $column 0] -orientation MX
+    place_macro -macro_name [lindex $lanes 2] -location [list $west_x 0] -orientation MX
     place_macro -macro_name [lindex $lanes 3] -location [list $east_x 0] -orientation MX
-    place_macro -macro_name $projection -location [list $column $projection_y] -orientation R0
+    place_macro -macro_name $projection -location [list $west_x $projection_y] -orientation R0
 
     # PINS
     # The beam stream enters in the middle of the west edge, between the lanes that take

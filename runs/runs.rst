@@ -1,0 +1,97 @@
+Runs
+====
+
+One row for each run that reached a stage past placement. Setup is the worst
+slack at the slow corner in mode ``func``, hold the worst at the fast corner,
+both in ps. The figures come from the sign-off run where the row says so, else
+from the ECO stage's report on extracted parasitics. Overflow is that of
+global routing, which stops on any. DRC counts the router's markers after
+detailed routing and, for sign-off runs, the deck's judged markers as well.
+Cell area leaves out fill, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - 1
+     - lane
+     - 9c4d504
+     - sign-off, FAIL (clock slew)
+     - +38.6
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 4,410
+   * - 2
+     - projection
+     - e1f9fe4
+     - GDS
+     - +21.1
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 4,322
+   * - 3
+     - lane
+     - 4ee95ca
+     - sign-off, OPEN (gatesim, mutants)
+     - +33.4
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 4,329
+   * - 4
+     - projection
+     - e1f9fe4
+     - sign-off, FAIL (pending rows, unread inputs)
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 5
+     - top
+     - 25b7470
+     - GDS
+     - +37.1
+     - 0
+     - +15.5
+     - 0
+     - 18
+     - 1,917
+   * - 6
+     - top
+     - 25b7470
+     - sign-off, FAIL (ir 6.97%, gatesim, levels, scan_in pins)
+     - +39.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 1,974
+   * - 7
+     - top
+     - 8bac9df
+     - GDS (grid and columns revised, no whole run)
+     - +25.9
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 1,900
+
+Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
+(runs 5 to 7).
