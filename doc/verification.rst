@@ -102,3 +102,29 @@ of ours checks them from the bench's known start. Sign-off's gate simulation
 starts the other levels' RTL from random state, in which the invariants are
 broken for the few cycles before the partitions' pipelined reset arrives, so
 it runs without them.
+
+Surviving mutants
+-----------------
+
+The top's draw catches 24 of 30 mutants over all modules and 18 of 20 in
+control logic, above the bars. Each of its six survivors was built into a
+copy of the RTL and run against the ten runs and eight stress runs with
+random resets, and five were compared with the original module by a formal
+proof under the design's own timing facts (tokens at least four cycles apart,
+a reset of at least five cycles). None can change an output.
+
+- An idle generator's coefficient of 256 instead of 0 is only ever
+  multiplied by a zero sample, because a hit reloads it first.
+- A coefficient-queue entry that is not retired when armed is retired by the
+  next arming, before its slot is written again.
+- Lane 2's window count one ahead after reset is never read, because the
+  projection partition takes the window tag of lane 0.
+- Lane 0's arming window loaded between tokens takes the value it held at the
+  last token.
+- A generator's first-cycle flag set by reset makes products that no valid
+  delayed sample takes, as the delay line holds none for 61 slots.
+- Lane 3's previous power loaded in every cycle differs only at slot 0 after
+  reset, which can never be a candidate.
+
+The lane's and the projection partition's draws catch 24 and 23 of 30, below
+the bar of 26, and stand open in the sign-off pending list.

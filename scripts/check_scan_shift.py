@@ -428,7 +428,11 @@ def main():
     for entry in arguments.netlist:
         module, _, path = entry.partition("=")
         netlists[module] = os.path.abspath(path)
-    for path in netlists.values():
+    # A partition needs its own netlist, the top every level's.
+    needed = set()
+    for level in levels:
+        needed |= set(netlists) if level == "top" else {LEVELS[level]["module"]}
+    for path in (netlists[module] for module in sorted(needed)):
         if not os.path.isfile(path):
             print("scan shift: FAIL, %s is missing" % path)
             return 1
