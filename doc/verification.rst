@@ -106,7 +106,7 @@ it runs without them.
 Surviving mutants
 -----------------
 
-The top's draw catches 24 of 30 mutants over all modules and 18 of 20 in
+The top's draw catches 27 of 30 mutants over all modules and 17 of 20 in
 control logic, above the bars. Each of its six survivors was built into a
 copy of the RTL and run against the ten runs and eight stress runs with
 random resets, and five were compared with the original module by a formal
