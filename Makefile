@@ -23,7 +23,7 @@ macros_lane := fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32
 macros_projection := fakeram_256x64
 macros_top :=
 blackboxes_top := cfr_lane cfr_projection
-rejoin_top := u_lane0.scan_in=scan_in
+rejoin_top :=
 
 # RTL
 # Each level reads the files that its design description lists, unless FILES_level is given.

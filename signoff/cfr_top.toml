@@ -16,9 +16,9 @@ sdc = ["constraints/cfr_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, and the top's own chains end at lane 0's scan inputs"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
 # POWER
 # The bump array: a bump on every fourth M9 strap of each rail, 43.2 um apart across and

@@ -16,6 +16,7 @@ set total [llength $flops]
 puts "scan: $total scan flip-flops in $chain_count chains"
 
 # STITCHING
+set scan_en_low "NULL"
 # ASAP7's scan flip-flop gives only QN, so each chain inverts at every stage.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $total / $chain_count}]
@@ -45,9 +46,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
+  # The partitions' chains take the top's chain only in shift. With scan_en low they keep
+  # scan_in, as the RTL connects them, so that the stitched netlist stays equivalent to it.
   if {[llength $partition_pins]} {
+    lassign [[lindex $partition_pins 0] getAvgXY] found pin_x pin_y
+    if {$scan_en_low eq "NULL"} {
+      set scan_en_net [[$block findBTerm scan_en] getNet]
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] scan_en_low_inv]
+      set scan_en_low [odb::dbNet_create $block scan_en_low]
+      [$inverter findITerm A] connect $scan_en_net
+      [$inverter findITerm Y] connect $scan_en_low
+      $inverter setLocation $pin_x $pin_y
+      $inverter setPlacementStatus PLACED
+    }
+    set select [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_R] "scan_select_$chain"]
+    set partition_net [odb::dbNet_create $block "scan_partition_in\[$chain\]"]
+    [$select findITerm A1] connect $scan_en_net
+    [$select findITerm A2] connect $net
+    [$select findITerm B1] connect $scan_en_low
+    [$select findITerm B2] connect [$scan_in getNet]
+    [$select findITerm Y] connect $partition_net
+    $select setLocation $pin_x $pin_y
+    $select setPlacementStatus PLACED
     foreach iterm $partition_pins {
-      $iterm connect $net
+      $iterm connect $partition_net
     }
     puts "scan: chain $chain has [llength $band] flip-flops ahead of the partitions"
     continue
