@@ -142,6 +142,11 @@ def trace_level(path, partition_masters, module=None):
                             output = pin_net.get((inst, "Y"))
                             if output is not None:
                                 further.append((output, inversions + master.startswith("INV")))
+                        elif master.startswith("AO22") and pin == "A2":
+                            # the top's select gate ahead of a partition, which passes A2 in shift
+                            output = pin_net.get((inst, "Y"))
+                            if output is not None:
+                                further.append((output, inversions))
                 frontier = further
                 if not frontier:
                     break
