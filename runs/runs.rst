@@ -92,6 +92,25 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,900
+   * - 8
+     - top
+     - 2757ca0
+     - GDS, with ``--only equiv,rtl`` and ``--only power,ir`` (no whole run)
+     - +19.2
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - n/m
+
+Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
+that the partitions take the top's chain only with scan_en high. Setup fell
+from +25.9 to +19.2 ps at the slow corner, still met. Equivalence and the RTL
+check passed at the top in an ``--only equiv,rtl`` run, and the project's scan
+shift check passed every chain of the top with its partitions. Cell area was
+not measured for this run (n/m). The power and IR run alone read 1.82% drop
+on VDD and 1.79% on VSS, with the partitions' powers from their last whole
+runs. None of this is a sign-off.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7).
