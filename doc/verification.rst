@@ -128,3 +128,16 @@ a reset of at least five cycles). None can change an output.
 
 The lane's and the projection partition's draws catch 24 and 23 of 30, below
 the bar of 26, and stand open in the sign-off pending list.
+
+The partitions' draws were answered with new situations in five runs
+(set_change, matrix_rewrite, full_scale, reset_packet and threshold_crest),
+each with its own assertion in the case generator. In mutation-only runs
+(``--only mutants``, no sign-off) the lane's draw then caught 26 of 30 and
+18 of 20 in control logic, and the projection partition's 29 of 30 and 19 of
+20. The lane's remaining survivors are reasoned equivalent at the ports
+under the specification's timing (threshold reset value, beam-out clock gate,
+beam-out configuration reset, strobe delay reset, and the idle generator
+coefficient, which a formal check outside the project's flow also showed
+equal). The pulse table's always-pending write differs only before the first
+write or for a write cut by reset, which the specification does not define.
+These reasons come from reading the RTL and are not proofs.

@@ -472,14 +472,15 @@ def run_radio_rate():
 def run_set_change():
     case = Case("set_change", 3, "R5, R8, R9")
     rng = case.rng
+    # sets 5 and 13 differ only in bit 3, so their matrix words share every other address bit
     set5 = BeamSet(5, SET_A)
-    set9 = BeamSet(9, SET_B)
+    set13 = BeamSet(13, SET_B)
     wide, _, _ = pulses()
-    timeline = configuration([set5, set9], wide)
+    timeline = configuration([set5, set13], wide)
     window_pad(timeline)
 
     count = 320
-    sets = [set5 if n < 100 or n >= 200 else set9 for n in range(count)]
+    sets = [set5 if n < 100 or n >= 200 else set13 for n in range(count)]
     signal = Signal(rng, sets, 2400)
     for n, antenna, magnitude in ((88, 1, 15000), (109, 6, 13500), (190, 0, 14000), (212, 4, 15500)):
         signal.crest(n, antenna, magnitude)
@@ -524,6 +525,13 @@ def run_set_change():
         and records[3].index != records[4].index and records[3].scaled.excess == records[4].scaled.excess \
         and projection.reference == 3
     case.expect(tie, "equal excess on antennas 3 and 4 at two instants picks antenna 3")
+    for beam_set in (set5, set13):
+        own = [p for p in result.core.projections if p.set == beam_set.number]
+        matrices = beam_set.p_matrix, beam_set.w_matrix
+        case.expect(own and all(p.c == model.project(*matrices, p.excess)[1] for p in own),
+                    "%d set-%d projections use their own matrices" % (len(own), beam_set.number))
+    case.expect(set5.p_matrix != set13.p_matrix and set5.number ^ set13.number == 8,
+                "sets 5 and 13 hold different matrices at addresses that differ only in bit 3 of the set")
     return case
 
 
@@ -584,6 +592,22 @@ def run_matrix_rewrite():
     for n in (12, 37, 60):
         signal_c.crest(n, rng.randrange(ANTENNAS), rng.uniform(13000, 15500))
     timeline += timeline_samples(signal_c.quantized(), [back] * part_c)
+
+    # W rows rewritten inside an even window with its own peak, then a peak in the next window
+    # The quiet lead lets both generators finish, so that neither peak's coefficients are dropped.
+    window_pad(timeline)
+    turn = BeamSet(5, SET_C)
+    rows = packet(4, 5 << 4, turn.matrix_words("W")[:3])
+    near = Signal(rng, [back] * 100, 2400)
+    near.crest(72, 3, 12000)
+    near.crest(79, 2, 14000)
+    near_beats = timeline_samples(near.quantized(), [back] * 100)
+    timeline += near_beats[:64]
+    if ((len(timeline) + 1) // WINDOW) % 2 == 0:
+        timeline += [None] * WINDOW
+    timeline += near_beats[64:71] + rows[:1]
+    rows_window = (len(timeline) + 1) // WINDOW
+    timeline += near_beats[71:74] + rows[1:] + near_beats[74:]
     case.place(timeline)
     result = case.simulate()
     core = result.core
@@ -614,9 +638,29 @@ def run_matrix_rewrite():
     middle = [p for p in core.projections if last_window_a < p.window < window and p.set == 5]
     case.expect(middle and all(p.c == model.project(new5.p_matrix, new5.w_matrix, p.excess)[1] for p in middle),
                 "%d set-5 projections between the rewrites use the first rewrite" % len(middle))
-    later = [p for p in core.projections if p.window > window + 4 and p.set == 5]
+    later = [p for p in core.projections if window + 4 < p.window < rows_window and p.set == 5]
     case.expect(later and all(p.c == model.project(back.p_matrix, back.w_matrix, p.excess)[1] for p in later),
                 "%d later set-5 projections use the rewritten matrices" % len(later))
+
+    turned = [list(row) for row in back.w_matrix]
+    turned[0] = list(turn.w_matrix[0])
+    turned[1][0:2] = turn.w_matrix[1][0:2]
+    writes = [write for write in core.matrix_writes if write.window == rows_window]
+    numbers = [core.matrix_writes.index(write) for write in writes]
+    own = projection_of(result, 0, rows_window)
+    case.expect(rows_window % 2 == 0 and len(writes) == 3 and own is not None
+                and all(record is None for record in own.records[4:]),
+                "window %d (even) peaks on antennas 0 to 3 alone and holds three W writes" % rows_window)
+    case.expect(own.c == model.project(back.p_matrix, back.w_matrix, own.excess)[1]
+                and own.c != model.project(back.p_matrix, turned, own.excess)[1],
+                "window %d is projected without the W rows written in its own slots" % rows_window)
+    following = projection_of(result, 0, rows_window + 1)
+    case.expect(following is not None and following.set == 5
+                and following.c == model.project(back.p_matrix, turned, following.excess)[1]
+                and following.c != model.project(back.p_matrix, back.w_matrix, following.excess)[1],
+                "window %d is projected with them" % (rows_window + 1))
+    case.expect(any(number % MATRIX_QUEUE == 10 for number in numbers),
+                "writes %s since reset, so one of them takes queue entry 10" % numbers)
     return case
 
 
@@ -724,13 +768,17 @@ def run_full_scale():
     w_full = [[full[(k + 2 * j) % 4] for j in range(BEAMS)] for k in range(ANTENNAS)]
     set20 = BeamSet(20, weights=weights, p_matrix=p_full, w_matrix=w_full)
     set21 = BeamSet(21, SET_B)
+    # Set 22 takes c[k] as b[0] times -32767/32768, so a saturated b[0] puts c just above -32768.
+    p_edge = [[(32767, 0) if j == 0 else (0, 0) for _ in range(ANTENNAS)] for j in range(BEAMS)]
+    w_edge = [[(-32767, 0) if j == 0 else (0, 0) for j in range(BEAMS)] for _ in range(ANTENNAS)]
+    set22 = BeamSet(22, weights=weights, p_matrix=p_edge, w_matrix=w_edge)
     table = sinc_pulse(0.45, floor=(31, -32768))
     thresholds = (100, 30000, 20000, 46000, 0, 12000, 32767, 40000)
-    timeline = configuration([set20, set21], table, select=3, thresholds=thresholds)
+    timeline = configuration([set20, set21, set22], table, select=3, thresholds=thresholds)
     window_pad(timeline)
 
-    count = 360
-    sets = [set20 if n < 180 else set21 for n in range(count)]
+    count = 480
+    sets = [set20 if n < 180 else set21 if n < 360 else set22 for n in range(count)]
     beams = []
     values = (32767, -32768)
     for n in range(count):
@@ -755,6 +803,9 @@ def run_full_scale():
     case.expect(core.largest_magnitude == 46340, "peak magnitude reaches %d" % core.largest_magnitude)
     zero = [peak for peak in core.peaks if peak.threshold == 0]
     case.expect(zero, "%d peaks over a zero threshold" % len(zero))
+    edge = [arm for arm in core.arms
+            if arm["generator"] is not None and -32767 <= arm["pulse"].coefficient[0] <= -32765]
+    case.expect(edge, "%d armed coefficients with I one to three above -32768" % len(edge))
     return case
 
 
@@ -887,11 +938,33 @@ def run_reset_packet():
     for n, antenna in ((20, 1), (55, 6), (85, 3), (120, 4), (150, 5), (180, 2)):
         signal.crest(n, antenna, rng.uniform(12000, 15000))
     timeline += timeline_samples(signal.quantized(), sets)
-    case.place(timeline, waiting=True)
+    end = case.place(timeline, waiting=True)
+    first = case.base
+
+    # second reset
+    # It comes once every sample has left, midway between two windows' records, and after a window with a
+    # tag of 0 to 7, so that the projection partition's last tag lies just behind window 0.
+    drained = end + DELAY + 16
+    decision = -(-drained // WINDOW) * WINDOW
+    while (decision // WINDOW - 2) % 16 > 7:
+        decision += WINDOW
+    reset_cycle = first + SLOT_CYCLES * decision + 22
+    case.reset(reset_cycle, 2)
+
+    # thresholds, a peak and a P write of its own set inside the first window after the reset
+    after = Signal(rng, [set5] * 80, 3000)
+    crest_antenna = rng.randrange(ANTENNAS)
+    after.crest(1, crest_antenna, 14000)
+    after_beats = timeline_samples(after.quantized(), [set5] * 80)
+    turn = BeamSet(5, SET_C)
+    address = crest_antenna << 1
+    opening = packet(2, 0, [10000, 10000], broadcast=True) + after_beats[:2] + \
+        packet(3, (5 << 4) | address, [turn.matrix_words("P")[address]]) + \
+        packet(2, 2, [1], broadcast=True) + after_beats[2:]
+    case.place(opening, waiting=True)
     result = case.simulate()
     core = result.core
 
-    first = case.base
     case.expect(result.accepts[case.beats.index(rest[0])] == first,
                 "the rest of the cut packet is offered from the first cycle after reset")
     dropped = [token for token in result.tokens if token["segment"] == 1 and token.get("kind") == "dropped"]
@@ -909,6 +982,29 @@ def run_reset_packet():
     case.expect(thresholds <= {9000, 9500} and thresholds,
                 "the header that cuts the weight packet writes lane 2's thresholds %s" % sorted(thresholds))
     case.expect(later9, "%d set-9 projections use lane 2's weights after the cut" % len(later9))
+
+    records_cycles = 40                 # decision token issued to the window's last record in the partition
+    held = reset_cycle + 3              # first cycle with the projection partition in reset
+    decisions = [(token["slot"] // WINDOW - 1, token["cycle"] + records_cycles) for token in result.tokens
+                 if token["segment"] == 1 and token["slot"] and token["slot"] % WINDOW == 0]
+    gathered = [window for window, arrival in decisions if arrival <= held - 8]
+    case.expect(gathered[-1] % 16 <= 7 and all(arrival >= held + 8 for window, arrival in decisions
+                                                if window > gathered[-1]),
+                "the second reset keeps 8 cycles or more from the records of windows %d (tag %d) and %d"
+                % (gathered[-1], gathered[-1] % 16, gathered[-1] + 1))
+    opened = projection_of(result, 2, 0)
+    turned = [list(row) for row in set5.p_matrix]
+    turned[0][crest_antenna] = turn.p_matrix[0][crest_antenna]
+    turned[1][crest_antenna] = turn.p_matrix[1][crest_antenna]
+    writes = [write for write in core.matrix_writes if write.segment == 2]
+    case.expect(opened is not None and opened.set == 5 and len(writes) == 1 and writes[0].window == 0
+                and opened.c == model.project(set5.p_matrix, set5.w_matrix, opened.excess)[1]
+                and opened.c != model.project(turned, set5.w_matrix, opened.excess)[1],
+                "window 0 after the second reset peaks in slot %d and is projected without the P write in "
+                "slot %d" % (opened.records[opened.reference].slot if opened else -1, writes[0].slot))
+    armed = [arm for arm in core.arms
+             if arm["segment"] == 2 and arm["window"] == 0 and arm["generator"] is not None]
+    case.expect(len(armed) == ANTENNAS, "its coefficients are armed with pulse 1, selected after the write")
     return case
 
 
@@ -956,6 +1052,24 @@ def run_threshold_crest():
     tail = Signal(rng, [set5] * 60, 1500)
     tail.crest(0, 2, 14500)
     timeline += timeline_samples(tail.quantized(), [set5] * 60)
+
+    # thresholds of each antenna apart, over a quiet signal
+    timeline += register_packets([15000, 1000, 40000, 40000, 14994, 40000, 10000, 40000], 1)
+    window_pad(timeline)
+    calm = Signal(rng, [set5] * 160, 250)
+    # a magnitude of 3000 on antenna 1, normalized by a shift of four
+    calm.crest(17, 1, 3000, phase=0.0)
+    calm.tune(17, 1, (3000, 0))
+    # equal excess of 1390 on antennas 0 and 4 at two instants of one window, at magnitudes 16390 and 16384
+    calm.crest(57, 0, 16390, phase=0.0)
+    calm.tune(57, 0, (16390, 0))
+    calm.crest(60, 4, 16384, phase=0.0)
+    calm.tune(60, 4, (16384, 0))
+    # antenna 6 beats the earlier record of antenna 4 in group 1, at another instant
+    calm.crest(97, 4, 16000)
+    calm.crest(100, 6, 15500)
+    calm_beats = timeline_samples(calm.quantized(), [set5] * 160)
+    timeline += calm_beats[:40] + threshold_packet(1, 40000) + calm_beats[40:]
     case.place(timeline)
     result = case.simulate()
     core = result.core
@@ -1002,6 +1116,32 @@ def run_threshold_crest():
     case.expect(late and all(pulse.first_offset > 0 for pulse in late) and late_slot % WINDOW == 0,
                 "the peak after %d configuration slots starts late at offset %d"
                 % (len(rewrite), late[0].first_offset if late else -1))
+
+    def calm_projection(n):
+        info = result.samples[case.beats.index(calm_beats[n])]
+        projection = projection_of(result, 0, info["slot"] // WINDOW)
+        armed = [arm for arm in core.arms if projection is not None and arm["window"] == projection.window
+                 and arm["generator"] is not None]
+        return info, projection, len(armed) == ANTENNAS
+
+    info, projection, armed = calm_projection(17)
+    record = projection.records[1] if projection else None
+    case.expect(armed and projection.reference == 1 and record.index == info["index"]
+                and record.scaled.magnitude == 3000 and record.threshold == 1000,
+                "magnitude 3000 over threshold 1000 on antenna 1 is projected and armed")
+    info, projection, armed = calm_projection(57)
+    records = projection.records if projection else [None] * ANTENNAS
+    case.expect(armed and records[0] is not None and records[4] is not None
+                and records[0].index == info["index"] and records[4].index != info["index"]
+                and records[0].scaled.magnitude == 16390 and records[4].scaled.magnitude == 16384
+                and records[0].scaled.excess == records[4].scaled.excess == 1390 and projection.reference == 0,
+                "equal excess of 1390 at magnitudes 16390 and 16384 on antennas 0 and 4 picks antenna 0")
+    info, projection, armed = calm_projection(100)
+    records = projection.records if projection else [None] * ANTENNAS
+    case.expect(armed and all(record is None for record in records[:4]) and records[4] is not None
+                and records[6] is not None and records[4].index != records[6].index == info["index"]
+                and projection.reference == 6,
+                "antenna 6 at another instant beats the earlier record of antenna 4 in group 1")
     return case
 
 
