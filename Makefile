@@ -60,7 +60,9 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
-orfs = env -u MAKEFILES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
+# The flow runs with -j1: the steps named on one command line must run in turn, also
+# when this make runs with -j.
+orfs = env -u MAKEFILES $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(PNR_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' $(if $(filter top,$(1)),VIEW_LIBS_SLOW='$(abspath $(call view_libs_top,slow))' \
   VIEW_LIBS_FAST='$(abspath $(call view_libs_top,fast))' VIEW_LEFS='$(abspath $(view_lefs_top))' \
