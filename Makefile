@@ -297,6 +297,7 @@ signoff-build:
 	$(MAKE) --no-print-directory gds-lane gds-projection
 	$(MAKE) --no-print-directory views-lane views-projection
 	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.v)
 
 # The runs go one after another, as each takes much of the machine's memory and cores.
 signoff-runs:
@@ -311,6 +312,8 @@ signoff-checks:
 	  scripts/check_peak_loop.sh > build/signoff/peak_loop.log 2>&1 || { echo "FAIL peak loop"; status=1; }; \
 	  $(MAKE) --no-print-directory floorplan-check || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory flat-timing flat-timing-bad-input || status=1; \
+	  $(MAKE) --no-print-directory clock-tree clock-tree-bad-input || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION

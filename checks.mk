@@ -79,3 +79,26 @@ flat-timing:
 .PHONY: flat-timing-bad-input
 flat-timing-bad-input:
 	@$(call refuses,scripts/check_flat_timing.py tests/cases/flat_timing_bad.txt,flat timing)
+
+# CLOCK TREES
+# Skew and insertion delay of every level at the slow and fast corners, from the sign-off
+# runs' netlists and parasitics; the top is read flat. It fails on a clock pin that no
+# clock reaches.
+.PHONY: clock-tree clock-tree-bad-input
+clock_tree = LEVEL=$(1) CORNER=$(2) LIBS='$(call flat_libs,'$(2)')' SIGNOFF_DIR=build/signoff REPORT_FILE=$(3) \
+  sta -no_splash -threads 4 -exit scripts/clock_tree.tcl > $(3:.txt=.log) 2>&1
+
+clock-tree:
+	@mkdir -p $(CHECKS_BUILD)/clock_tree
+	@status=0; for level in cfr_lane cfr_projection cfr_top; do for corner in SS FF; do \
+	  $(call clock_tree,$$level,$$corner,$(CHECKS_BUILD)/clock_tree/$$level\_$$corner.txt) || \
+	    { echo "clock tree: $$level $$corner failed"; status=1; }; \
+	  grep -v '^# level' $(CHECKS_BUILD)/clock_tree/$$level\_$$corner.txt; \
+	done; done > $(CHECKS_BUILD)/clock_tree/summary.txt; cat $(CHECKS_BUILD)/clock_tree/summary.txt; exit $$status
+
+# The lane's final netlist with one register's clock pin tied low.
+clock-tree-bad-input:
+	@mkdir -p $(CHECKS_BUILD)/clock_tree_bad
+	@sed '0,/\.CLK(clknet_[a-z0-9_]*)/s//.CLK(1'"'"'b0)/' build/signoff/cfr_lane/layout/final.v > $(CHECKS_BUILD)/clock_tree_bad/final.v
+	@$(call refuses,NETLIST=$(CHECKS_BUILD)/clock_tree_bad/final.v $(call clock_tree,cfr_lane,SS,$(CHECKS_BUILD)/clock_tree_bad/cfr_lane_SS.txt),clock tree)
+	@grep -A1 '^# unclocked' $(CHECKS_BUILD)/clock_tree_bad/cfr_lane_SS.txt
