@@ -102,6 +102,46 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - n/m
+   * - 9
+     - lane
+     - eb30711
+     - sign-off, PASS
+     - +33.4
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 4,329
+   * - 10
+     - projection
+     - eb30711
+     - sign-off, FAIL (two pending rows under checks that passed)
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 11
+     - projection
+     - eb30711
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 12
+     - top
+     - eb30711
+     - sign-off, PASS
+     - +16.8
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 1,900
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -112,5 +152,8 @@ not measured for this run (n/m). The power and IR run alone read 1.82% drop
 on VDD and 1.79% on VSS, with the partitions' powers from their last whole
 runs. None of this is a sign-off.
 
+Runs 9 to 12 are whole sign-off runs with ``--record`` on every level,
+rebuilt from the committed files at commit e1ea627; each level passed.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
-(runs 5 to 7).
+(runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12).
