@@ -131,10 +131,10 @@ We time the top flat with its five partitions, from the final netlists and
 the parasitics that the sign-off runs extracted (each partition's read under
 its instance path), with the top's SDC of each mode and the clock trees
 propagated (``make flat-timing``, ``scripts/flat_timing.tcl``). Setup is taken
-at SS and hold at FF. The runs used the routed lane of commit 4ee95ca, the
-routed projection partition of commit e1f9fe4 and the routed top of commit
-25b7470. The credit return runs inside the top and is timed by the top's own
-sign-off run.
+at SS and hold at FF. The figures come from the sign-off runs 9, 11 and 12
+(``runs/signoff_runs.rst``), on the layouts rebuilt at commit e1ea627 from the
+RTL of commit eb30711. The credit return runs inside the top and is timed by
+the top's own sign-off run.
 
 .. list-table:: Slack in ps
    :header-rows: 1
@@ -145,49 +145,49 @@ sign-off run.
      - setup, ``shift``
      - hold, ``shift``
    * - beat bus, west column to lanes 0 and 2
-     - 295.2
-     - 88.1
-     - 9295.2
-     - 117.5
+     - 358.4
+     - 91.6
+     - 9359.7
+     - 135.8
    * - beat bus, lane to lane
-     - 404.8
-     - 102.1
-     - 9435.8
-     - 109.9
+     - 397.5
+     - 98.5
+     - 9397.5
+     - 106.1
    * - antenna chain, lane to lane
-     - 582.6
-     - 66.4
+     - 580.3
+     - 62.8
      - none
      - none
    * - antenna chain, lanes 1 and 3 to the east column
-     - 220.4
-     - 45.3
-     - 9220.4
-     - 117.1
+     - 179.7
+     - 37.5
+     - 9179.7
+     - 121.9
    * - peak
-     - 550.3
-     - 66.0
-     - 9550.3
-     - 66.0
+     - 551.1
+     - 64.2
+     - 9551.1
+     - 64.2
    * - coefficient
-     - 455.5
-     - 72.3
-     - 9455.5
-     - 72.3
+     - 482.0
+     - 71.3
+     - 9482.0
+     - 71.3
    * - matrix writes
-     - 459.0
-     - 85.7
-     - 9618.0
-     - 85.7
+     - 463.7
+     - 77.8
+     - 9587.1
+     - 88.9
    * - whole flat design
      - 24.0
-     - 12.2
-     - 7531.5
+     - 14.9
+     - 7524.5
      - 15.3
 
 In mode ``shift`` the antenna chain between lanes has no timed path, because
 every register behind those pins is a scan flip-flop whose chain input
 ``scan_en`` selects. The closest margins are the antenna chain into the east
-column (setup +220.4 ps, hold +45.3 ps), and the whole design's worst is a
-projection SRAM read register to its first partial product (setup +24.0 ps)
-and a hold of +12.2 ps at FF.
+column (setup +179.7 ps, hold +37.5 ps). The whole design's worst setup is
++24.0 ps at SS and its worst hold +14.9 ps at FF, both inside the partitions,
+as in their own runs.
