@@ -8,6 +8,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIMIT_UM = 8.0
 PARTITIONS = {"cfr_lane": "lane", "cfr_projection": "projection"}
+# The outlines frozen with the RTL (README, RTL freeze), width by height in um.
+FROZEN_UM = {"cfr_lane": (102.06, 102.06), "cfr_projection": (212.112, 61.29), "cfr_top": (228.042, 281.07)}
 
 
 def read_outline(text, path):
@@ -52,6 +54,11 @@ def main():
         if not ok:
             failures.append(text)
 
+    def judge_frozen(level, width, height):
+        frozen = FROZEN_UM[level]
+        judge(abs(width - frozen[0]) < 1e-6 and abs(height - frozen[1]) < 1e-6,
+              "%s outline is %.3f x %.3f um (frozen at %.3f x %.3f)" % (level, width, height, frozen[0], frozen[1]))
+
     # OUTLINES
     # Every level's outline is a rectangle.
     try:
@@ -66,6 +73,9 @@ def main():
             judge(rectangle(points) is not None, "%s outline is %s" % (master, "a rectangle" if rectangle(points)
                                                                          else "%d corners" % len(points)))
             sizes[master] = macro_size(os.path.join(ROOT, "build", "flow", level, "views", master + ".lef"), master)
+            box = rectangle(points)
+            if box is not None:
+                judge_frozen(master, (box[2] - box[0]) / units, (box[3] - box[1]) / units)
     except (OSError, ValueError, AttributeError) as error:
         print("FAIL %s" % error)
         print("channels: FAIL")
@@ -76,6 +86,7 @@ def main():
         print("channels: FAIL")
         return 1
     die = tuple(value / units for value in die)
+    judge_frozen("cfr_top", die[2] - die[0], die[3] - die[1])
 
     # PARTITION BOXES
     boxes = {}
