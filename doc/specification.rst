@@ -476,3 +476,12 @@ every lane's south edge faces the projection partition. Lanes route on M1 to
 M6, the top on M1 to M7, and M8 and M9 carry power. The outlines follow from
 56% utilization and are frozen at RTL freeze. The port budgets are in the
 port budget note.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb30711. The frozen outlines are rectangles: the
+lane partition 102.06 x 102.06 um, the projection partition 212.112 x 61.29
+um, and the die 228.042 x 281.07 um (64,096 um2), as the whole sign-off runs
+9, 11 and 12 measured them. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test.

@@ -64,10 +64,10 @@ At most twelve runs, under 40 seconds together in Verilator.
      - samples at 245.76 MS/s, a 64-word packet between two samples, a stream that stops and resumes
      - R1
    * - ``set_change``
-     - set changes with peaks within 32 samples before and after, peaks at two instants of one window
+     - set changes with peaks within 32 samples before and after, peaks at two instants of one window; sets 5 and 13, whose matrix words differ only in address bit 3
      - R5, R8, R9
    * - ``matrix_rewrite``
-     - a set's matrices rewritten right after its last window, and inside a window whose peak is before the write
+     - a set's matrices rewritten right after its last window, and inside a window whose peak is before the write; W rows rewritten inside an even window with its own peak, then a peak in the next window
      - R7, second review case 3
    * - ``backpressure``
      - random source gaps and random ``ant_ready``
@@ -76,16 +76,16 @@ At most twelve runs, under 40 seconds together in Verilator.
      - ``PULSE_GENERATORS`` peak windows per 64 samples, then one more
      - R6, R11
    * - ``full_scale``
-     - full-scale beams and saturating weights
+     - full-scale beams and saturating weights; a coefficient just above -32768 after saturation
      - saturation and rounding
    * - ``reset_traffic``
      - reset in mid-traffic, a beat offered in the first cycle after reset
      - R2, R3
    * - ``reset_packet``
-     - reset in mid-packet and the rest of the cut packet, a packet cut by ``beam_first``
+     - reset in mid-packet and the rest of the cut packet, a packet cut by ``beam_first``; a second reset between two windows' records, then thresholds, a peak and a matrix write inside the first window after it
      - R4
    * - ``threshold_crest``
-     - a threshold raised while a candidate waits, crests across window boundaries, a late start after configuration slots
+     - a threshold raised while a candidate waits, crests across window boundaries, a late start after configuration slots; each antenna's threshold apart, equal excesses on two antennas at two instants of one window
      - second review cases 1 and 4
 
 The peak-loop monitor (``tb/cfr_peak_loop_monitor.sv``) is bound to the
@@ -126,18 +126,51 @@ a reset of at least five cycles). None can change an output.
 - Lane 3's previous power loaded in every cycle differs only at slot 0 after
   reset, which can never be a candidate.
 
-The lane's and the projection partition's draws catch 24 and 23 of 30, below
-the bar of 26, and stand open in the sign-off pending list.
-
 The partitions' draws were answered with new situations in five runs
 (set_change, matrix_rewrite, full_scale, reset_packet and threshold_crest),
-each with its own assertion in the case generator. In mutation-only runs
-(``--only mutants``, no sign-off) the lane's draw then caught 26 of 30 and
-18 of 20 in control logic, and the projection partition's 29 of 30 and 19 of
-20. The lane's remaining survivors are reasoned equivalent at the ports
-under the specification's timing (threshold reset value, beam-out clock gate,
-beam-out configuration reset, strobe delay reset, and the idle generator
-coefficient, which a formal check outside the project's flow also showed
-equal). The pulse table's always-pending write differs only before the first
-write or for a write cut by reset, which the specification does not define.
-These reasons come from reading the RTL and are not proofs.
+each with its own assertion in the case generator. Their first draws had
+caught 24 and 23 of 30. In the whole sign-off runs 9, 11 and 12 the draws
+caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, of 30
+     - control logic, of 20
+     - bars
+   * - lane (run 9)
+     - 26
+     - 18
+     - 26 and 14
+   * - projection partition (run 11)
+     - 29
+     - 19
+     - 26 and 14
+   * - top (run 12)
+     - 27
+     - 17
+     - 26 and 14
+
+Run 12 left the six survivors of the top's draw discussed above: an idle
+generator's coefficient bit, a coefficient-queue entry not retired when
+armed, lane 2's second-record flag set by reset (its window count one ahead),
+lane 0's arming window loaded between tokens, a generator's first-cycle flag
+set by reset, and lane 3's previous power loaded in every cycle.
+
+The lane's survivors in run 9 are reasoned equivalent at the ports under the
+specification's timing: the threshold's reset value, the beam-out clock gate
+held on by reset, the beam-out configuration's reset, the strobe delay's
+reset, and the idle generator's coefficient, which a formal check outside the project's
+flow also showed equal. The pulse table's always-pending write differs only
+before the first write or for a write cut by reset, which the specification
+does not define. These reasons come from reading the RTL and are not proofs.
+
+The projection partition's survivors in run 11 are the window-full flag
+with antenna 1's collected bit stuck at 1, and the matrix queue's distance
+test stuck at 0. Lane 0 takes each sample from the beat bus before lanes 1
+and 3 do, so its records never come last in a window, and the flag rises in
+the same cycle either way. The distance test only makes a projection wait
+for a queued write of a later window, which legal traffic never leaves in
+the queue (README, known weaknesses). Both reasons come from reading the RTL
+and are not proofs.
