@@ -34,7 +34,7 @@ check model python3 model/test_model.py
 check cases cases_current
 
 # FUNCTION
-check bench signoff run signoff/cfr_top.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+check bench signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 check peak_loop scripts/check_peak_loop.sh
 check peak_loop_bad_input refuses scripts/check_peak_loop.sh tests/cases/peak_loop_bad.log
 
