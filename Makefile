@@ -254,14 +254,25 @@ check_lefs = $(kit_lefs) $(foreach macro,$(macros_$(1)),$(PLATFORM_DIR)/lef/$(ma
 
 define check_rules
 floorplan-check-$(1): $(BUILD)/$(1)/placed.def
-	@LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def CONFIG_FILES='flow/common.mk flow/$(top_$(1))/config.mk $(FLOORPLAN_CHECK_CONFIG)' \
-	  LEF_FILES='$(call check_lefs,$(1))' openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/floorplan_check.log 2>&1; \
+	@LEVEL=$(1) DEF_FILE=$(or $(FLOORPLAN_CHECK_DEF),$(BUILD)/$(1)/placed.def) CONFIG_FILES='flow/common.mk flow/$(top_$(1))/config.mk $(FLOORPLAN_CHECK_CONFIG)' \
+	  LEF_FILES='$(call check_lefs,$(1))' $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/floorplan_check.log 2>&1; \
 	  status=$$$$?; grep -E '^(ok|FAIL|floorplan check)' $(BUILD)/$(1)/floorplan_check.log; exit $$$$status
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+
+# The top's placed layout with chain 0's end and scan_in swapped on the select gate ahead
+# of the partitions, so that the chain ends on the gate's scan_in side.
+.PHONY: floorplan-bad-input-top
+floorplan-bad-input-top: $(BUILD)/top/placed.def
+	@mkdir -p build/checks/floorplan_bad_top
+	@sed -e 's/( scan_select_0 A2 )/( scan_select_0 SWAP )/' -e 's/( scan_select_0 B2 )/( scan_select_0 A2 )/' \
+	  -e 's/( scan_select_0 SWAP )/( scan_select_0 B2 )/' $(BUILD)/top/placed.def > build/checks/floorplan_bad_top/placed.def
+	@$(call refuses,$(MAKE) --no-print-directory floorplan-check-top FLOORPLAN_CHECK_DEF=build/checks/floorplan_bad_top/placed.def \
+	  > build/checks/floorplan_bad_top/check.log 2>&1,floorplan (top select gate))
+	@grep '^FAIL' build/checks/floorplan_bad_top/check.log
 
 # PICTURES
 # A small picture of each routed level for the documents, drawn from its final DEF. The
@@ -310,7 +321,7 @@ signoff-checks:
 	@status=0; \
 	  python3 model/test_model.py > build/signoff/model.log 2>&1 || { echo "FAIL model"; status=1; }; \
 	  scripts/check_peak_loop.sh > build/signoff/peak_loop.log 2>&1 || { echo "FAIL peak loop"; status=1; }; \
-	  $(MAKE) --no-print-directory floorplan-check || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check floorplan-bad-input-top || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory flat-timing flat-timing-bad-input || status=1; \
 	  $(MAKE) --no-print-directory clock-tree clock-tree-bad-input || status=1; \

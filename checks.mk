@@ -59,6 +59,8 @@ channels-bad-input:
 # FLAT TIMING
 # The top with its partitions from the sign-off runs' netlists and parasitics, at the slow
 # and fast corners in both modes, with the setup and hold slack of each top-level bus.
+# OpenSTA runs it: the router's own timer gave mode shift the paths and hold slack of mode
+# func (tools/README.rst), which is not yet understood.
 .PHONY: flat-timing
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_libs = $(foreach vt,LVT RVT SLVT,$(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -86,7 +88,7 @@ flat-timing-bad-input:
 # clock reaches.
 .PHONY: clock-tree clock-tree-bad-input
 clock_tree = LEVEL=$(1) CORNER=$(2) LIBS='$(call flat_libs,'$(2)')' SIGNOFF_DIR=build/signoff REPORT_FILE=$(3) \
-  sta -no_splash -threads 4 -exit scripts/clock_tree.tcl > $(3:.txt=.log) 2>&1
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/clock_tree.tcl > $(3:.txt=.log) 2>&1
 
 clock-tree:
 	@mkdir -p $(CHECKS_BUILD)/clock_tree

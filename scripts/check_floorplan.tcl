@@ -247,7 +247,9 @@ proc next_flop {net} {
   return "NULL"
 }
 
-# Whether a net reaches a port or a partition pin, through buffers and inverters.
+# Whether a net reaches a port or a partition pin, through buffers and inverters. At the
+# top it also passes a chain's select gate ahead of the first partition, from the gate's
+# chain input A2 (A1 is scan_en; B1 and B2 carry scan_in with scan_en low).
 proc reaches {net name} {
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -260,7 +262,9 @@ proc reaches {net name} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq $name} { return 1 }
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(BUF|INV|HB)} $master] || ([string match AO22* $master] && $pin eq "A2")} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend further [$output getNet]
