@@ -141,6 +141,23 @@ Run 12, the top::
     PASS  levels       2 of 2 items passed, 0 s
     SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+From a clean checkout
+---------------------
+
+``make signoff`` ran in a fresh clone of commit 828bedd with an empty build
+folder, on eight cores for the sign-off runs. It rebuilt every level from
+the RTL to GDS and ran the three whole sign-off runs in turn (without
+``--record``). Each read SIGNOFF PASS, with the same setup, hold, IR drop and
+mutant figures as runs 9, 11 and 12, and its ``record`` check passed 16 of 16
+items against ``runs/signoff.csv`` at each level. The whole target took 114
+minutes. Its last stage, the project's own checks, failed on one: the top's
+floorplan check did not follow the chains through the select gate ahead of
+the partitions. Commit f2b0109 fixed that check. The same clone, brought to
+commit fd211da, then rebuilt nothing in ``make signoff-build`` (every
+stage's inputs were unchanged), and ``make signoff-checks`` passed every
+check and bad input in 19 minutes. No single ``make signoff`` has run at
+commit fd211da or later.
+
 What these runs leave out
 -------------------------
 
