@@ -104,3 +104,12 @@ clock-tree-bad-input:
 	@sed '0,/\.CLK(clknet_[a-z0-9_]*)/s//.CLK(1'"'"'b0)/' build/signoff/cfr_lane/layout/final.v > $(CHECKS_BUILD)/clock_tree_bad/final.v
 	@$(call refuses,NETLIST=$(CHECKS_BUILD)/clock_tree_bad/final.v $(call clock_tree,cfr_lane,SS,$(CHECKS_BUILD)/clock_tree_bad/cfr_lane_SS.txt),clock tree)
 	@grep -A1 '^# unclocked' $(CHECKS_BUILD)/clock_tree_bad/cfr_lane_SS.txt
+
+# WORST PATHS
+# The five worst setup paths at SS and hold paths at FF in mode func of every level's
+# sign-off run, each with what dominates it, for the run records.
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECKS_BUILD)
+	@for design in cfr_lane cfr_projection cfr_top; do scripts/worst_paths.py build/signoff/$$design 5 || exit 1; done \
+	  > $(CHECKS_BUILD)/worst_paths.txt; status=$$?; cat $(CHECKS_BUILD)/worst_paths.txt; exit $$status
