@@ -113,3 +113,23 @@ worst-paths:
 	@mkdir -p $(CHECKS_BUILD)
 	@for design in cfr_lane cfr_projection cfr_top; do scripts/worst_paths.py build/signoff/$$design 5 || exit 1; done \
 	  > $(CHECKS_BUILD)/worst_paths.txt; status=$$?; cat $(CHECKS_BUILD)/worst_paths.txt; exit $$status
+
+# BUS LAYERS
+# Wire length of every top-level bus on each layer of the routed top, with its longest
+# net and its repeaters. It fails on a bus whose pins join no net.
+.PHONY: bus-layers bus-layers-bad-input
+bus_layers = DATABASE=$(call final_results,top)/6_final.odb REPORT_FILE=$(1) \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/bus_layers.tcl > $(1:.txt=.log) 2>&1
+
+bus-layers:
+	@mkdir -p $(CHECKS_BUILD)/bus_layers
+	@$(call bus_layers,$(CHECKS_BUILD)/bus_layers/bus_layers.txt); status=$$?; \
+	  grep -v -e '^#' -e '^FAIL' $(CHECKS_BUILD)/bus_layers/bus_layers.txt | column -t; \
+	  grep '^FAIL' $(CHECKS_BUILD)/bus_layers/bus_layers.txt; \
+	  [ $$status -eq 0 ] || tail -3 $(CHECKS_BUILD)/bus_layers/bus_layers.log; exit $$status
+
+# A bus named by lane pins that do not exist.
+bus-layers-bad-input:
+	@mkdir -p $(CHECKS_BUILD)/bus_layers_bad
+	@$(call refuses,EXTRA_BUSES='beat_misnamed {u_lane0/beam_input_*}' $(call bus_layers,$(CHECKS_BUILD)/bus_layers_bad/bus_layers.txt),bus layers)
+	@grep '^FAIL' $(CHECKS_BUILD)/bus_layers_bad/bus_layers.txt
