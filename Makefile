@@ -11,6 +11,7 @@ LEVELS := lane projection top
 all: place-lane place-projection place-top
 
 include checks.mk
+include handoff.mk
 
 # LEVELS
 top_lane := cfr_lane

@@ -1,0 +1,95 @@
+.PHONY: handoff handoff-bad-input
+
+# HANDOFF
+# Every view that chip integration takes, for the top and each partition, in build/handoff
+# with a manifest. Like the checks it reads what the flow and the sign-off runs have built
+# and starts no flow step, so it fails on a missing or empty view and on a sign-off run
+# that is missing, did not pass or was made from another layout.
+HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+handoff_corners := SS TT FF
+view_corner_SS := slow
+view_corner_TT := typical
+view_corner_FF := fast
+below_lane = $(macros_lane)
+below_projection = $(macros_projection)
+below_top = $(macros_lane) $(macros_projection)
+
+# VIEWS
+# One row a view: level|kind|corner|mode|source|file|name. The partitions' LEF and Liberty
+# are those of their view rules, which the top was built and signed off with. The top's
+# and every netlist are written here from the final databases. The parasitics are copied
+# from the sign-off runs, whose timing was judged on them.
+handoff_views = $(if $(filter top,$(1)),$(HANDOFF_WORK)/top,$(BUILD)/$(1)/views)
+handoff_view_source = $(if $(filter top,$(1)),flow:gds-top+write_views.tcl,flow:views-$(1))
+handoff_lib = $(call handoff_views,$(1))/$(top_$(1))_$(view_corner_$(2)).lib
+handoff_run = build/signoff/$(top_$(1))
+handoff_rows = '$(top_$(1))|gds|-|-|flow:gds-$(1)|$(BUILD)/$(1)/final.gds|$(top_$(1)).gds' \
+  '$(top_$(1))|lef|-|-|$(call handoff_view_source,$(1))|$(call handoff_views,$(1))/$(top_$(1)).lef|$(top_$(1)).lef' \
+  $(foreach corner,$(handoff_corners),'$(top_$(1))|liberty|$(corner)|func|$(call handoff_view_source,$(1))|$(call handoff_lib,$(1),$(corner))|$(notdir $(call handoff_lib,$(1),$(corner)))') \
+  '$(top_$(1))|netlist|-|-|flow:gds-$(1)+write_netlist.tcl|$(HANDOFF_WORK)/$(1)/$(top_$(1)).v|$(top_$(1)).v' \
+  $(foreach corner,$(handoff_corners),'$(top_$(1))|spef|$(corner)|-|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/parasitics/$(corner).spef|$(top_$(1))_$(corner).spef') \
+  $(foreach mode,func shift,'$(top_$(1))|sdc|-|$(mode)|repository|constraints/$(top_$(1)).$(mode).sdc|$(top_$(1)).$(mode).sdc')
+all_handoff_rows = $(foreach level,$(LEVELS),$(call handoff_rows,$(level)))
+
+# TOP VIEWS
+# The top's LEF and Liberty in mode func, one corner a session, as for the partitions. Its
+# SDC sets the input drivers without the partitions' WRITE_VIEWS guard, so the views read
+# a copy without those lines. The parasitics that the views extract for themselves are not
+# handed over.
+# $(1) corner of the view, $(2) library corner
+handoff_top_view = DATABASE=$(call final_results,top)/6_final.odb MODE_SDC=$(HANDOFF_WORK)/cfr_top.views.sdc \
+  VIEW_CORNER=$(1) CORNER_LIBS='$(call kit_libs,$(2)) $(call macro_libs,top) $(call view_libs_top,$(1))' \
+  VIEW_DIR=$(HANDOFF_WORK)/top $(call run_pnr_script,flow/scripts/write_views.tcl,$(HANDOFF_WORK)/top/$(1).log)
+
+# The routed netlist with its scan chains, without fill, taps and decaps.
+handoff_netlist = DATABASE=$(call final_results,$(1))/6_final.odb NETLIST_FILE=$(HANDOFF_WORK)/$(1)/$(top_$(1)).v \
+  $(call run_pnr_script,flow/scripts/write_netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
+
+# GDS
+# Every cell below a level must hold shapes, but for the SRAMs that the kit has no layout
+# for, and each partition in the top must match its own GDS.
+no_layout = $(foreach macro,$(below_$(1)),$(if $(wildcard $(PLATFORM_DIR)/gds/$(macro).gds),,--no-layout $(macro)))
+check_gds = $(HANDOFF_PYTHON) scripts/check_gds.py $(2) --top $(top_$(1)) $(call no_layout,$(1)) \
+  $(if $(filter top,$(1)),--partition cfr_lane=$(BUILD)/lane/final.gds --partition cfr_projection=$(BUILD)/projection/final.gds)
+
+handoff:
+	@rm -rf $(HANDOFF) && mkdir -p $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level))
+	@sed '/^set_driving_cell/d' constraints/cfr_top.func.sdc > $(HANDOFF_WORK)/cfr_top.views.sdc
+	@$(call handoff_top_view,slow,SS)
+	@$(call handoff_top_view,typical,TT)
+	@$(call handoff_top_view,fast,FF)
+	@rm -f $(HANDOFF_WORK)/top/cfr_top_*.spef
+	@$(call handoff_netlist,lane)
+	@$(call handoff_netlist,projection)
+	@$(call handoff_netlist,top)
+	@$(call check_gds,lane,$(BUILD)/lane/final.gds)
+	@$(call check_gds,projection,$(BUILD)/projection/final.gds)
+	@$(call check_gds,top,$(BUILD)/top/final.gds)
+	@printf '%s\n' $(all_handoff_rows) | scripts/handoff.py $(HANDOFF)
+
+# BAD INPUTS
+# The top's GDS with the lane's cell emptied, an empty view, a missing view, and as the
+# lane's sign-off run one whose verdict is FAIL, one made from another layout and one that
+# is absent. Each must fail, and for its own reason. The other views are those of the last
+# make handoff.
+handoff_bad := $(CHECKS_BUILD)/handoff_bad
+lane_report := build/signoff/cfr_lane/report.json
+# $(1) command, $(2) log, $(3) name, $(4) the finding it must report
+handoff_refuses = $(call refuses,$(1) > $(2) 2>&1,$(3)); grep '^FAIL' $(2); grep -q '^FAIL.*$(4)' $(2) || \
+  { echo "$(3): failed for another reason"; exit 1; }
+handoff_bad_rows = printf '%s\n' $(all_handoff_rows) | sed $(1) | scripts/handoff.py $(handoff_bad)/out
+
+handoff-bad-input:
+	@rm -rf $(handoff_bad) && mkdir -p $(handoff_bad)/verdict $(handoff_bad)/layout
+	@$(HANDOFF_PYTHON) tests/cases/gds_empty_cell.py $(BUILD)/top/final.gds cfr_lane $(handoff_bad)/cfr_top.gds
+	@$(call handoff_refuses,$(call check_gds,top,$(handoff_bad)/cfr_top.gds),$(handoff_bad)/gds.log,handoff GDS (lane emptied),empty where a layout is due (cfr_lane))
+	@touch $(handoff_bad)/empty.gds
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(BUILD)/lane/final.gds|$(handoff_bad)/empty.gds|'),$(handoff_bad)/empty.log,handoff (empty view),empty.gds is empty)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(BUILD)/lane/final.gds|$(handoff_bad)/none.gds|'),$(handoff_bad)/missing.log,handoff (missing view),none.gds is missing)
+	@sed 's/"verdict": "PASS"/"verdict": "FAIL"/' $(lane_report) > $(handoff_bad)/verdict/report.json
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:build/signoff/cfr_lane|signoff:$(handoff_bad)/verdict|'),$(handoff_bad)/verdict.log,handoff (verdict FAIL),verdict FAIL)
+	@sed 's|"build/flow/lane/final.def": "[0-9a-f]*"|"build/flow/lane/final.def": "0000"|' $(lane_report) > $(handoff_bad)/layout/report.json
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:build/signoff/cfr_lane|signoff:$(handoff_bad)/layout|'),$(handoff_bad)/layout.log,handoff (other layout),build/flow/lane/final.def changed)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:build/signoff/cfr_lane|signoff:$(handoff_bad)/absent|'),$(handoff_bad)/absent.log,handoff (no sign-off run),absent has no report.json)

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+# Usage: printf '%s\n' ROW ... | scripts/handoff.py OUT_DIR
+# ROW: level|kind|corner|mode|source|file|name, where source is flow:TARGET[+SCRIPT],
+# signoff:RUN_FOLDER or repository.
+
+import hashlib
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FIELDS = ("level", "kind", "corner", "mode", "source", "file", "name")
+# Every level hands over exactly these views, as (kind, corner, mode).
+REQUIRED = [("gds", "-", "-"), ("lef", "-", "-"), ("netlist", "-", "-"),
+            ("liberty", "SS", "func"), ("liberty", "TT", "func"), ("liberty", "FF", "func"),
+            ("spef", "SS", "-"), ("spef", "FF", "-"), ("sdc", "-", "func"), ("sdc", "-", "shift")]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_rows(stream):
+    rows = []
+    for line in stream:
+        line = line.strip()
+        if not line:
+            continue
+        values = line.split("|")
+        if len(values) != len(FIELDS):
+            raise ValueError("a row has %d fields, not %d: %s" % (len(values), len(FIELDS), line))
+        rows.append(dict(zip(FIELDS, values)))
+    return rows
+
+
+def check_run(folder, judge):
+    """A sign-off run passes when its report says PASS and it was made from the layout
+    files that the flow holds now."""
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.isfile(report_path):
+        judge(False, "sign-off run %s has no report.json" % folder)
+        return
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except ValueError as error:
+        judge(False, "%s does not parse: %s" % (report_path, error))
+        return
+    verdict = report.get("verdict")
+    judge(verdict == "PASS", "sign-off run %s: verdict %s" % (folder, verdict))
+
+    # The runs copied from must be of the layouts handed over, so every build file that
+    # the run read must still hold what it read then.
+    inputs = {path: digest for path, digest in report.get("inputs", {}).items() if path.startswith("build/")}
+    if not inputs:
+        judge(False, "sign-off run %s lists no build inputs" % folder)
+    changed = [path for path, digest in sorted(inputs.items())
+               if not os.path.isfile(os.path.join(ROOT, path)) or sha256(os.path.join(ROOT, path)) != digest]
+    judge(bool(inputs) and not changed, "sign-off run %s read the %d build files that the flow holds now%s" % (
+        folder, len(inputs), "" if not changed else ", but %s changed since" % ", ".join(changed)))
+
+
+def git(*args):
+    return subprocess.run(("git",) + args, cwd=ROOT, check=True, capture_output=True, text=True).stdout.strip()
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: printf '%s\\n' ROW ... | scripts/handoff.py OUT_DIR")
+    out = sys.argv[1]
+    failures = []
+
+    def judge(ok, text):
+        print("%s %s" % ("ok  " if ok else "FAIL", text))
+        if not ok:
+            failures.append(text)
+
+    rows = read_rows(sys.stdin)
+
+    # COMPLETE LIST
+    for level in sorted({row["level"] for row in rows}):
+        have = [(row["kind"], row["corner"], row["mode"]) for row in rows if row["level"] == level]
+        missing = [" ".join(view) for view in REQUIRED if view not in have]
+        judge(not missing, "%s lists every view%s" % (level, "" if not missing else ", not %s" % ", ".join(missing)))
+    if not rows:
+        judge(False, "no views listed")
+
+    # SIGN-OFF RUNS
+    runs = sorted({row["source"].split(":", 1)[1] for row in rows if row["source"].startswith("signoff:")})
+    for run in runs:
+        check_run(run, judge)
+
+    # FILES
+    for row in rows:
+        path = row["file"]
+        size = os.path.getsize(path) if os.path.isfile(path) else None
+        if size is None or size == 0:
+            view = " ".join(value for value in (row["level"], row["kind"], row["corner"], row["mode"]) if value != "-")
+            judge(False, "%s: %s is %s" % (view, path, "missing" if size is None else "empty"))
+
+    try:
+        commit = git("rev-parse", "HEAD")
+        tree = "dirty" if git("status", "--porcelain", "--untracked-files=no") else "clean"
+    except (OSError, subprocess.CalledProcessError) as error:
+        judge(False, "git gives no commit: %s" % error)
+
+    if failures:
+        print("handoff: failed, %d findings, nothing copied" % len(failures))
+        return 1
+
+    # COPY AND MANIFEST
+    # The manifest is written last, so a folder without one is an unfinished handoff.
+    manifest = os.path.join(out, "MANIFEST.tsv")
+    if os.path.exists(manifest):
+        os.remove(manifest)
+    lines = ["# written by make handoff (scripts/handoff.py)",
+             "\t".join(("file", "level", "kind", "corner", "mode", "source", "read_from", "bytes", "sha256", "commit", "tree"))]
+    total = 0
+    for row in rows:
+        target = os.path.join(out, row["level"], row["name"])
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(row["file"], target)
+        size = os.path.getsize(target)
+        digest = sha256(target)
+        if size == 0 or digest != sha256(row["file"]):
+            print("FAIL %s differs from %s after the copy" % (target, row["file"]))
+            return 1
+        total += size
+        lines.append("\t".join((os.path.relpath(target, out), row["level"], row["kind"], row["corner"], row["mode"],
+                                row["source"], row["file"], str(size), digest, commit, tree)))
+    with open(manifest, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("handoff: %d files, %.1f MB, commit %s (%s tree), manifest %s" % (
+        len(rows), total / 1e6, commit[:12], tree, manifest))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
