@@ -34,12 +34,10 @@ handoff_rows = '$(top_$(1))|gds|-|-|flow:gds-$(1)|$(BUILD)/$(1)/final.gds|$(top_
 all_handoff_rows = $(foreach level,$(LEVELS),$(call handoff_rows,$(level)))
 
 # TOP VIEWS
-# The top's LEF and Liberty in mode func, one corner a session, as for the partitions. Its
-# SDC sets the input drivers without the partitions' WRITE_VIEWS guard, so the views read
-# a copy without those lines. The parasitics that the views extract for themselves are not
-# handed over.
+# The top's LEF and Liberty in mode func, one corner a session, as for the partitions. The
+# parasitics that the views extract for themselves are not handed over.
 # $(1) corner of the view, $(2) library corner
-handoff_top_view = DATABASE=$(call final_results,top)/6_final.odb MODE_SDC=$(HANDOFF_WORK)/cfr_top.views.sdc \
+handoff_top_view = DATABASE=$(call final_results,top)/6_final.odb MODE_SDC=constraints/cfr_top.func.sdc \
   VIEW_CORNER=$(1) CORNER_LIBS='$(call kit_libs,$(2)) $(call macro_libs,top) $(call view_libs_top,$(1))' \
   VIEW_DIR=$(HANDOFF_WORK)/top $(call run_pnr_script,flow/scripts/write_views.tcl,$(HANDOFF_WORK)/top/$(1).log)
 
@@ -56,7 +54,6 @@ check_gds = $(HANDOFF_PYTHON) scripts/check_gds.py $(2) --top $(top_$(1)) $(call
 
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level))
-	@sed '/^set_driving_cell/d' constraints/cfr_top.func.sdc > $(HANDOFF_WORK)/cfr_top.views.sdc
 	@$(call handoff_top_view,slow,SS)
 	@$(call handoff_top_view,typical,TT)
 	@$(call handoff_top_view,fast,FF)

@@ -13,7 +13,11 @@ set_timing_derate -late 1.05
 
 # PORT LOADS AND DRIVERS
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's views for chip integration are written without drivers, because a timing
+# model counts the driver of the clock port into every arc.
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
