@@ -20,7 +20,9 @@ below_top = $(macros_lane) $(macros_projection)
 # One row a view: level|kind|corner|mode|source|file|name. The partitions' LEF and Liberty
 # are those of their view rules, which the top was built and signed off with. The top's
 # and every netlist are written here from the final databases. The parasitics are copied
-# from the sign-off runs, whose timing was judged on them.
+# from the sign-off runs, whose timing was judged on them. The SDC sources the sign-off
+# command's port-budget procedures, so each mode also goes over as the sign-off run wrote
+# it out, with every budget resolved against its reference pin.
 handoff_views = $(if $(filter top,$(1)),$(HANDOFF_WORK)/top,$(BUILD)/$(1)/views)
 handoff_view_source = $(if $(filter top,$(1)),flow:gds-top+write_views.tcl,flow:views-$(1))
 handoff_lib = $(call handoff_views,$(1))/$(top_$(1))_$(view_corner_$(2)).lib
@@ -30,7 +32,8 @@ handoff_rows = '$(top_$(1))|gds|-|-|flow:gds-$(1)|$(BUILD)/$(1)/final.gds|$(top_
   $(foreach corner,$(handoff_corners),'$(top_$(1))|liberty|$(corner)|func|$(call handoff_view_source,$(1))|$(call handoff_lib,$(1),$(corner))|$(notdir $(call handoff_lib,$(1),$(corner)))') \
   '$(top_$(1))|netlist|-|-|flow:gds-$(1)+write_netlist.tcl|$(HANDOFF_WORK)/$(1)/$(top_$(1)).v|$(top_$(1)).v' \
   $(foreach corner,$(handoff_corners),'$(top_$(1))|spef|$(corner)|-|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/parasitics/$(corner).spef|$(top_$(1))_$(corner).spef') \
-  $(foreach mode,func shift,'$(top_$(1))|sdc|-|$(mode)|repository|constraints/$(top_$(1)).$(mode).sdc|$(top_$(1)).$(mode).sdc')
+  $(foreach mode,func shift,'$(top_$(1))|sdc|-|$(mode)|repository|constraints/$(top_$(1)).$(mode).sdc|$(top_$(1)).$(mode).sdc') \
+  $(foreach mode,func shift,'$(top_$(1))|sdc-written|-|$(mode)|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/timing/$(mode)/SS/effective.sdc|$(top_$(1)).$(mode).written.sdc')
 all_handoff_rows = $(foreach level,$(LEVELS),$(call handoff_rows,$(level)))
 
 # TOP VIEWS

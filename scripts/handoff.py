@@ -15,7 +15,8 @@ FIELDS = ("level", "kind", "corner", "mode", "source", "file", "name")
 # Every level hands over exactly these views, as (kind, corner, mode).
 REQUIRED = [("gds", "-", "-"), ("lef", "-", "-"), ("netlist", "-", "-"),
             ("liberty", "SS", "func"), ("liberty", "TT", "func"), ("liberty", "FF", "func"),
-            ("spef", "SS", "-"), ("spef", "FF", "-"), ("sdc", "-", "func"), ("sdc", "-", "shift")]
+            ("spef", "SS", "-"), ("spef", "FF", "-"), ("sdc", "-", "func"), ("sdc", "-", "shift"),
+            ("sdc-written", "-", "func"), ("sdc-written", "-", "shift")]
 
 
 def sha256(path):
