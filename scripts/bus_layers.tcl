@@ -6,6 +6,9 @@ set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 # BUSES
 # A bus is named by the partition pins and top ports that it joins. Its nets run from those
 # pins through any buffers and inverters to the next logic cell, register or partition.
+# The credit return has no such pins: its east-to-west wire carries the release logic's
+# output into the first station, so it is taken as the stations' whole input cone (cone:),
+# back through logic as well to the registers and ports that feed it.
 set buses {
   beat_west       {u_lane0/beam_in_* u_lane2/beam_in_*}
   beat_lanes      {u_lane1/beam_in_* u_lane3/beam_in_*}
@@ -14,7 +17,7 @@ set buses {
   peak            {u_projection/peak*}
   coefficient     {u_projection/coef*}
   matrix_writes   {u_projection/cfg_*}
-  credit_return   {u_credit_return.stage*/QN}
+  credit_return   {cone:u_credit_return.stage*/D u_credit_return.stage*/QN}
   beam_stream     {beam_*}
   antenna_stream  {ant_*}
   scan_chains     {u_lane*/scan_in* u_lane*/scan_out* u_projection/scan_in* u_projection/scan_out* scan_in* scan_out*}
@@ -44,7 +47,8 @@ proc signal_iterms {inst direction} {
 
 # PIN TRACE
 # An input pin of a partition or an output port is followed back to its driver, an output
-# pin or an input port forward to its loads, through every repeater on the way.
+# pin or an input port forward to its loads, through every repeater on the way. A cone
+# goes back through logic too, up to registers, partitions and ports.
 proc follow {net toward} {
   upvar nets nets repeaters repeaters visited visited
   if {[dict exists $visited "[$net getName] $toward"]} {
@@ -52,14 +56,20 @@ proc follow {net toward} {
   }
   dict set visited "[$net getName] $toward" 1
   dict set nets [$net getName] $net
-  if {$toward eq "driver"} {
+  if {$toward in {driver cone}} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "OUTPUT" && [is_repeater $inst]} {
-        dict set repeaters [$inst getName] [[$inst getMaster] getName]
-        foreach input [signal_iterms $inst INPUT] {
-          follow [$input getNet] driver
-        }
+      set master [$inst getMaster]
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      if {[is_repeater $inst]} {
+        dict set repeaters [$inst getName] [$master getName]
+      } elseif {$toward ne "cone" || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      foreach input [signal_iterms $inst INPUT] {
+        follow [$input getNet] $toward
       }
     }
   } else {
@@ -79,6 +89,7 @@ proc follow {net toward} {
 proc seeds_of {pattern} {
   set block [ord::get_db_block]
   set found {}
+  set cone [regsub {^cone:} $pattern "" pattern]
   if {[regexp {^(.*)/([^/]*)$} $pattern -> inst_pattern pin_pattern]} {
     foreach inst [$block getInsts] {
       if {![string match $inst_pattern [$inst getName]]} {
@@ -89,7 +100,11 @@ proc seeds_of {pattern} {
         if {$net eq "NULL" || ![string match $pin_pattern [[$iterm getMTerm] getName]]} {
           continue
         }
-        lappend found $net [expr {[$iterm getIoType] eq "INPUT" ? "driver" : "loads"}]
+        if {$cone} {
+          lappend found $net cone
+        } else {
+          lappend found $net [expr {[$iterm getIoType] eq "INPUT" ? "driver" : "loads"}]
+        }
       }
     }
   } else {
