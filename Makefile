@@ -277,10 +277,18 @@ floorplan-bad-input-top: $(BUILD)/top/placed.def
 
 # PICTURES
 # A small picture of each routed level for the documents, drawn from its final DEF. The
-# pictures are committed, and this rule makes them again.
+# pictures are committed, and this rule makes them again. The top's picture also reads the
+# partitions' DEFs to draw their macros inside the abstracts.
+picture_resolution_lane := 0.18
+picture_resolution_projection := 0.216
+picture_resolution_top := 0.27
+picture_partitions_top := cfr_lane $(BUILD)/lane/final.def cfr_projection $(BUILD)/projection/final.def
+picture_lefs = $(call check_lefs,$(1)) $(if $(picture_partitions_$(1)),$(foreach macro,$(macros_lane) $(macros_projection),$(PLATFORM_DIR)/lef/$(macro).lef))
+
 define picture_rules
-doc/$(top_$(1)).png: $(BUILD)/$(1)/final.def
-	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(call check_lefs,$(1))' DEF_FILE=$$< IMAGE=$$@ openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
+doc/$(top_$(1)).png: $(BUILD)/$(1)/final.def $(filter %.def,$(picture_partitions_$(1))) scripts/layout_picture.tcl
+	@QT_QPA_PLATFORM=offscreen LEF_FILES='$(call picture_lefs,$(1))' DEF_FILE=$$< PARTITION_DEFS='$(picture_partitions_$(1))' \
+	  RESOLUTION=$(picture_resolution_$(1)) IMAGE=$$@ openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || \
 	  (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
 endef
 
