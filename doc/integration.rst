@@ -1,0 +1,456 @@
+Integration notes
+=================
+
+Teruel-CFR sits between the beamformer, which feeds it four beams on a
+128-bit stream at the west edge, and the predistortion block, which takes
+eight antennas on a 256-bit stream at the east edge. It is one hard block of
+228.042 x 281.07 um on ASAP7, with one clock, one synchronous reset and eight
+scan chains. The views that integration takes (GDS, LEF, Liberty at SS, TT
+and FF, netlist, parasitics and SDC of every level) are gathered by ``make
+handoff``.
+
+Every layout figure here is from the layouts built at commit e1ea627 from
+the RTL of commit eb30711 and signed off in runs 9 (lane), 11 (projection
+partition) and 12 (top), as the run records (Whole sign-off runs of every
+level) give them. Where a figure comes from one of the project's own reports
+on those layouts, the make target is named.
+
+Outline
+-------
+
+The die is the core: it has no ring, no pad and no halo. The west column
+holds the input buffer, the packet parser, the slot issue and the beat
+station, and the east column holds the output merge and its FIFO. Between
+them stand two rows of lanes with the projection partition between the rows.
+Lanes 2 and 3 are mirrored about x, so that every lane's south edge faces the
+projection partition.
+
+.. list-table:: Outlines, in um from the die's lower left corner
+   :header-rows: 1
+
+   * - instance
+     - size
+     - lower left
+     - orientation
+   * - ``cfr_top`` (die)
+     - 228.042 x 281.07
+     - 0, 0
+     - R0
+   * - ``u_lane0``
+     - 102.06 x 102.06
+     - 7.968, 178.992
+     - R0
+   * - ``u_lane1``
+     - 102.06 x 102.06
+     - 117.984, 178.992
+     - R0
+   * - ``u_lane2``
+     - 102.06 x 102.06
+     - 7.968, 0.012
+     - MX
+   * - ``u_lane3``
+     - 102.06 x 102.06
+     - 117.984, 0.012
+     - MX
+   * - ``u_projection``
+     - 212.112 x 61.29
+     - 7.968, 109.92
+     - R0
+
+The columns and channels are 7.782 to 7.998 um wide (``make
+channels-check``).
+
+Pins
+----
+
+Every signal pin is on M4, 0.084 um deep and 0.024 um wide, at the west or
+east edge of the die. Pins are 0.144 um apart (three M4 tracks) and are
+placed from south to north in the order below, with bit 0 of a bus
+southmost. The figures are the pin centres in the routed top's DEF.
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - group
+     - edge
+     - y, first to last (um)
+     - order, south to north
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - west
+     - 129.228 to 129.516
+     - ``clk``, ``rst_n``, ``scan_en``
+   * - ``scan_in[7:0]``
+     - west
+     - 129.660 to 130.668
+     - bit 0 to bit 7
+   * - ``scan_out[7:0]``
+     - west
+     - 130.812 to 131.820
+     - bit 0 to bit 7
+   * - beam stream control
+     - west
+     - 131.964 to 132.540
+     - ``beam_valid``, ``beam_ready``, ``beam_config``, ``beam_first``, ``beam_last``
+   * - ``beam_set[4:0]``
+     - west
+     - 132.684 to 133.260
+     - bit 0 to bit 4
+   * - ``beam_data[127:0]``
+     - west
+     - 133.404 to 151.692
+     - bit 0 to bit 127
+   * - ``ant_valid``, ``ant_ready``
+     - east
+     - 121.980 to 122.124
+     - ``ant_valid``, ``ant_ready``
+   * - ``ant_data[255:0]``
+     - east
+     - 122.268 to 158.988
+     - bit 0 to bit 255
+
+The west group spans 22.5 um and the east group 37.0 um, each centred on the
+die's height. In the DEF the supply pins are the ends of the M8 straps
+(below) at both side edges, 26 a rail on each edge. The LEF of ``make
+handoff`` also gives the ends of the M1, M2 and M6 rails and straps at those
+edges.
+
+Power
+-----
+
+The block runs from one supply, VDD at 0.7 V, and VSS. The top's grid has
+rails on M1 and M2, straps on M5 and M6 in the columns and channels, M7 over
+the whole die, and M8 and M9 up to the bump array. M8 and M9 carry nothing
+but power.
+
+.. list-table:: Upper straps, as drawn in the routed top
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - VSS centres
+     - VDD centres
+   * - M7
+     - north-south
+     - 0.544
+     - 5.5
+     - x = 3.338 + 5.5 k
+     - x = 4.010 + 5.5 k
+   * - M8
+     - east-west, die wide
+     - 2.0
+     - 10.8
+     - y = 4.0 + 10.8 k, 26 straps
+     - y = 7.0 + 10.8 k, 26 straps
+   * - M9
+     - north-south, y = 3 to 278
+     - 2.0
+     - 10.8
+     - x = 4.0 + 10.8 k, 21 straps
+     - x = 7.0 + 10.8 k, 21 straps
+
+The static IR analysis of the top assumed a bump on every fourth M9 strap of
+each rail, 43.2 um apart across and 50 um up. A bump's 16 um pad covers
+16 um of its strap and feeds it at five points 3.2 um apart, centred on the
+bump. The supplies are ideal at those points, so the bumps' own resistance
+and the package are outside the figures below.
+
+.. list-table:: Bumps assumed by the IR analysis
+   :header-rows: 1
+
+   * - rail
+     - bump x (um)
+     - bump y (um)
+     - bumps
+   * - VDD
+     - 7.0, 50.2, 93.4, 136.6, 179.8, 223.0
+     - 30, 80, 130, 180, 230
+     - 30
+   * - VSS
+     - 25.6, 68.8, 112.0, 155.2, 198.4
+     - 30, 80, 130, 180, 230
+     - 25
+
+The drop from a bump to a cell is shared between the levels: 2.0% of VDD in
+the top's grid, from the bumps to the partitions' pins, and 1.0% inside a
+partition, so that no cell sees more than 3% on either rail. The partitions
+were analysed with ideal supplies at their own M6 pins.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - level
+     - limit
+     - measured
+     - where
+     - run
+   * - top, VDD
+     - 2.0%
+     - 1.82% (12.7 mV)
+     - ``u_projection`` pin at (114.024, 138.897)
+     - 12
+   * - top, VSS
+     - 2.0%
+     - 1.79% (12.5 mV)
+     - ``u_lane1`` pin at (169.014, 229.185)
+     - 12
+   * - lane
+     - 1.0%
+     - 0.86% (6.0 mV)
+     -
+     - 9
+   * - projection partition
+     - 1.0%
+     - 0.46% (3.2 mV)
+     -
+     - 11
+
+Stacked, a lane cell sees at most 2.68% and a projection cell 2.28%.
+
+The power is that of the bench run ``workload`` in mode ``func`` at 1.0 GHz
+and TT, with each partition taken from its own run. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Workload power, sign-off run 12
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - four lanes, 29.93 each (run 9)
+     - 119.72
+   * - projection partition (run 11)
+     - 23.77
+   * - top's own cells: clock network 0.57, registers 0.84, other logic 0.81
+     - 2.21
+   * - whole block
+     - 145.69
+
+The top's own share splits into 1.38 mW internal, 0.81 mW switching and
+0.02 mW leakage. At 0.7 V the whole block draws about 208 mA.
+
+Clock
+-----
+
+``clk`` enters at the west edge (pin centre 0.042, 129.228 um) and drives
+one tree, which feeds the top's 2,979 registers and the five partitions'
+clock pins. Each partition has its own tree behind its pin. Mode ``func``
+runs the clock at 1.0 ns and mode ``shift`` at 10.0 ns. Sign-off drove
+``clk``, like every input, from a BUFx4_ASAP7_75t_R at the pin.
+
+.. list-table:: Clock arrival after the edge at the ``clk`` pin, in ps
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - mean arrival at the top's 565 port registers
+     - 385.0
+     - 283.6
+     - 225.9
+     - run 12
+   * - largest offset of a port register from that mean
+     - 11.5
+     - 11.5
+     - 11.9
+     - run 12
+   * - the top's own registers, read flat, least to most (mean)
+     - 379.7 to 407.6 (392.2)
+     -
+     - 222.8 to 244.8 (229.5)
+     - ``make clock-tree``
+   * - the partitions' registers, read flat
+     - 359.8 to 382.4
+     -
+     - 204.3 to 232.3
+     - ``make clock-tree``
+
+The whole tree's skew at the top is 25.3 ps and the clock slew at the
+register pins at most 28.5 ps at TT (run 12).
+
+The port budgets below count from the mean arrival at the port registers,
+not from the ``clk`` pin. They hold where the integrator's clock meets these
+conditions.
+
+- It reaches the neighbours' registers when it reaches our port registers,
+  which is the insertion delay above after the edge at our ``clk`` pin, at
+  every corner. The delay falls by 159 ps from SS to FF, so a neighbour whose
+  own tree scales differently sees that difference as skew.
+- Its jitter and the remaining skew to the neighbours stay within the 30 ps
+  (setup) and 10 ps (hold) of clock uncertainty in the SDC, or any excess is
+  taken out of the neighbour's share of the budget.
+- Its period is at least 1.0 ns in mode ``func`` and 10.0 ns in mode
+  ``shift``.
+
+Port budgets
+------------
+
+Every top port but ``clk`` and ``scan_en`` starts or ends at a register
+inside the block. The SDC of each mode (``constraints/cfr_top.func.sdc`` and
+``constraints/cfr_top.shift.sdc``, and their written-out forms with every
+budget resolved in ``make handoff``) gives the outside world the share below
+of each cycle, counted from the mean arrival at the port registers. The budgets of the partitions inside the block
+are in the port budget note.
+
+.. list-table:: Top port budgets, in ps
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - ``func`` (1.0 ns), max and min
+     - ``shift`` (10.0 ns), max and min
+   * - ``beam_valid``, ``beam_data``, ``beam_set``, ``beam_config``, ``beam_first``, ``beam_last``
+     - west
+     - input 550, 0
+     - input 2000, 0
+   * - ``beam_ready``
+     - west
+     - output 550, 0
+     - output 2000, 0
+   * - ``rst_n``
+     - west
+     - input 550, 0
+     - input 2000, 0
+   * - ``scan_en``, ``scan_in``
+     - west
+     - input 500, 0
+     - input 2000, 0
+   * - ``scan_out``
+     - west
+     - output 500, 0
+     - output 2000, 0
+   * - ``ant_ready``
+     - east
+     - input 450, 0
+     - input 2000, 0
+   * - ``ant_valid``, ``ant_data``
+     - east
+     - output 450, 0
+     - output 2000, 0
+
+Every input was timed as driven by a BUFx4_ASAP7_75t_R at the pin, and every
+output into 4 fF. The clock uncertainty (30 ps setup, 10 ps hold) and 5% of
+on-chip variation are inside the block's share. In mode ``shift``
+``scan_en`` is held at 1.
+
+A neighbour must guarantee the following.
+
+- At an input, its clock to output and its wire reach our pin within the
+  budget (550 ps on the beam stream and ``rst_n``, 450 ps on ``ant_ready``,
+  500 ps on the scan inputs in mode ``func``), and the pin does not change
+  before the edge at our port registers.
+- At an output, its wire from our pin and its own setup fit in the budget
+  (450 ps on the antenna stream, 550 ps on ``beam_ready``, 500 ps on
+  ``scan_out``). It needs no hold after the edge at our port registers,
+  because our outputs are only held to change no earlier than that edge.
+- Each input has a driver at least as strong as BUFx4_ASAP7_75t_R, and each
+  output sees no more than 4 fF.
+
+The least margins in run 12 are at the inputs of the west edge: +16.8 ps
+from ``rst_n`` (the top's worst setup path) and +22.2 ps from ``beam_valid``
+to the ``beam_ready`` register, at SS (``make worst-paths``). The outputs
+have more: +119.0 ps of setup at SS (``scan_out[1]``) and +61.7 ps of hold at
+FF (``ant_data[21]``). To meet the 0 ps minimum input delay, the flow put
+501 hold buffers on the beam stream (bus plan, Layers).
+
+Scan
+----
+
+The block has eight chains of the ASAP7 scan flip-flop. Chain k runs from
+``scan_in[k]`` through the top's band k of registers, then through chain k of
+``u_lane0``, ``u_lane1``, ``u_lane2``, ``u_lane3`` and ``u_projection`` in
+that order, to ``scan_out[k]``. In every level the registers are cut into
+eight bands from the level's south edge to its north edge, one band a chain,
+and each band is stitched from west to east. A select gate ahead of
+``u_lane0`` passes the top's band k into the partitions only while
+``scan_en`` is 1. With ``scan_en`` at 0 the partitions' chains take
+``scan_in`` directly, as the RTL connects them.
+
+The flip-flop has only an inverted output, so a chain inverts at every
+stage. A bit shifted into ``scan_in[k]`` leaves ``scan_out[k]`` after as
+many edges as the chain is long, inverted where the length is odd.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - chain
+     - top
+     - each lane
+     - projection partition
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 372
+     - 669
+     - 699
+     - 3,747
+     - inverted
+   * - 1, 3, 4, 6
+     - 372
+     - 670
+     - 700
+     - 3,752
+     - same
+   * - 2, 5, 7
+     - 373
+     - 670
+     - 700
+     - 3,753
+     - inverted
+
+The lengths and polarities are those that ``make scan-shift-check``
+(``scripts/check_scan_shift.py``) shifts through the placed netlists of every
+level, with the partitions inside the top. ``scan_en`` selects the scan input
+of every flip-flop and holds every clock gate open through its test enable,
+so shifting needs no functional state. It is buffered by a tree of 371
+repeaters in the top (bus plan, Layers). Shifting runs at 10 ns (100 MHz),
+where the least setup slack is 7.50 ns and the least hold slack +14.9 ps at
+FF (run 12). The check holds ``rst_n`` high while it shifts, and we have not
+shifted with ``rst_n`` low. No pattern generation or fault grading has been
+done.
+
+Routing and keep-outs
+---------------------
+
+The top routes signals on M2 to M7, the clock from M4 up, and M7 also over
+the partitions, which route on M1 to M6 themselves. M8 and M9 hold only the
+power straps, over the whole die. The block's LEF obstructs M1 to M9 over the
+whole outline, so chip wiring must stay off the block and reach its pins at
+the west and east edges on M4. The IR analysis assumes that the chip's
+supply reaches the M9 straps through the bumps. Note that the LEF shows only strap and rail ends at the
+side edges as supply pins, so a tool that connects to the M9 straps must
+read them from the GDS or the DEF.
+
+Inside the block, rows and the straps up to M6 stop 1 um short of every
+partition. The gaps in the rows are filled with filler and decap cells. No
+metal fill was drawn, because the kit has no metal density rules, and a
+chip-level fill must keep out of the outline.
+
+The buses between the partitions, their layers, repeaters and flat slack
+are in the bus plan.
+
+Open points
+-----------
+
+These rest on estimates or were not checked:
+
+- The SRAMs have typical timing views only, so paths through them are
+  estimates at SS and FF, and their power is only what their Liberty states.
+- DRC ran on drawn windows of each layout: 134 of the top's 667, 36 of the
+  lane's 121 and 36 of the projection partition's 154. Markers of the 14 rules
+  that stock blocks break too are not judged.
+- ASAP7 has no LVS deck. Sign-off traced metal and vias to the cells' pins and
+  extracted no device.
+- The IR analysis is static, with ideal supplies at the bump points above.
+  Dynamic drop, the bumps and the package were not analysed, and sign-off's
+  antenna check did not apply in these runs.
+- The power leaves out glitches and rests on one bench run.
+- The credit return's three stations were all placed in the west column, so
+  its east-to-west wire is combinational from the release logic. It meets
+  timing in the top's own run, but it is not the register-to-register wire
+  that the bus plan intends.
+- Each lane's ``beam_out_*`` pins sit 22.608 um off the next lane's
+  ``beam_in_*`` pins, which lengthens the beat bus between lanes to 31.4 um
+  a pin. It meets timing with +397.5 ps.
