@@ -20,7 +20,7 @@ GENERATORS = K["PULSE_GENERATORS"]
 DELAY = K["DELAY_SLOTS"]
 WINDOW = K["WINDOW_SLOTS"]
 SLOT_CYCLES = K["SLOT_CYCLES"]
-ENABLE = K["ENABLE_CYCLES"]
+ENABLE = model.RESET_REGISTER_CYCLES + K["ENABLE_CYCLES"]   # rst_n high to the first beam_ready
 INITIAL_RESET = 10
 RADIO_PERIOD = 1000.0 / 245.76
 LATENCY_RANGE = (4 * DELAY + 19, 4 * DELAY + 22)
@@ -857,8 +857,11 @@ def run_reset_traffic():
 
     one, two = result.resets
     lost = [i for i, accepted in enumerate(result.accepts) if accepted == reset_one]
-    case.expect(one["accepted"] and not one["output"] and lost and lost[0] not in result.samples,
-                "beat %d, accepted in the cycle that rst_n is first low, is lost" % lost[0])
+    passed = {cycle for _, cycle, _ in result.outputs}
+    case.expect(one["pin_cycle"] == reset_one and reset_one not in passed and one["output"]
+                and lost and lost[0] not in result.samples,
+                "beat %d, accepted in the cycle that rst_n is first low, is lost, and an antenna beat from "
+                "before the reset still leaves in the next cycle" % lost[0])
     state = core.reset_states[0]
     case.expect(state["pulses"] > 0 and state["delayed_samples"] == DELAY,
                 "the first reset hits %d playing pulses and a full delay line" % state["pulses"])
@@ -984,7 +987,7 @@ def run_reset_packet():
     case.expect(later9, "%d set-9 projections use lane 2's weights after the cut" % len(later9))
 
     records_cycles = 40                 # decision token issued to the window's last record in the partition
-    held = reset_cycle + 3              # first cycle with the projection partition in reset
+    held = reset_cycle + 4              # first cycle with the projection partition in reset
     decisions = [(token["slot"] // WINDOW - 1, token["cycle"] + records_cycles) for token in result.tokens
                  if token["segment"] == 1 and token["slot"] and token["slot"] % WINDOW == 0]
     gathered = [window for window, arrival in decisions if arrival <= held - 8]
@@ -1145,8 +1148,115 @@ def run_threshold_crest():
     return case
 
 
+def run_reset_ports():
+    case = Case("reset_ports", 12, "R2, R3")
+    rng = case.rng
+    set5 = BeamSet(5, SET_A)
+    wide, _, _ = pulses()
+    timeline = configuration([set5], wide)
+    end = case.place(timeline)
+    first_enabled = case.base
+
+    # the first beat is held from the cycle rst_n rises
+    timeline[0].offer = INITIAL_RESET
+
+    counts = (240, 200, 160)
+    total = sum(counts)
+    signal = Signal(rng, [set5] * total, 3600)
+    n = 30
+    while n < total - 10:
+        signal.crest(n, rng.randrange(ANTENNAS), rng.uniform(12000, 16000))
+        n += rng.randint(18, 40)
+    samples = timeline_samples(signal.quantized(), [set5] * total)
+    parts = []
+    for count in counts:
+        parts.append(samples[:count])
+        samples = samples[count:]
+    start = case.slot_cycle(end)
+    case.stream(parts[0], start)
+
+    # first reset after the source pauses, with a beat offered in the cycle rst_n falls and the
+    # next one in the cycle after, while antenna beats still wait in the output FIFO
+    reset_one = start + SLOT_CYCLES * len(parts[0]) + 60
+    lost_one = parts[1][:2]
+    case.stream(lost_one[:1], reset_one)
+    case.stream(lost_one[1:], reset_one + 1)
+    case.ready(reset_one - 12, 0)
+    case.ready(reset_one + 1, 1)
+    case.ready(reset_one + 2, 0)
+    case.ready(reset_one + 4, 1)
+    case.reset(reset_one, 3)
+    rise_one = reset_one + 3
+    first_after = case.base
+
+    # a register packet held from the cycle rst_n rises, with ant_ready toggling until the first
+    # antenna beat after the reset
+    registers = register_packets([10000] * ANTENNAS, 1)
+    case.stream(registers, rise_one)
+    case.stream(parts[1][2:], rise_one)
+    for cycle in range(rise_one + 2, first_after + 40, 3):
+        case.ready(cycle, 0)
+        case.ready(cycle + 1, 1)
+
+    # second reset with the output held back, so the beat offered in the cycle rst_n falls finds
+    # the input buffer full; ant_ready returns in that cycle
+    hold = first_after + SLOT_CYCLES * (len(parts[1]) + len(registers)) - 200
+    case.ready(hold, 0)
+    reset_two = hold + 150
+    case.ready(reset_two, 1)
+    case.reset(reset_two, 2)
+    second_after = case.base
+    case.stream(parts[2], first_after + SLOT_CYCLES * len(parts[1]))
+    result = case.simulate()
+    core = result.core
+
+    accepts = result.accepts
+    passed = sorted(cycle for _, cycle, _ in result.outputs)
+    starts = dict(result.enable_cycles)
+    first_tokens = {}
+    for token in result.tokens:
+        if "beat" in token and token["segment"] not in first_tokens:
+            first_tokens[token["segment"]] = token
+    case.expect(starts.get(0) == first_enabled == INITIAL_RESET + ENABLE and accepts[0] == first_enabled
+                and first_tokens[0]["beat"] == 0 and first_tokens[0]["slot"] == 1,
+                "the header offered from cycle %d is accepted in the first enabled cycle %d and issues in slot 1"
+                % (INITIAL_RESET, first_enabled))
+
+    one, two = result.resets
+    lost = [case.beats.index(beat) for beat in lost_one]
+    case.expect(one["pin_cycle"] == reset_one and [accepts[i] for i in lost] == [reset_one, reset_one + 1]
+                and all(i not in result.samples for i in lost),
+                "beats accepted in the cycle rst_n falls (%d) and in the next are lost" % reset_one)
+    case.expect(reset_one not in passed and reset_one + 1 in passed and one["fifo"] > 1,
+                "an antenna beat from before the reset leaves in the cycle after rst_n falls, and %d more are "
+                "dropped" % (one["fifo"] - 1))
+    after_one = [cycle for cycle in passed if cycle > reset_one + 1]
+    case.expect(after_one and after_one[0] > first_after,
+                "no antenna beat leaves from cycle %d until the first from after the reset" % (reset_one + 2))
+    header = case.beats.index(registers[0])
+    case.expect(starts.get(1) == first_after == rise_one + ENABLE and accepts[header] == first_after
+                and first_tokens[1]["beat"] == header and first_tokens[1]["slot"] == 1,
+                "the header offered from cycle %d, when rst_n rises, is accepted in cycle %d and issues first"
+                % (rise_one, first_after))
+    case.expect(samples_of(result, 1)[0]["index"] == 0 and any(p.segment == 1 for p in core.projections),
+                "the thresholds it writes give projections in segment 1, whose samples count from 0")
+
+    waiting = [i for i, accepted in enumerate(accepts) if accepted == second_after]
+    case.expect(two["pin_cycle"] == reset_two and two["credits"] == 0 and waiting
+                and case.beats[waiting[0]].offer < reset_two
+                and not any(reset_two <= accepted < second_after for accepted in accepts if accepted is not None),
+                "the beat offered in the cycle rst_n falls (%d) finds the buffer full and is accepted in the first "
+                "enabled cycle %d" % (reset_two, second_after))
+    case.expect(reset_two in passed and reset_two + 1 in passed and two["fifo"] > 0,
+                "antenna beats leave in the cycle rst_n falls and in the next, and %d are dropped" % two["fifo"])
+    case.expect(first_tokens[2]["beat"] == waiting[0] and samples_of(result, 2)[0]["index"] == 0
+                and result.samples[waiting[0]]["output"] is not None,
+                "that beat is the first processed after the second reset, as sample 0")
+    return case
+
+
 RUNS = [run_workload, run_radio_rate, run_set_change, run_matrix_rewrite, run_backpressure, run_density,
-        run_full_scale, run_reset_traffic, run_reset_packet, run_threshold_crest]
+        run_full_scale, run_reset_traffic, run_reset_packet, run_threshold_crest, run_reset_ports]
 
 
 # FILES

@@ -10,6 +10,7 @@ ANTENNAS = 8
 LANES = 4
 PULSE_HALF = 32
 INDEX_MODULUS = 256
+RESET_REGISTER_CYCLES = 1   # rst_n to the reset registers of the west and east columns
 
 
 class CaseError(Exception):
@@ -708,7 +709,8 @@ class Simulation:
         previous_low = False
 
         for cycle in range(cycles):
-            low = self.reset_low(cycle)
+            # The front end sees rst_n through the column reset registers, one cycle late.
+            low = self.reset_low(cycle - RESET_REGISTER_CYCLES)
             while ready_pointer < len(ready_events) and ready_events[ready_pointer][0] <= cycle:
                 ant_ready = 1 if ready_events[ready_pointer][1] else 0
                 ready_pointer += 1
@@ -749,12 +751,13 @@ class Simulation:
                     push = arrival
 
             if low:
-                if not previous_low and cycle >= self.initial_reset_cycles:
+                if not previous_low and cycle >= self.initial_reset_cycles + RESET_REGISTER_CYCLES:
                     if issue:
                         result.tokens.append({"segment": segment, "cycle": cycle, "slot": None, "kind": "lost"})
                     core.reset(cycle)
-                    result.resets.append({"cycle": cycle, "buffer": len(buffer), "fifo": len(fifo),
-                                          "credits": credits, "accepted": accept, "output": pop})
+                    result.resets.append({"cycle": cycle, "pin_cycle": cycle - RESET_REGISTER_CYCLES,
+                                          "buffer": len(buffer), "fifo": len(fifo), "credits": credits,
+                                          "accepted": accept, "output": pop})
                     segment += 1
                 enable_at = cycle + 1 + enable_cycles
                 buffer.clear()

@@ -33,7 +33,7 @@ def full_rate_run(phase, count=120, events=()):
     beats = weight_beats()
     for beat in beats:
         beat.offer = 0
-    first_token = 10 + K["ENABLE_CYCLES"]
+    first_token = 10 + model.RESET_REGISTER_CYCLES + K["ENABLE_CYCLES"]
     start = first_token + 4 * (len(beats) + 4) + phase
     beats += [sample(start + 4 * n, 100 + n) for n in range(count)]
     return Simulation(beats, list(events), K).run(start + 4 * count + 4 * DELAY + 200)
@@ -107,6 +107,26 @@ def test_front_end_round_trip():
     assert resumed == release + K["CREDIT_RETURN_CYCLES"] + 1
     print("credit round trip: beat out at issue + 18, credit back at issue + %d"
           % (18 + K["CREDIT_RETURN_CYCLES"]))
+
+
+# RESET
+
+def test_reset_timing():
+    first_ready = 10 + model.RESET_REGISTER_CYCLES + K["ENABLE_CYCLES"]
+    assert first_ready == 19
+    beats = weight_beats()
+    count = len(beats)
+    for beat in beats:
+        beat.offer = 0
+    beats += [sample(300, 101), sample(301, 102), sample(302, 103)]
+    result = Simulation(beats, [(300, 2, 1)], K).run(1000)
+    assert result.accepts[0] == first_ready
+    assert result.accepts[count:] == [300, 301, 301 + first_ready - 10], result.accepts[count:]
+    assert [(reset["pin_cycle"], reset["cycle"]) for reset in result.resets] == [(300, 301)]
+    assert count not in result.samples and count + 1 not in result.samples
+    assert result.samples[count + 2]["segment"] == 1 and result.samples[count + 2]["index"] == 0
+    print("reset: first beam_ready %d cycles after rst_n rises, beats taken in the cycle rst_n falls and "
+          "the next are lost" % (first_ready - 10))
 
 
 # PEAK SCALER

@@ -3,8 +3,8 @@ module cfr_output_merge
   import cfr_pkg::*;
 (
   input  logic         clk,
-  input  logic         reset,
-  input  logic         pin_reset,
+  input  logic         rst_n,
+  input  logic         reset,             // west column's reset, opens the gates only
   input  logic         scan_en,
   input  logic         enable,
   input  logic         chain_slot,        // lane 1, the same as lane 3
@@ -22,6 +22,8 @@ module cfr_output_merge
   localparam int POINTER_WIDTH = $clog2(RING_DEPTH);
   localparam int COUNT_WIDTH = $clog2(RING_DEPTH + 1);
 
+  logic                     rst_n_east;
+  logic                     early_reset;
   logic                     east_slot;
   logic                     east_valid;
   logic [255:0]             east_data;
@@ -39,6 +41,15 @@ module cfr_output_merge
   logic [255:0]             ring [RING_DEPTH];
   logic [RING_DEPTH-1:0]    ring_clk;
   logic                     head_clk;
+
+  // EAST RESET REGISTER
+  // The east column's own copy of the west reset register, so that rst_n crosses the die into
+  // one D pin only. Both take the pin at the same edge, so the FIFO resets with the front end.
+  always_ff @(posedge clk) begin
+    rst_n_east <= rst_n;
+  end
+
+  assign early_reset = !rst_n_east;
 
   // EAST REGISTER
   // Beats that reach it while the front end is disabled come from before a reset and are
@@ -71,7 +82,7 @@ module cfr_output_merge
   assign ring_push = push & !(head_free & !ring_valid);
 
   always_ff @(posedge clk) begin
-    if (pin_reset) begin
+    if (early_reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       ring_count <= '0;
@@ -130,7 +141,7 @@ module cfr_output_merge
   // The credits bound the beats in flight, so a push never meets a full FIFO.
 `ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
-    if (!pin_reset && ring_push) begin
+    if (!early_reset && ring_push) begin
       assert (ring_count != COUNT_WIDTH'(RING_DEPTH));
     end
   end

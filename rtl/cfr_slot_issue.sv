@@ -4,7 +4,7 @@ module cfr_slot_issue
 (
   input  logic                        clk,
   input  logic                        reset,
-  input  logic                        pin_reset,
+  input  logic                        early_reset,
   input  logic                        scan_en,
   input  logic                        enable,
   input  logic [1:0]                  returned,          // credits back from the east column
@@ -77,10 +77,10 @@ module cfr_slot_issue
   end
 
   // SLOT FLAGS
-  // The flags clear at the edge that samples rst_n low, so no token leaves at that edge even
-  // though the counters and the buffer reset one edge later.
+  // The flags clear at the edge that samples rst_n_west low, so no token leaves at that edge
+  // even though the counters and the buffer reset one edge later.
   always_ff @(posedge clk) begin
-    if (pin_reset) begin
+    if (early_reset) begin
       slot_token <= 1'b0;
       slot_sample <= 1'b0;
       slot_config <= 1'b0;
@@ -117,7 +117,7 @@ module cfr_slot_issue
   // CHECKS
 `ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
-    if (!pin_reset && !reset) begin
+    if (!early_reset && !reset) begin
       assert (credits <= CREDIT_WIDTH'(CREDITS));
     end
   end

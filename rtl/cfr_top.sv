@@ -20,7 +20,7 @@ module cfr_top
 );
 
   // RESETS
-  logic         pin_reset;
+  logic         early_reset;
   logic         reset;
   logic         enable_next;
   logic         enable;
@@ -192,7 +192,7 @@ module cfr_top
   cfr_reset_pipe u_reset_pipe (
     .clk              (clk),
     .rst_n            (rst_n),
-    .pin_reset        (pin_reset),
+    .early_reset      (early_reset),
     .reset            (reset),
     .enable_next      (enable_next),
     .enable           (enable),
@@ -249,7 +249,7 @@ module cfr_top
   cfr_slot_issue u_slot_issue (
     .clk               (clk),
     .reset             (reset),
-    .pin_reset         (pin_reset),
+    .early_reset       (early_reset),
     .scan_en           (scan_en),
     .enable            (enable),
     .returned          (returned),
@@ -575,8 +575,8 @@ module cfr_top
   // OUTPUT MERGE
   cfr_output_merge u_output_merge (
     .clk         (clk),
+    .rst_n       (rst_n),
     .reset       (reset),
-    .pin_reset   (pin_reset),
     .scan_en     (scan_en),
     .enable      (enable_east),
     .chain_slot  (lane1_ant_out_slot),
@@ -601,7 +601,7 @@ module cfr_top
   // Lanes 1 and 3 see the same tokens at the same time, so only lane 1 drives the merge.
 `ifdef CFR_CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && enable_east) begin
+    if (!early_reset && enable_east) begin
       assert (lane3_ant_out_slot == lane1_ant_out_slot && lane3_ant_out_valid == lane1_ant_out_valid);
     end
   end
