@@ -33,7 +33,7 @@ Top ports
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low, taken by one register in each column, so the design acts on it one cycle later
    * - ``beam_valid``
      - in
      - 1

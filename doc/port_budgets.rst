@@ -127,3 +127,8 @@ in mode ``shift``. Each port is driven by a BUFx4_ASAP7_75t_R and loaded with
 4 fF. The top's paths to and from the partitions are timed against the
 partitions' placed views, which hold the partitions' own halves of the budgets
 above.
+
+``rst_n`` ends at two D pins with no logic before them, the west column's
+reset register and its copy in the east column. The 450 ps left after its
+input delay, less setup and uncertainty, covers the wire across the die to
+the east column.

@@ -126,7 +126,7 @@ We use these constants.
      - east column to west column
    * - ``ENABLE_CYCLES``
      - 8
-     - end of reset to the first ``beam_ready``
+     - release of the column reset registers to the first ``beam_ready``
 
 Delay depth
 ~~~~~~~~~~~
@@ -476,17 +476,48 @@ holds the design to it.
 Reset
 -----
 
-``rst_n`` is sampled on the clock. The top pipelines it to every partition
-and holds ``beam_ready`` low until every partition has left reset. Exactly,
-if ``rst_n`` is sampled low in cycle r-1 and high in cycle r, the front end is
-enabled from cycle r + ``ENABLE_CYCLES``, with an empty input buffer,
-``since`` = 3 and eight credits. So ``beam_ready`` can first be 1 in cycle
-r+8, and the first token can issue at the edge that ends that cycle. Reset clears slot, packet, window,
+``rst_n`` is sampled on the clock by two registers and by no other logic.
+The west column's reset register drives the front end's resets and the reset
+pipeline to every partition, and its copy in the east column resets the
+output FIFO. Both take the pin at the same edge, so the whole block acts on
+a reset one cycle after the pin, in the same order as from a single
+register. The top holds ``beam_ready`` low until every partition has left
+reset. Exactly, if ``rst_n`` is sampled low in cycle r-1 and high in cycle r,
+the partitions leave reset in cycle r+8 and the front end is enabled from
+cycle r + 1 + ``ENABLE_CYCLES``, with an empty input buffer, ``since`` = 3
+and eight credits. So ``beam_ready`` can first be 1 in cycle r+9, and the
+first token can issue at the edge that ends that cycle.
+
+No port takes part in a transfer while the logic behind it is in reset. If
+``rst_n`` is first sampled low in cycle f, the input buffer and the output
+FIFO reset at the edge that ends cycle f+1, and the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - cycles f and f+1
+     - cycles f+2 to r+8
+     - from cycle r+9
+   * - ``beam_ready``
+     - as before the reset, and a beat accepted is lost
+     - 0
+     - 1 while the input buffer has room
+   * - ``ant_valid``, ``ant_data``
+     - as before the reset, and a beat taken is a valid beat from before it
+     - 0
+     - 0 until the first antenna beat after the reset
+   * - ``ant_ready``
+     - read as in normal operation
+     - no effect
+     - read as in normal operation
+
+A pulse of one cycle on ``rst_n`` is a full reset, and it holds the
+partitions in reset for five cycles. Reset clears slot, packet, window,
 queue, generator, delay-line flag, credit and FIFO state. Samples accepted
 before a reset are lost, and so are matrix writes still queued. SRAM contents
 are kept. The lane registers take their reset values: thresholds 65535, so no
-sample is a peak, and pulse select 0. A beat accepted in the cycle that
-``rst_n`` is first sampled low is lost with the others.
+sample is a peak, and pulse select 0.
 
 Clock gates wrap the ASAP7 ICG cell with its test enable on ``scan_en``, and
 every wrapper's enable includes the partition's reset, so a synchronous reset
@@ -517,3 +548,12 @@ lane partition 102.06 x 102.06 um, the projection partition 212.112 x 61.29
 um, and the die 228.042 x 281.07 um (64,096 um2), as the whole sign-off runs
 9, 11 and 12 measured them. From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test.
+
+These changes were made after the freeze:
+
+- The reset is registered in each column (commit 852cc87). In sign-off run
+  12 the top's setup report at SS in mode ``func`` put ``rst_n`` on three of
+  the top's five worst paths, at +16.8, +19.2 and +41.9 ps into the output
+  FIFO's pointers, because the pin reached them across the die through their
+  reset logic. Every reset time at the ports moved one cycle later, as the
+  reset section gives them.

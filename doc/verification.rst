@@ -44,7 +44,10 @@ i-1 was accepted) until it is accepted. ``ant_ready`` starts at 1. Event kind
 ``rst_n`` low for ``value`` cycles from its cycle. A segment is the output
 between two resets. An expected beat's cycle is the cycle in which it leaves
 on ``ant_valid`` and ``ant_ready``. The run ends after the cycles to run, and
-every expected beat must have left by then.
+every expected beat must have left by then. ``beam_ready`` and ``ant_valid``
+are not judged in cycles 0 and 1, before the column reset registers have
+acted. After that they must be known, and they must be 0 from the second
+cycle after ``rst_n`` is first sampled low up to the first enabled cycle.
 
 Runs
 ----
@@ -87,6 +90,9 @@ At most twelve runs, under 40 seconds together in Verilator.
    * - ``threshold_crest``
      - a threshold raised while a candidate waits, crests across window boundaries, a late start after configuration slots; each antenna's threshold apart, equal excesses on two antennas at two instants of one window
      - second review cases 1 and 4
+   * - ``reset_ports``
+     - the first beat held from the cycle ``rst_n`` rises, after the first reset and after a later one; beats offered in the cycle ``rst_n`` falls and the next, accepted and lost, with an antenna beat leaving in the second and ``ant_ready`` toggling until the first beat after the reset; a reset with the output held back, whose beat offered in the falling cycle finds the buffer full and is the first processed after it
+     - R2, R3
 
 The peak-loop monitor (``tb/cfr_peak_loop_monitor.sv``) is bound to the
 partition ports and prints ``FIGURE peak_loop_cycles``. The project's own check
