@@ -13,7 +13,10 @@ Every layout figure here is from the layouts built at commit e1ea627 from
 the RTL of commit eb30711 and signed off in runs 9 (lane), 11 (projection
 partition) and 12 (top), as the run records (Whole sign-off runs of every
 level) give them. Where a figure comes from one of the project's own reports
-on those layouts, the make target is named.
+on those layouts, the make target is named. The RTL has changed once since,
+at commit 852cc87, where ``rst_n`` was registered in each column. The
+layouts of that RTL are not built yet, so the reset timing below is that
+RTL's, and every layout figure is the earlier layout's.
 
 Outline
 -------
@@ -350,10 +353,33 @@ A neighbour must guarantee the following.
 
 The least margins in run 12 are at the inputs of the west edge: +16.8 ps
 from ``rst_n`` (the top's worst setup path) and +22.2 ps from ``beam_valid``
-to the ``beam_ready`` register, at SS (``make worst-paths``). The outputs
+to the ``beam_ready`` register, at SS (``make worst-paths``). The ``rst_n``
+path then ran through the output FIFO's reset logic, which the registered
+reset has since removed. The outputs
 have more: +119.0 ps of setup at SS (``scan_out[1]``) and +61.7 ps of hold at
 FF (``ant_data[21]``). To meet the 0 ps minimum input delay, the flow put
 501 hold buffers on the beam stream (bus plan, Layers).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It reaches two registers and no
+other logic, the west column's reset register and its copy in the east
+column, so the block acts on a reset one cycle after the pin. A single cycle
+low is a full reset, and it holds the partitions in reset for five cycles.
+The 550 ps input budget above now ends at those two registers. ``scan_en``
+must be 0 while ``rst_n`` is low, because the reset acts through the
+registers' data inputs, which ``scan_en`` deselects.
+
+With ``rst_n`` first sampled low in cycle f, ``beam_ready``, ``ant_valid``
+and ``ant_data`` keep their values in cycles f and f+1. A beam beat
+accepted there is lost, and an antenna beat taken there is a valid beat from
+before the reset. From cycle f+2 ``beam_ready`` and ``ant_valid`` are 0 and
+``ant_ready`` has no effect. With ``rst_n`` sampled low in cycle r-1 and high
+in cycle r, the partitions leave reset in cycle r+8, ``beam_ready`` can first
+be 1 in cycle r+9, and ``ant_valid`` stays 0 until the first antenna beat
+after the reset. The specification (Reset) gives these port by port, and the
+bench run ``reset_ports`` holds the design to them.
 
 Scan
 ----
@@ -403,9 +429,8 @@ many edges as the chain is long, inverted where the length is odd.
 The lengths and polarities are those that ``make scan-shift-check``
 (``scripts/check_scan_shift.py``) shifts through the placed netlists of every
 level, with the partitions inside the top. ``scan_en`` selects the scan input
-of every flip-flop and holds every clock gate open through its test enable,
-so shifting needs no functional state. It is buffered by a tree of 371
-repeaters in the top (bus plan, Layers). Shifting runs at 10 ns (100 MHz),
+of every flip-flop and holds every clock gate open through its test enable.
+It is buffered by a tree of 371 repeaters in the top (bus plan, Layers). Shifting runs at 10 ns (100 MHz),
 where the least setup slack is 7.50 ns and the least hold slack +14.9 ps at
 FF (run 12). The check holds ``rst_n`` high while it shifts, and we have not
 shifted with ``rst_n`` low. No pattern generation or fault grading has been
@@ -419,9 +444,9 @@ the partitions, which route on M1 to M6 themselves. M8 and M9 hold only the
 power straps, over the whole die. The block's LEF obstructs M1 to M9 over the
 whole outline, so chip wiring must stay off the block and reach its pins at
 the west and east edges on M4. The IR analysis assumes that the chip's
-supply reaches the M9 straps through the bumps. Note that the LEF shows only strap and rail ends at the
-side edges as supply pins, so a tool that connects to the M9 straps must
-read them from the GDS or the DEF.
+supply reaches the M9 straps through the bumps. Note that the LEF shows only
+strap and rail ends at the side edges as supply pins, so a tool that connects
+to the M9 straps must read them from the GDS or the DEF.
 
 Inside the block, rows and the straps up to M6 stop 1 um short of every
 partition. The gaps in the rows are filled with filler and decap cells. No
@@ -439,13 +464,13 @@ These rest on estimates or were not checked:
 - The SRAMs have typical timing views only, so paths through them are
   estimates at SS and FF, and their power is only what their Liberty states.
 - DRC ran on drawn windows of each layout: 134 of the top's 667, 36 of the
-  lane's 121 and 36 of the projection partition's 154. Markers of the 14 rules
-  that stock blocks break too are not judged.
+  lane's 121 and 36 of the projection partition's 154. Markers of the rules
+  that stock blocks break too (14 rules at the top) are not judged.
 - ASAP7 has no LVS deck. Sign-off traced metal and vias to the cells' pins and
   extracted no device.
 - The IR analysis is static, with ideal supplies at the bump points above.
-  Dynamic drop, the bumps and the package were not analysed, and sign-off's
-  antenna check did not apply in these runs.
+  Dynamic drop, the bumps and the package were not analysed.
+- Sign-off's antenna and fault checks did not apply in these runs.
 - The power leaves out glitches and rests on one bench run.
 - The credit return's three stations were all placed in the west column, so
   its east-to-west wire is combinational from the release logic. It meets
