@@ -275,6 +275,16 @@ floorplan-bad-input-top: $(BUILD)/top/placed.def
 	  > build/checks/floorplan_bad_top/check.log 2>&1,floorplan (top select gate))
 	@grep '^FAIL' build/checks/floorplan_bad_top/check.log
 
+# The lane's placed layout with beam_out_token moved off beam_in_token's height.
+.PHONY: floorplan-bad-input-lane
+floorplan-bad-input-lane: $(BUILD)/lane/placed.def
+	@mkdir -p build/checks/floorplan_bad_lane
+	@sed '/- beam_out_token + NET/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 1000 )/' $(BUILD)/lane/placed.def \
+	  > build/checks/floorplan_bad_lane/placed.def
+	@$(call refuses,$(MAKE) --no-print-directory floorplan-check-lane FLOORPLAN_CHECK_DEF=build/checks/floorplan_bad_lane/placed.def \
+	  > build/checks/floorplan_bad_lane/check.log 2>&1,floorplan (lane feedthrough))
+	@grep '^FAIL' build/checks/floorplan_bad_lane/check.log
+
 # PICTURES
 # A small picture of each routed level for the documents, drawn from its final DEF. The
 # pictures are committed, and this rule makes them again. The top's picture also reads the
@@ -330,7 +340,7 @@ signoff-checks:
 	@status=0; \
 	  python3 model/test_model.py > build/signoff/model.log 2>&1 || { echo "FAIL model"; status=1; }; \
 	  scripts/check_peak_loop.sh > build/signoff/peak_loop.log 2>&1 || { echo "FAIL peak loop"; status=1; }; \
-	  $(MAKE) --no-print-directory floorplan-check floorplan-bad-input-top || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check floorplan-bad-input-top floorplan-bad-input-lane || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory flat-timing flat-timing-bad-input || status=1; \
 	  $(MAKE) --no-print-directory clock-tree clock-tree-bad-input || status=1; \

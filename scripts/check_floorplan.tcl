@@ -163,6 +163,45 @@ foreach {pattern side} $sides {
   }
 }
 
+# FEEDTHROUGHS
+# Each fed-through bit leaves a lane at the height where it enters, so that the wire to the
+# next lane crosses the channel straight: beam_in_X and beam_out_X, ant_in_data[i] and
+# ant_out_data[64+i].
+if {$level eq "lane"} {
+  set pairs {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^beam_in_(.*)$} $name -> field]} {
+      lappend pairs $name beam_out_$field
+    } elseif {[regexp {^ant_in_data\[(\d+)\]$} $name -> bit]} {
+      lappend pairs $name "ant_out_data\[[expr {$bit + 64}]\]"
+    }
+  }
+  set offset 0
+  set worst 0.0
+  foreach {in out} $pairs {
+    set out_term [$block findBTerm $out]
+    if {$out_term eq "NULL"} {
+      fail "$in has no feedthrough output $out"
+      continue
+    }
+    set in_box [[$block findBTerm $in] getBBox]
+    set out_box [$out_term getBBox]
+    set distance [expr {abs([um [expr {[$in_box yCenter] - [$out_box yCenter]}]])}]
+    if {$distance > 0.001} {
+      incr offset
+      set worst [expr {max($worst, $distance)}]
+    }
+  }
+  if {[llength $pairs] == 0} {
+    fail "no fed-through pins"
+  } elseif {$offset} {
+    fail [format "%d of %d fed-through outputs are off their input's height, up to %.3f um" $offset [expr {[llength $pairs] / 2}] $worst]
+  } else {
+    pass "[expr {[llength $pairs] / 2}] fed-through outputs at their input's height"
+  }
+}
+
 # The peak and coefficient pins of a lane stand in the middle third of its south edge.
 if {$level eq "lane"} {
   set third [expr {[$die dx] / 3.0}]

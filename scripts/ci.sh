@@ -43,6 +43,7 @@ check place_lane make place-lane
 check equiv_lane make equiv-lane
 check floorplan_lane make floorplan-check-lane
 check floorplan_bad_input refuses make floorplan-check-lane FLOORPLAN_CHECK_CONFIG=tests/cases/floorplan_bad_lane.mk
+check floorplan_feedthrough_bad_input make floorplan-bad-input-lane
 
 # OWN CHECKS OF THE LANE
 check reset_x make reset-x-check

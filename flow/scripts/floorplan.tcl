@@ -94,8 +94,9 @@ switch $design {
 
     set west_end [place_row $antenna_in west $corridor $pin_pitch]
     place_row $antenna_own east $corridor $pin_pitch
-    set west_end [place_row $beat_in west $west_end $pin_pitch]
-    set east_end [place_row $beat_out east $west_end $pin_pitch]
+    set beat_start $west_end
+    set west_end [place_row $beat_in west $beat_start $pin_pitch]
+    set east_end [place_row $beat_out east $beat_start $pin_pitch]
 
     set west_end [place_row [concat rst_n [ports_like lane_index*] scan_en [ports_like scan_in*]] west $west_end $pin_pitch]
     place_row [concat $antenna_passed ant_out_slot ant_out_valid [ports_like scan_out*]] east $east_end $pin_pitch
