@@ -519,6 +519,13 @@ before a reset are lost, and so are matrix writes still queued. SRAM contents
 are kept. The lane registers take their reset values: thresholds 65535, so no
 sample is a peak, and pulse select 0.
 
+A pulse-table word is stored in a lane with the next token after its own,
+which reaches lanes 1 and 3 two cycles after lanes 0 and 2. The word is
+stored in every lane if that token issues at the edge that ends cycle f-2 or
+earlier, and in lanes 0 and 2 alone if it issues at the edge that ends cycle
+f-1 or f. If no later token issues up to cycle f, the write is lost in every
+lane.
+
 Clock gates wrap the ASAP7 ICG cell with its test enable on ``scan_en``, and
 every wrapper's enable includes the partition's reset, so a synchronous reset
 reaches every gated register.

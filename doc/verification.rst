@@ -93,6 +93,9 @@ At most twelve runs, under 40 seconds together in Verilator.
    * - ``reset_ports``
      - the first beat held from the cycle ``rst_n`` rises, after the first reset and after a later one; beats offered in the cycle ``rst_n`` falls and the next, accepted and lost, with an antenna beat leaving in the second and ``ant_ready`` toggling until the first beat after the reset; a reset with the output held back, whose beat offered in the falling cycle finds the buffer full and is the first processed after it
      - R2, R3
+   * - ``table_reset``
+     - a pulse-table word rewritten in the last slot before a reset, then that pulse selected and played on every antenna after it
+     - R4, pulse-table writes at a reset
 
 The peak-loop monitor (``tb/cfr_peak_loop_monitor.sv``) is bound to the
 partition ports and prints ``FIGURE peak_loop_cycles``. The project's own check
@@ -164,13 +167,34 @@ armed, lane 2's second-record flag set by reset (its window count one ahead),
 lane 0's arming window loaded between tokens, a generator's first-cycle flag
 set by reset, and lane 3's previous power loaded in every cycle.
 
-The lane's survivors in run 9 are reasoned equivalent at the ports under the
-specification's timing: the threshold's reset value, the beam-out clock gate
-held on by reset, the beam-out configuration's reset, the strobe delay's
-reset, and the idle generator's coefficient, which a formal check outside the project's
-flow also showed equal. The pulse table's always-pending write differs only
-before the first write or for a write cut by reset, which the specification
-does not define. These reasons come from reading the RTL and are not proofs.
+The lane's draw, run again by sign-off on its mutants alone with the twelve
+runs (``signoff run signoff/cfr_lane.toml --only mutants``, seeded as in run
+9), catches 27 of 30 and 18 of 20. The run ``table_reset`` catches the pulse
+table's always-pending write (mutant 8). That mutant stores a pulse-table
+word whose token was the last before a reset, which the specification
+(Reset) defines as lost, so antenna beats of lane 0 differ after the reset.
+The five other survivors of run 9 are left, and each is reasoned equivalent
+at the top's ports:
+
+- The threshold's reset value (mutant 11) is never used. The detector
+  compares the power with the threshold's square, whose reset value 65535²
+  no power reaches (at most 2·32768²), and a write sets the threshold and
+  its square in the same cycle.
+- With the beam-out clock gate held open by reset (mutant 17), lane 0's
+  beam-out fields follow its port registers in every cycle. They differ only
+  from the end of reset to the first token, and lane 1 loads them only with
+  a token or in its own reset, which ends in the same cycle.
+- Lane 1 takes the beam-out configuration flag (mutant 99, reset to 1) only
+  with a token, and lane 0 loads the flag at the same edge as the token.
+- The strobe delay without reset (mutant 105) is cleared within two cycles
+  of reset, because the lane holds its token register at 0 in reset, which
+  lasts at least five cycles.
+- An idle generator's coefficient of 2 instead of 0 (mutant 23) meets only
+  a zero sample. The sample register holds a fetched word only in the two
+  cycles after a step with a hit, and steps are at least four cycles apart.
+
+These reasons come from reading the RTL and are not proofs, so the five stay
+weaknesses of the bench.
 
 The projection partition's survivors in run 11 are the window-full flag
 with antenna 1's collected bit stuck at 1, and the matrix queue's distance

@@ -1255,8 +1255,64 @@ def run_reset_ports():
     return case
 
 
+def run_table_reset():
+    case = Case("table_reset", 11, "pulse-table writes at a reset")
+    rng = case.rng
+    set5 = BeamSet(5, SET_A)
+    wide, narrow, _ = pulses()
+    timeline = weight_packets(set5) + matrix_packets(set5) + pulse_packet(1, wide) + \
+        register_packets([10000] * ANTENNAS, 1) + pulse_packet(2, narrow)
+
+    # word 16 of pulse 2 rewritten in the last slot before the reset
+    cut_word = 16
+    values = list(narrow)
+    values[2 * cut_word] = values[2 * cut_word + 1] = -24000
+    cut = packet(1, (2 << 5) | cut_word, [pulse_words(values)[cut_word]], broadcast=True)
+    timeline += cut
+    end = case.place(timeline)
+    write_token = case.slot_cycle(end - 1) + 2
+    case.reset(write_token + 2, 3)
+
+    # pulse 2 selected after the reset, with peaks on lane 0's antennas
+    count = 160
+    signal = Signal(rng, [set5] * count, 3000)
+    for n, antenna in ((20, 0), (60, 1), (100, 5)):
+        signal.crest(n, antenna, rng.uniform(12500, 15000))
+    after = register_packets([10000] * ANTENNAS, 2) + timeline_samples(signal.quantized(), [set5] * count)
+    case.place(after, waiting=True)
+    result = case.simulate()
+    core = result.core
+
+    issued = [token for token in result.tokens if token["segment"] == 0 and token["slot"] is not None]
+    case.expect(issued[-1].get("beat") == case.beats.index(cut[-1]) and issued[-1]["cycle"] == write_token,
+                "the pulse-table word's token in cycle %d is the last before rst_n falls in cycle %d"
+                % (write_token, write_token + 2))
+    case.expect(len(core.lost_pulse_writes) == LANES
+                and all(write["address"] == (2 << 5) | cut_word for write in core.lost_pulse_writes),
+                "the word is lost in all four lanes")
+    played = [arm for arm in core.arms
+              if arm["segment"] == 1 and arm["antenna"] < 2 and arm["generator"] is not None]
+    case.expect(len(played) >= 4 and all(arm["pulse"].select == 2 for arm in played),
+                "%d pulses on lane 0's antennas play pulse 2 after the reset" % len(played))
+
+    # one more token, three cycles before rst_n falls, stores the word
+    events = [(write_token + 7, kind, value) if kind == 2 else (cycle, kind, value)
+              for cycle, kind, value in case.events]
+    stored = Simulation(case.beats, events, K, INITIAL_RESET).run(result.cycles)
+    kept = [data for segment, _, data in result.outputs if segment == 1]
+    changed = [data for segment, _, data in stored.outputs if segment == 1]
+    lane0 = (1 << 64) - 1
+    differ = [sum(1 for a, b in zip(kept, changed) if (a ^ b) & mask) for mask in (lane0, ~lane0)]
+    case.expect(not stored.core.lost_pulse_writes and len(kept) == len(changed) and 0 < differ[0] <= 6
+                and differ[1] > 0,
+                "with the reset one token later the word is stored, and %d of the %d antenna beats after the reset "
+                "differ in lane 0's antennas and %d in the others" % (differ[0], len(kept), differ[1]))
+    return case
+
+
 RUNS = [run_workload, run_radio_rate, run_set_change, run_matrix_rewrite, run_backpressure, run_density,
-        run_full_scale, run_reset_traffic, run_reset_packet, run_threshold_crest, run_reset_ports]
+        run_full_scale, run_reset_traffic, run_reset_packet, run_threshold_crest, run_reset_ports,
+        run_table_reset]
 
 
 # FILES

@@ -260,6 +260,7 @@ class Core:
     """The four lanes and the projection partition, advanced once for every slot token."""
 
     # A write this close to a reset may or may not have reached its memory when the reset hits.
+    # A pulse-table write is stored with the next token instead, and checked on its own.
     MATRIX_SETTLE_CYCLES = 128
     WRITE_SETTLE_CYCLES = 24
 
@@ -287,6 +288,7 @@ class Core:
         self.arms = []
         self.starts = []
         self.lane_writes = []
+        self.lost_pulse_writes = []
         self.matrix_writes = []
         self.drops = [0] * ANTENNAS
         self.other_set_samples = [0] * ANTENNAS
@@ -307,6 +309,7 @@ class Core:
                 "pulses": sum(1 for gens in self.generators for g in gens if g.active is not None),
                 "delayed_samples": sum(1 for entry in self.delay if entry is not None),
                 "coefficients": len(self.pending_coefficients)})
+            self.lost_pulse_writes += self.waiting_pulse_writes
         self.segment += 1
         self.slot = 0
         self.thresholds = [self.threshold_reset] * ANTENNAS
@@ -317,11 +320,18 @@ class Core:
         self.previous = [None] * ANTENNAS
         self.best = [None] * ANTENNAS
         self.write_queue = []
+        self.waiting_pulse_writes = []
         self.pending_coefficients = {}
         self.generators = [[Generator() for _ in range(self.generators_per_antenna)] for _ in range(ANTENNAS)]
 
     def check_reset_hazards(self, cycle):
         for write in self.lane_writes:
+            if write["target"] == 1:
+                # lanes 1 and 3 see the storing token two cycles after lanes 0 and 2
+                if write["segment"] == self.segment and cycle - write.get("stored", -3) <= 2:
+                    raise CaseError("pulse-table write of slot %d may or may not be stored in lanes 1 and 3 before "
+                                    "the reset in cycle %d" % (write["slot"], cycle))
+                continue
             if write["segment"] == self.segment and cycle - write["cycle"] <= self.WRITE_SETTLE_CYCLES:
                 raise CaseError("lane write in cycle %d is too close to the reset in cycle %d"
                                 % (write["cycle"], cycle))
@@ -401,7 +411,7 @@ class Core:
                             if held is not None and held.select == pulse:
                                 raise CaseError("slot %d writes pulse %d while a generator holds it"
                                                 % (self.slot, pulse))
-                self.pulse_table[number][address] = data & 0xFFFFFFFF
+                self.waiting_pulse_writes.append(self.lane_writes[-1])
             elif target == 2:
                 register = address
                 if register in (0, 1):
@@ -426,6 +436,12 @@ class Core:
         t = self.slot
         kind = content[0]
         entry = None
+
+        # pulse-table writes of the slot before
+        for write in self.waiting_pulse_writes:
+            self.pulse_table[write["lane"]][write["address"]] = write["data"] & 0xFFFFFFFF
+            write["stored"] = cycle
+        self.waiting_pulse_writes = []
 
         # beamformer and configuration
         if kind == "sample":
