@@ -437,6 +437,34 @@ before w. So window w is projected with every write from slots before 8w and
 none from slot 8w on. The queue holds 24 writes, which covers a full-rate
 packet across three windows.
 
+No stream at the top's ports makes a projection wait for a write. The writes
+of window w-1 come from its eight slots, so there are at most eight, and all
+of them are queued before token 8w decides that window. Once the window is
+finished they are released one a cycle: from the cycle after its projection
+has read the last row of W, 19 cycles after the projection was requested, or,
+for a window without a peak, from the third cycle after its last record
+reached the partition. Window w's records follow those of window w-1 by at
+least 32 cycles, because tokens are at least four cycles apart and the lanes
+send their records a fixed time after the deciding token. So at least 13
+idle cycles pass before window w's projection is requested, and no write of
+an earlier window is left in the queue.
+
+The wait is reached only from the partition's own ports. The projection of
+window w waits when a write tagged with one of the eight windows before w is
+still queued when the projection is requested, two cycles after window w's
+last record reached the partition. That needs a stream which the top never
+sends: a write that reaches ``cfg_*`` after the records of its own window,
+more writes of one window than the idle cycles after its projection can
+release (writes more often than once every four cycles), or window w's records
+less than 32 cycles after window w-1's. The queue then releases the older
+writes one a cycle, in cycles when the stages are idle, and the projection
+starts in the cycle after the last of them has gone. It reads the matrices
+with those writes in place, and its coefficients leave as many cycles later.
+Records of a further window must not complete while a projection waits. A
+write tagged with a window whose records never arrived, neither projected nor
+found to have no peak, therefore holds the projection for good, and such a
+stream is not defined.
+
 Latency and throughput
 ----------------------
 

@@ -198,9 +198,65 @@ weaknesses of the bench.
 
 The projection partition's survivors in run 11 are the window-full flag
 with antenna 1's collected bit stuck at 1, and the matrix queue's distance
-test stuck at 0. Lane 0 takes each sample from the beat bus before lanes 1
-and 3 do, so its records never come last in a window, and the flag rises in
-the same cycle either way. The distance test only makes a projection wait
-for a queued write of a later window, which legal traffic never leaves in
-the queue (README, known weaknesses). Both reasons come from reading the RTL
-and are not proofs.
+test stuck at 0. No stream at the top's ports reaches either of them, so the
+top's bench cannot catch them. Only the partition's own ports reach them.
+Sign-off's draw, run again on the projection's mutants alone with the twelve
+runs (``signoff run signoff/cfr_projection.toml --only mutants``), still
+catches 29 of 30 and 19 of 20 and leaves these two.
+
+- The window-full mutant differs only when every record of a window but
+  antenna 1's has arrived. Lanes 0 and 2 take every token in the same cycle,
+  so antennas 1 and 5 always arrive together. If lane 0's second record comes
+  after those of lanes 1 and 3, the mutant gathers the window one cycle early.
+- The distance-test mutant never makes a projection wait for a queued write
+  of an earlier window. The specification (Projection partition, Matrix
+  writes) derives why the top never leaves such a write in the queue when a
+  projection is requested, and which streams at the partition's ports do. If
+  a write of window 0 arrives with window 1's last record, the original
+  waits one cycle and projects with the new word, while the mutant starts at
+  once with the old one and sends other coefficients one cycle early.
+
+We saw both differences in a simulation of the partition alone, driven
+through its ports. A monitor bound into the partition counted no cycle in
+which either mutant would act, over the twelve bench runs and eight random
+runs of 200,000 cycles at the top (dense matrix packets, peaks in most
+windows, random ``ant_ready`` and five resets each, 19,581 projections), in
+which the queue held at most 20 writes.
+
+The equivalence checker proved the window-full mutant equal to the original.
+The proof of the distance-test mutant did not finish, so that mutant stays a
+weakness of the bench, reasoned equivalent in the specification but not
+proved. Each job compares the original RTL (the reference) with the mutated
+RTL synthesized with every register kept, both inside a wrapper that drives
+the partition's inputs as the top does, from eight cycles of reset with
+``scan_en`` at 0. The wrappers assume only this:
+
+- window-full flag: lane 2's record valid and antenna equal lane 0's. All
+  other record fields, lanes 1 and 3, and the matrix writes are free.
+- distance test: tokens at least four cycles apart, any of which carries a
+  matrix write tagged with its slot's window, and window w's records at the
+  partition's pins 30 to 33 cycles after token 8w+8 reached lane 0, lanes 1
+  and 3 two cycles behind lanes 0 and 2, the delay measured in the run
+  ``workload``. The records' hit, index, set, excess and e are free.
+
+.. code-block:: none
+
+   window-full flag:
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 8 ticks
+   of clk: rst_n=0; the golden powers up in whatever state serves; ... boxes, compared at their pins alone: 4
+   distance test:
+   diagnosis: no trace: no run was found that reaches a case in which the designs part
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1415 s;
+   no-proof no relation between the registers was found
+
+A model checker's PDR engine, given the same wrapper with the wait as a
+property to hold, had no answer after 20 minutes either, while it proved the
+window-full wrapper's property (antennas 1 and 5 collected together) in
+seconds.
+
+Each wrapper fails once on a bad input. With lane 2's records free of lane
+0's, the checker finds a difference at a matrix SRAM's enable; with a matrix
+write allowed in every cycle, one at a matrix SRAM's write enable (exit 1
+both). The partition simulation, the random runs, the wrappers and the jobs
+are kept outside the repository, so CI reruns none of them.
