@@ -253,7 +253,7 @@ the partition's inputs as the top does, from eight cycles of reset with
 A second run of that job, with the registers that no reset sets chosen after
 the reset and a budget of 2700 s, ended the same way at 2536 s. A model
 checker's PDR engine, given the same wrapper with the wait as a
-property to hold, had no answer after 20 minutes either, while it proved the
+property to hold, had no answer after 75 minutes either, while it proved the
 window-full wrapper's property (antennas 1 and 5 collected together) in
 seconds.
 
