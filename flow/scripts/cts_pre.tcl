@@ -19,3 +19,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# PORT BUFFERS
+# Timing repair in placement rebuffered one of the top's scan inputs and left the port
+# driving a scan select gate with no buffer between (scan_in[2] after commit 852cc87). Each
+# input but the clock gets a buffer back here, and every port buffer is kept from later repair.
+if {[[ord::get_db_block] getName] eq "cfr_top"} {
+  set block [ord::get_db_block]
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    set first_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![string match BUF* [$first_master getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer
+      incr restored
+    }
+  }
+  if {$restored} {
+    detailed_placement
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set_dont_touch [[$iterm getInst] getName]
+      }
+    }
+  }
+  puts "ports: $restored input buffers restored"
+}
