@@ -312,6 +312,8 @@ pictures: $(foreach level,$(LEVELS),doc/$(top_$(level)).png)
 # partitions first, and the project's own checks. A failed build stops it. After that
 # every run and check goes ahead, and the target fails if any of them failed.
 SIGNOFF_CORES := 8
+# --release applies the release bars, --record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS :=
 signoff_levels := cfr_lane cfr_projection cfr_top
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
@@ -332,7 +334,7 @@ signoff-build:
 # The runs go one after another, as each takes much of the machine's memory and cores.
 signoff-runs:
 	@status=0; for design in $(signoff_levels); do \
-	  signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) --out build/signoff/$$design || status=1; \
+	  signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$design || status=1; \
 	done; exit $$status
 
 signoff-checks:
@@ -344,6 +346,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory flat-timing flat-timing-bad-input || status=1; \
 	  $(MAKE) --no-print-directory clock-tree clock-tree-bad-input || status=1; \
+	  $(MAKE) --no-print-directory bus-layers bus-layers-bad-input worst-paths || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
