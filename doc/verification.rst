@@ -115,25 +115,31 @@ it runs without them.
 Surviving mutants
 -----------------
 
-The top's draw catches 27 of 30 mutants over all modules and 17 of 20 in
-control logic, above the bars. Each of its six survivors was built into a
-copy of the RTL and run against the ten runs and eight stress runs with
-random resets, and five were compared with the original module by a formal
-proof under the design's own timing facts (tokens at least four cycles apart,
-a reset of at least five cycles). None can change an output.
+The top's draw, run again by sign-off on its mutants alone at the RTL with
+the reset registered in each column and with the twelve runs (``signoff run
+signoff/cfr_top.toml --only mutants``, seeded as in run 12), catches 27 of
+30 mutants over all modules and 17 of 20 in control logic, above the bars.
+It leaves the six survivors of run 12. No stream at the top's ports reaches
+any of them, so none was answered with a run. One is proved equivalent by
+the equivalence checker, and five are reasoned equivalent from the RTL:
 
-- An idle generator's coefficient of 256 instead of 0 is only ever
-  multiplied by a zero sample, because a hit reloads it first.
-- A coefficient-queue entry that is not retired when armed is retired by the
-  next arming, before its slot is written again.
-- Lane 2's window count one ahead after reset is never read, because the
-  projection partition takes the window tag of lane 0.
-- Lane 0's arming window loaded between tokens takes the value it held at the
-  last token.
-- A generator's first-cycle flag set by reset makes products that no valid
-  delayed sample takes, as the delay line holds none for 61 slots.
-- Lane 3's previous power loaded in every cycle differs only at slot 0 after
-  reset, which can never be a candidate.
+- An idle generator's coefficient of 256 instead of 0 (mutant 4, in lane 1)
+  is only ever multiplied by a zero sample, as for the lane's mutant 23
+  below. Proved.
+- A coefficient-queue entry that is not retired when armed (mutant 6, in
+  lane 0) is retired by the next arming, before its position is written
+  again. Its proof had no answer (below).
+- Lane 2's window count one ahead after reset (mutant 8) is never read,
+  because the projection partition takes the window tag of lane 0 alone.
+- Lane 0's arming window loaded between tokens (mutant 96) holds the value
+  of the last token when the arming token reads it, because the slot number
+  changes only with a token and tokens are never in consecutive cycles. Its
+  proof had no answer (below).
+- A generator's first-cycle flag set by reset (mutant 98, in lane 1) makes
+  products that no valid delayed sample takes, as the delay line holds none
+  for 61 slots after reset.
+- Lane 3's previous power loaded in every cycle (mutant 100) differs only at
+  slot 0 after reset, which can never be a candidate.
 
 The partitions' draws were answered with new situations in five runs
 (set_change, matrix_rewrite, full_scale, reset_packet and threshold_crest),
@@ -161,20 +167,15 @@ caught:
      - 17
      - 26 and 14
 
-Run 12 left the six survivors of the top's draw discussed above: an idle
-generator's coefficient bit, a coefficient-queue entry not retired when
-armed, lane 2's second-record flag set by reset (its window count one ahead),
-lane 0's arming window loaded between tokens, a generator's first-cycle flag
-set by reset, and lane 3's previous power loaded in every cycle.
-
 The lane's draw, run again by sign-off on its mutants alone with the twelve
 runs (``signoff run signoff/cfr_lane.toml --only mutants``, seeded as in run
 9), catches 27 of 30 and 18 of 20. The run ``table_reset`` catches the pulse
 table's always-pending write (mutant 8). That mutant stores a pulse-table
 word whose token was the last before a reset, which the specification
 (Reset) defines as lost, so antenna beats of lane 0 differ after the reset.
-The five other survivors of run 9 are left, and each is reasoned equivalent
-at the top's ports:
+The five other survivors of run 9 are left. No stream at the top's ports
+reaches them. Two are proved equivalent by the equivalence checker, and
+three are reasoned equivalent from the RTL:
 
 - The threshold's reset value (mutant 11) is never used. The detector
   compares the power with the threshold's square, whose reset value 65535²
@@ -188,13 +189,63 @@ at the top's ports:
   with a token, and lane 0 loads the flag at the same edge as the token.
 - The strobe delay without reset (mutant 105) is cleared within two cycles
   of reset, because the lane holds its token register at 0 in reset, which
-  lasts at least five cycles.
+  lasts at least five cycles. Proved.
 - An idle generator's coefficient of 2 instead of 0 (mutant 23) meets only
   a zero sample. The sample register holds a fetched word only in the two
   cycles after a step with a hit, and steps are at least four cycles apart.
+  Proved.
 
-These reasons come from reading the RTL and are not proofs, so the five stay
-weaknesses of the bench.
+The reasons for mutants 11, 17 and 99 and for the top's unproved survivors
+come from reading the RTL and are not proofs, so these stay weaknesses of
+the bench.
+
+Proofs of surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/mutant_proof.sh`` runs the jobs listed in ``tests/mutants/proofs.txt``.
+Each job compares the original RTL (the reference) with the mutated RTL
+synthesized with every register kept, both inside a context module that
+holds the inputs to the top's timing, from eight cycles of reset. The
+mutation is a patch of the RTL. The contexts assume only this:
+
+- ``generator_context``: one pulse generator behind the lane's reset
+  register, with a step let through only three idle cycles after the one
+  before, since tokens are at least four cycles apart. All other inputs are
+  free.
+- ``delay_context``: the delay line behind the top's own reset pipeline
+  (``cfr_reset_pipe``) and the lane's reset and token registers, so that the
+  lane's reset lasts at least five cycles. Tokens and data are free.
+
+Both contexts fail on a bad input, also listed: with steps allowed in every
+cycle, the checker finds a difference at the generator's products, and with
+the lane's reset taken straight from ``rst_n``, one at ``delayed_strobe``
+(exit 1 both). These five jobs took 14 minutes together and the three that
+fail below may take 20 minutes each, so CI does not run them. The run of
+``tools/mutant_proof.sh lane_23 lane_23_bad lane_105 lane_105_bad top_4``
+at the RTL of commit 852cc87 gave:
+
+.. code-block:: none
+
+   lane_23       432 s  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
+                        replace, with registers free (not paired one to one), assuming the run starts from a
+                        reset, 8 ticks of clk: rst_n=0; the golden powers up in whatever state serves; ...
+   lane_23_bad     5 s  Found difference for PO: product_high[1]; Verdict: NOT-EQUIVALENT (exit 1)
+   lane_105        4 s  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
+                        replace, with registers free (not paired one to one), assuming inputs held at
+                        constants: scan_en=0; the run starts from a reset, 8 ticks of clk: rst_n=0; ...
+   lane_105_bad    1 s  Found difference for PO: delayed_strobe; Verdict: NOT-EQUIVALENT (exit 1)
+   top_4         366 s  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
+                        replace, with registers free (not paired one to one), assuming the run starts from a
+                        reset, 8 ticks of clk: rst_n=0; the golden powers up in whatever state serves; ...
+
+The coefficient queue's two survivors (``top_6`` and ``top_96``, in a
+context with the lane's slot count and tokens at least four cycles apart)
+are listed too, and fail. So does the lane's threshold mutant (``lane_11``,
+in a context of the lane registers and the peak detector). Run by hand with
+a budget of 900 s before they were listed, the checker found no relation
+between the registers for any of the three (exit 2, after 614, 659 and 839
+s). The whole lane, compared in mode reset for mutant 11, had no answer
+after 1,127 s either.
 
 The projection partition's survivors in run 11 are the window-full flag
 with antenna 1's collected bit stuck at 1, and the matrix queue's distance
