@@ -30,7 +30,7 @@ def data_stages(launch):
     started = False
     external = 0.0
     for line in launch.splitlines():
-        delay = re.match(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+input external delay", line)
+        delay = re.match(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(?:[v^]\s+)?input external delay", line)
         if delay:
             external = float(delay.group(1))
             started = True
@@ -78,6 +78,9 @@ def dominant(start, end, external, stages, setup):
         if end.endswith("/SI") or (stages and stages[-1][1].endswith("/SI")):
             return "scan hop (Q to SI)"
         return "short path, held by hold buffers" if any("hold" in pin for _, pin, _ in stages) else "short path"
+    if end.endswith("/ENA"):
+        budget = f"port budget ({external * 1000:.0f} ps outside) into " if external > 0 else ""
+        return budget + "a clock gate's enable, which the gate's early clock shortens"
     if adders >= 4:
         return f"multiplier or adder ({adders} adder cells)"
     if external > 0:
