@@ -1,5 +1,5 @@
 .PHONY: checks simulation scan-shift-check scan-shift-bad-input reset-x-check reset-x-bad-input \
-  slvt-check slvt-bad-input channels-check channels-bad-input
+  slvt-check slvt-bad-input channels-check channels-bad-input projection-wait-check projection-wait-bad-input
 
 # The checks read what the flow has built and never start a flow step themselves, so run
 # the placement of every level and the partition views first. A missing file fails the check.
@@ -13,7 +13,7 @@ if $(1); then echo "$(2): the bad input passed"; exit 1; else echo "$(2): the ba
 endef
 
 checks: scan-shift-check scan-shift-bad-input reset-x-check reset-x-bad-input slvt-check slvt-bad-input \
-  channels-check channels-bad-input
+  channels-check channels-bad-input projection-wait-check projection-wait-bad-input
 
 # SIMULATION
 # One bench for a check script, from the file list SIM_FILES, with its log in SIM_LOG.
@@ -55,6 +55,38 @@ channels-check:
 
 channels-bad-input:
 	@$(call refuses,scripts/check_channels.py tests/cases/channels_bad.def,channels)
+
+# PROJECTION WAIT
+# The projection partition alone, driven at its own ports with streams that the top never
+# sends, so that a projection waits for queued matrix writes. It reads its case files,
+# which must match their generator, from tests/cases/projection_wait.
+PROJECTION_WAIT_BUILD := $(CHECKS_BUILD)/projection_wait
+PROJECTION_WAIT_BAD := $(CHECKS_BUILD)/projection_wait_bad
+projection_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cfr_projection.json"))["files"]))')
+
+# $(1) the RTL files, $(2) the build folder
+projection_wait = mkdir -p $(2) && \
+  { verilator --binary --timing --assert +define+CFR_CHECKS -Wno-fatal --timescale 1ns/1ps \
+      --top-module cfr_projection_wait_tb -Mdir $(2)/obj -j 4 $(1) rtl/models/*.sv \
+      $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/cfr_projection_wait_tb.sv \
+      > $(2)/build.log 2>&1 || { tail -5 $(2)/build.log; echo "projection wait: build failed"; false; }; } && \
+  { $(2)/obj/Vcfr_projection_wait_tb > $(2)/simulation.log 2>&1; \
+    grep -E '^(window |projection wait|FIGURE|BENCH|%Error)' $(2)/simulation.log; \
+    [ "$$(grep -v '^- ' $(2)/simulation.log | tail -1)" = "BENCH PASS" ] && ! grep -qE '^%Error|Assertion failed' $(2)/simulation.log; }
+
+projection-wait-check:
+	@mkdir -p $(PROJECTION_WAIT_BUILD)
+	@python3 tests/cases/projection_wait.py $(PROJECTION_WAIT_BUILD)/case > /dev/null && \
+	  diff -r -q $(PROJECTION_WAIT_BUILD)/case tests/cases/projection_wait || \
+	  { echo "projection wait: FAIL, tests/cases/projection_wait differs from its generator"; exit 1; }
+	@$(call projection_wait,$(projection_rtl),$(PROJECTION_WAIT_BUILD))
+
+# The RTL with the matrix queue's distance test stuck at 0, patched in a copy.
+projection-wait-bad-input:
+	@rm -rf $(PROJECTION_WAIT_BAD) && mkdir -p $(PROJECTION_WAIT_BAD)/source/rtl
+	@cp $(projection_rtl) $(PROJECTION_WAIT_BAD)/source/rtl/
+	@patch -s -p1 -d $(PROJECTION_WAIT_BAD)/source < tests/cases/projection_wait_bad.patch
+	@$(call refuses,$(call projection_wait,$(addprefix $(PROJECTION_WAIT_BAD)/source/,$(projection_rtl)),$(PROJECTION_WAIT_BAD)),projection wait)
 
 # FLAT TIMING
 # The top with its partitions from the sign-off runs' netlists and parasitics, at the slow

@@ -460,6 +460,8 @@ less than 32 cycles after window w-1's. The queue then releases the older
 writes one a cycle, in cycles when the stages are idle, and the projection
 starts in the cycle after the last of them has gone. It reads the matrices
 with those writes in place, and its coefficients leave as many cycles later.
+The partition's testbench ``tb/cfr_projection_wait_tb.sv`` drives the first
+two of these streams and checks the wait, the start and the coefficients.
 Records of a further window must not complete while a projection waits. A
 write tagged with a window whose records never arrived, neither projected nor
 found to have no peak, therefore holds the projection for good, and such a

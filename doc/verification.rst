@@ -313,3 +313,20 @@ Each wrapper fails once on a bad input. With lane 2's records free of lane
 write allowed in every cycle, one at a matrix SRAM's write enable (exit 1
 both). The partition simulation, the random runs, the wrappers and the jobs
 are kept outside the repository, so CI reruns none of them.
+
+Mutant 102, the distance test stuck at 0, is now killed by a testbench of the
+partition alone (``tb/cfr_projection_wait_tb.sv``), which CI runs with
+``make projection-wait-check``. It drives two streams at the partition's
+ports. A write of window 0 arrives with window 1's last record, and sixteen
+writes of window 3 arrive one a cycle, with window 4's records 32 cycles
+after window 3's, so that three are still queued at window 4's request. The
+waits (1 and 3 cycles) and the coefficients are computed with the reference
+model's projection by ``tests/cases/projection_wait.py``. The original RTL
+waits exactly that long, starts in the cycle after the last older write
+leaves and sends the expected coefficients, with the last one 29 cycles after
+the last record when it does not wait. ``make projection-wait-bad-input``
+runs the same testbench on a copy of the RTL with the mutation applied. It
+starts both projections at once and fails 36 checks, all 16 coefficients of
+the two windows among them. Sign-off's draw runs only the top's bench, so it
+still counts mutant 102 as a survivor. The window-full mutant is not driven
+by this testbench. The figures are from both targets on the RTL of 852cc87.

@@ -37,6 +37,8 @@ check cases cases_current
 check bench signoff run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 check peak_loop scripts/check_peak_loop.sh
 check peak_loop_bad_input refuses scripts/check_peak_loop.sh tests/cases/peak_loop_bad.log
+check projection_wait make projection-wait-check
+check projection_wait_bad_input make projection-wait-bad-input
 
 # FLOW OF THE LANE
 check place_lane make place-lane
