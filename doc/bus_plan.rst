@@ -25,56 +25,56 @@ channels.
      - none
      - one in the west column
      - 2, slot register to lane pins
-     - M5 35%, M3 32%, M7 20%, M4 7%
+     - M5 35%, M3 33%, M7 20%, M4 7%
    * - beat bus
      - lane 0 to lane 1, lane 2 to lane 3
      - 157
      - lanes 0 and 2 (``beam_in_*`` to ``beam_out_*``)
      - the lanes' port registers
      - 2
-     - M5 30%, M3 30%, M4 16%, M7 12%
+     - M2 51%, M4 45%
    * - antenna chain
      - lane 0 to lane 1, lane 2 to lane 3
      - 64
      - none
      - port registers
      - 2
-     - M4 83%, M2 11%, M6 7%
+     - M4 73%, M2 22%
    * - antenna chain
      - lanes 1 and 3 to the east column
      - 130
      - lanes 1 and 3 (``ant_in_data`` to ``ant_out_data[63:0]``)
      - the east column's input register
      - 1 after the lane's port register
-     - M5 29%, M3 27%, M4 17%, M7 9%
+     - M4 25%, M5 24%, M3 21%, M2 12%
    * - peak
      - each lane to the projection partition, across a channel
      - 68
      - none
      - port registers at both ends
      - 2
-     - M5 78%, M3 16%
+     - M5 78%, M3 14%, M7 5%
    * - coefficient
      - projection partition to each lane, across a channel
      - 51
      - none
      - port registers at both ends
      - 2
-     - M5 80%, M3 10%, M7 8%
+     - M5 82%, M3 10%, M7 5%
    * - matrix writes
      - west column to the projection partition's west edge
      - 79
      - none
      - one in the west column
      - 2, slot register to partition pins
-     - M5 37%, M3 31%, M7 17%, M4 7%
+     - M5 36%, M3 32%, M7 17%, M4 7%
    * - credit return
      - east column to west column
      - 2
      - none
      - two, after the east column's release register
      - 3
-     - M4 34%, M6 20%, M7 18%, M2 15%
+     - M4 37%, M2 24%, M6 21%, M3 8%
 
 The beat bus carries the slot token, the sample and configuration flags,
 the set, the sample index, a lane write's target, lane, broadcast flag and
@@ -103,15 +103,15 @@ taken as the whole input cone of its three stations. The beat bus into lanes
 and the low 64 data bits, and these count in both rows. Repeaters are the
 buffers and inverters that the flow added. The inverters that synthesis put
 behind registers' inverted outputs are not counted. Summed over
-every net of the top, the same measurement gives the layer lengths of the
+every net of the top, the same measurement gave the layer lengths of the
 top's sign-off run 12 exactly (119,050.3 um in all).
 
-The figures below are those of the layout signed off in run 12, which was
-routed at commit e1ea627. No bus has wire on M1, M8 or M9. A pin is one bus
-bit at one partition pin or port, so the beat bus into lanes 0 and 2 has
-twice 157 pins.
+The figures below are those of the top built at commit 0fb2263 and signed
+off in run 16, with the partitions of runs 13 and 14. No bus has wire on M1,
+M8 or M9. A pin is one bus bit at one partition pin or port, so the beat bus
+into lanes 0 and 2 has twice 157 pins.
 
-.. list-table:: Wire length in um by layer, sign-off run 12
+.. list-table:: Wire length in um by layer, sign-off run 16
    :header-rows: 1
 
    * - bus
@@ -127,160 +127,160 @@ twice 157 pins.
      - longest net
    * - beat bus, west column to lanes 0 and 2
      - 314
-     - 587
-     - 682.6
-     - 7,241.4
-     - 1,588.4
-     - 7,693.2
-     - 659.7
-     - 4,419.2
-     - 22,284.6
-     - 79.2
+     - 607
+     - 719.9
+     - 7,183.6
+     - 1,489.4
+     - 7,646.3
+     - 521.9
+     - 4,480.8
+     - 22,041.9
+     - 84.8
    * - beat bus, lane to lane
      - 314
-     - 692
-     - 734.3
-     - 2,929.1
-     - 1,591.7
-     - 3,001.6
-     - 398.7
-     - 1,210.6
-     - 9,866.0
-     - 32.3
+     - 415
+     - 1,320.1
+     - 65.8
+     - 1,161.9
+     - 0.6
+     - 57.0
+     - 0.0
+     - 2,605.4
+     - 8.1
    * - antenna chain, lane to lane
      - 128
-     - 0
-     - 107.9
-     - 1.0
-     - 846.9
-     - 0.6
-     - 70.1
+     - 65
+     - 222.8
+     - 3.3
+     - 739.3
+     - 0.5
+     - 44.1
      - 0.0
-     - 1,026.5
+     - 1,009.9
      - 8.2
    * - antenna chain, lanes 1 and 3 to the east column
      - 260
-     - 607
-     - 1,038.4
-     - 2,908.8
-     - 1,792.7
-     - 3,107.3
-     - 978.9
-     - 1,018.6
-     - 10,844.7
-     - 68.6
+     - 527
+     - 1,082.2
+     - 1,891.8
+     - 2,259.2
+     - 2,188.2
+     - 767.4
+     - 762.0
+     - 8,950.8
+     - 73.6
    * - peak
      - 272
-     - 136
-     - 22.8
-     - 338.1
-     - 31.0
-     - 1,692.8
-     - 4.0
-     - 89.3
-     - 2,178.1
+     - 137
+     - 23.7
+     - 307.4
+     - 35.1
+     - 1,713.0
+     - 4.5
+     - 101.8
+     - 2,185.3
      - 8.2
    * - coefficient
      - 204
-     - 26
-     - 5.1
-     - 167.2
-     - 20.4
-     - 1,299.8
-     - 7.6
-     - 131.3
-     - 1,631.3
-     - 8.4
+     - 46
+     - 16.4
+     - 164.6
+     - 35.1
+     - 1,365.4
+     - 5.8
+     - 80.2
+     - 1,667.4
+     - 8.3
    * - matrix writes
      - 79
-     - 104
-     - 212.2
-     - 1,398.2
-     - 321.1
-     - 1,696.5
-     - 142.3
-     - 760.1
-     - 4,530.3
-     - 66.8
+     - 100
+     - 208.8
+     - 1,433.4
+     - 332.9
+     - 1,654.7
+     - 134.3
+     - 777.3
+     - 4,541.4
+     - 72.7
    * - credit return
      - 12
      - 21
-     - 128.9
-     - 33.8
-     - 298.3
-     - 72.7
-     - 176.6
-     - 158.8
-     - 869.2
-     - 102.9
+     - 166.8
+     - 58.5
+     - 255.7
+     - 25.9
+     - 144.6
+     - 43.2
+     - 694.7
+     - 69.6
    * - beam stream, west ports
      - 138
-     - 639
-     - 391.1
-     - 1,035.2
-     - 308.0
-     - 1,017.1
-     - 53.3
-     - 728.4
-     - 3,533.1
-     - 41.6
+     - 758
+     - 437.0
+     - 1,074.6
+     - 512.2
+     - 907.2
+     - 33.2
+     - 535.3
+     - 3,499.5
+     - 40.5
    * - antenna stream, east ports
      - 258
-     - 579
-     - 1,501.2
-     - 3,897.6
-     - 2,304.5
-     - 4,268.6
-     - 1,276.8
-     - 2,981.8
-     - 16,230.5
-     - 84.2
+     - 435
+     - 1,780.8
+     - 4,228.1
+     - 2,626.4
+     - 3,903.5
+     - 1,592.8
+     - 3,216.1
+     - 17,347.6
+     - 121.9
    * - scan chains
      - 96
-     - 271
-     - 745.6
-     - 784.4
-     - 2,333.0
-     - 1,481.2
-     - 2,027.7
-     - 1,453.3
-     - 8,825.2
-     - 70.3
+     - 240
+     - 1,122.9
+     - 706.5
+     - 2,321.0
+     - 1,137.0
+     - 1,642.1
+     - 1,138.0
+     - 8,067.6
+     - 78.0
    * - ``scan_en``
      - 1
-     - 371
-     - 663.6
-     - 1,320.8
-     - 899.9
-     - 836.7
-     - 437.7
-     - 532.0
-     - 4,690.8
-     - 71.1
+     - 349
+     - 706.1
+     - 1,222.7
+     - 633.4
+     - 322.5
+     - 512.9
+     - 483.8
+     - 3,881.5
+     - 71.5
 
-The antenna chain between lanes, the peak bus and the coefficient bus cross
-their channels straight, 8.0 um a pin on the pins' own layer. The antenna
-chain has no repeater, the peak bus 0.5 a pin and the coefficient bus 0.13.
+The buses between neighbouring partitions cross their channels straight. The
+antenna chain between lanes averages 7.9 um a pin, the peak bus 8.0 um, the
+coefficient bus 8.2 um and the beat bus between lanes 8.3 um. The antenna
+chain, the peak bus and the coefficient bus run mostly on the pins' own layer
+(M4 at the lanes' west and east edges, M5 at the north and south edges), and
+the beat bus between lanes about half on M4 and half on M2. The flow put 0.23
+repeaters a pin on the coefficient bus, 0.5 on the antenna chain and the peak
+bus, and 1.3 on the beat bus between lanes.
 
-The beat bus between lanes does not. Each of lane 0's ``beam_out_*`` pins
-lies 22.608 um (157 pin pitches) north of the matching ``beam_in_*`` pin of
-lane 1, and likewise south between the mirrored lanes 2 and 3, because the
-lane's floorplan starts the ``beam_out_*`` group at the height where the
-``beam_in_*`` group ends. The bus therefore averages 31.4 um and 2.2 slew and
-wire repeaters a pin instead of a channel's width. It still has +397.5 ps of
-setup slack (see Flat slack below), so the pins stay as they are until the
-lane is laid out again.
+The 22.608 um offset between each lane's ``beam_out_*`` pins and the next
+lane's ``beam_in_*`` pins, which had lengthened this bus to 31.4 um a pin, was
+fixed in commit ccce71d.
 
 The credit return's three stations were all placed in the west column, at
-x = 3.9 to 5.5 um. Its east-to-west wire is therefore the east column's
-release logic driving the first station across the die, through three to five
-repeaters a bit, and not a wire between two station registers. Its longest
-net is 102.9 um, mostly on M7. This path is timed only by the top's own
-sign-off run.
+x = 4.1 to 5.5 um. Its east-to-west wire is therefore the east column's
+release logic driving the first station across the die, not a wire between
+two station registers. The bus has 21 repeaters and its longest net is
+69.6 um. This path is timed only by the top's own sign-off run.
 
 Wires that run along the columns take the north-south layers. M3, M5 and M7
-hold 87% of the beat bus into lanes 0 and 2, 85% of the matrix writes and
-about two thirds of both antenna buses to and from the east column.
+hold 88% of the beat bus into lanes 0 and 2, 85% of the matrix writes, 54% of
+the antenna chain into the east column and 65% of the antenna stream at the
+east ports.
 
 Latency shares
 --------------
@@ -328,10 +328,10 @@ We time the top flat with its five partitions, from the final netlists and
 the parasitics that the sign-off runs extracted (each partition's read under
 its instance path), with the top's SDC of each mode and the clock trees
 propagated (``make flat-timing``, ``scripts/flat_timing.tcl``). Setup is taken
-at SS and hold at FF. The figures come from the sign-off runs 9, 11 and 12
-(``runs/signoff_runs.rst``), on the layouts rebuilt at commit e1ea627 from the
-RTL of commit eb30711. The credit return runs inside the top and is timed by
-the top's own sign-off run.
+at SS and hold at FF. The figures come from sign-off runs 13 (lane), 14
+(projection partition) and 16 (top), as the run records (Whole sign-off runs
+of every level) give them, on the layouts built at commit 0fb2263. The credit
+return runs inside the top and is timed by the top's own sign-off run.
 
 .. list-table:: Slack in ps
    :header-rows: 1
@@ -342,49 +342,50 @@ the top's own sign-off run.
      - setup, ``shift``
      - hold, ``shift``
    * - beat bus, west column to lanes 0 and 2
-     - 358.4
-     - 91.6
-     - 9359.7
-     - 135.8
+     - 357.6
+     - 80.2
+     - 9393.0
+     - 129.4
    * - beat bus, lane to lane
-     - 397.5
-     - 98.5
-     - 9397.5
-     - 106.1
+     - 478.6
+     - 77.3
+     - 9480.9
+     - 84.1
    * - antenna chain, lane to lane
-     - 580.3
-     - 62.8
+     - 583.0
+     - 58.6
      - none
      - none
    * - antenna chain, lanes 1 and 3 to the east column
-     - 179.7
-     - 37.5
-     - 9179.7
-     - 121.9
+     - 213.2
+     - 47.5
+     - 9213.2
+     - 124.4
    * - peak
-     - 551.1
-     - 64.2
-     - 9551.1
-     - 64.2
+     - 544.4
+     - 67.0
+     - 9544.4
+     - 67.0
    * - coefficient
-     - 482.0
-     - 71.3
-     - 9482.0
-     - 71.3
+     - 403.3
+     - 68.6
+     - 9403.3
+     - 68.6
    * - matrix writes
-     - 463.7
-     - 77.8
-     - 9587.1
-     - 88.9
+     - 464.5
+     - 68.2
+     - 9624.2
+     - 70.9
    * - whole flat design
      - 24.0
-     - 14.9
-     - 7524.5
-     - 15.3
+     - 15.0
+     - 7535.9
+     - 15.0
 
 In mode ``shift`` the antenna chain between lanes has no timed path, because
 every register behind those pins is a scan flip-flop whose chain input
 ``scan_en`` selects. The closest margins are the antenna chain into the east
-column (setup +179.7 ps, hold +37.5 ps). The whole design's worst setup is
-+24.0 ps at SS and its worst hold +14.9 ps at FF, both inside the partitions,
-as in their own runs.
+column (setup +213.2 ps, hold +47.5 ps). The whole design's worst setup is
++24.0 ps at SS, in the projection partition, and its worst hold +15.0 ps at
+FF, a scan hop in ``u_lane0``. The partitions' own runs give +23.9 ps and
++14.7 ps.

@@ -9,14 +9,14 @@ scan chains. The views that integration takes (GDS, LEF, Liberty at SS, TT
 and FF, netlist, parasitics and SDC of every level) are gathered by ``make
 handoff``.
 
-Every layout figure here is from the layouts built at commit e1ea627 from
-the RTL of commit eb30711 and signed off in runs 9 (lane), 11 (projection
-partition) and 12 (top), as the run records (Whole sign-off runs of every
-level) give them. Where a figure comes from one of the project's own reports
-on those layouts, the make target is named. The RTL has changed once since,
-at commit 852cc87, where ``rst_n`` was registered in each column. The
-layouts of that RTL are not built yet, so the reset timing below is that
-RTL's, and every layout figure is the earlier layout's.
+Every layout figure here is from the layouts built at commit 0fb2263, with
+``rst_n`` registered in each column (commit 852cc87), and signed off in runs
+13 (lane), 14 (projection partition) and 16 (top), as the run records (Whole
+sign-off runs of every level) give them. Where a figure comes from one of the
+project's own reports on those layouts, the make target is named. Run 16
+passed every check it finished, but it was stopped during DRC, so it has no
+verdict and no report of its own figures. Its figures here are read from the
+outputs that its checks left.
 
 Outline
 -------
@@ -178,7 +178,8 @@ and the package are outside the figures below.
 The drop from a bump to a cell is shared between the levels: 2.0% of VDD in
 the top's grid, from the bumps to the partitions' pins, and 1.0% inside a
 partition, so that no cell sees more than 3% on either rail. The partitions
-were analysed with ideal supplies at their own M6 pins.
+were analysed with ideal supplies at their own M6 pins, and their locations
+below are in their own outlines.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -192,51 +193,63 @@ were analysed with ideal supplies at their own M6 pins.
      - 2.0%
      - 1.82% (12.7 mV)
      - ``u_projection`` pin at (114.024, 138.897)
-     - 12
+     - 16
    * - top, VSS
      - 2.0%
      - 1.79% (12.5 mV)
      - ``u_lane1`` pin at (169.014, 229.185)
-     - 12
-   * - lane
+     - 16
+   * - lane, VDD
      - 1.0%
-     - 0.86% (6.0 mV)
-     -
-     - 9
-   * - projection partition
+     - 0.52% (3.7 mV)
+     - ``u_delay_line.u_delay_ram.u_macro`` at (70.222, 84.288)
+     - 13
+   * - lane, VSS
+     - 1.0%
+     - 0.69% (4.8 mV)
+     - ``clkbuf_sram_3`` at (64.584, 99.36)
+     - 13
+   * - projection partition, VDD
      - 1.0%
      - 0.46% (3.2 mV)
-     -
-     - 11
+     - ``clkbuf_0_clk`` at (76.572, 31.59)
+     - 14
+   * - projection partition, VSS
+     - 1.0%
+     - 0.36% (2.6 mV)
+     - ``clkbuf_sram_0`` at (19.278, 59.94)
+     - 14
 
-Stacked, a lane cell sees at most 2.68% and a projection cell 2.28%.
+Stacked rail by rail, a lane cell sees at most 2.48% (VSS) and a projection
+cell 2.28% (VDD).
 
 The power is that of the bench run ``workload`` in mode ``func`` at 1.0 GHz
 and TT, with each partition taken from its own run. The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Workload power, sign-off run 12
+.. list-table:: Workload power, sign-off run 16
    :header-rows: 1
 
    * - part
      - mW
-   * - four lanes, 29.93 each (run 9)
-     - 119.72
-   * - projection partition (run 11)
+   * - four lanes, 30.00 each (run 13)
+     - 120.02
+   * - projection partition (run 14)
      - 23.77
-   * - top's own cells: clock network 0.57, registers 0.84, other logic 0.81
-     - 2.21
+   * - top's own cells: clock network 0.57, registers 0.84, other logic 0.75
+     - 2.15
    * - whole block
-     - 145.69
+     - 145.94
 
-The top's own share splits into 1.38 mW internal, 0.81 mW switching and
-0.02 mW leakage. At 0.7 V the whole block draws about 208 mA.
+The top's own share splits into 1.35 mW internal, 0.79 mW switching and
+0.02 mW leakage, summed over the cells of run 16's power report. At 0.7 V
+the whole block draws about 208 mA.
 
 Clock
 -----
 
 ``clk`` enters at the west edge (pin centre 0.042, 129.228 um) and drives
-one tree, which feeds the top's 2,979 registers and the five partitions'
+one tree, which feeds the top's 2,981 registers and the five partitions'
 clock pins. Each partition has its own tree behind its pin. Mode ``func``
 runs the clock at 1.0 ns and mode ``shift`` at 10.0 ns. Sign-off drove
 ``clk``, like every input, from a BUFx4_ASAP7_75t_R at the pin.
@@ -249,37 +262,40 @@ runs the clock at 1.0 ns and mode ``shift`` at 10.0 ns. Sign-off drove
      - TT
      - FF
      - source
-   * - mean arrival at the top's 565 port registers
-     - 385.0
-     - 283.6
-     - 225.9
-     - run 12
-   * - largest offset of a port register from that mean
-     - 11.5
-     - 11.5
-     - 11.9
-     - run 12
+   * - mean arrival at the top's registers
+     - 401.9
+     - 298.2
+     - 238.8
+     - run 16
+   * - largest offset of any of the top's registers from that mean
+     - 20.4
+     - 20.1
+     - 20.0
+     - run 16
    * - the top's own registers, read flat, least to most (mean)
-     - 379.7 to 407.6 (392.2)
+     - 385.2 to 429.3 (408.9)
      -
-     - 222.8 to 244.8 (229.5)
+     - 220.7 to 259.5 (242.3)
      - ``make clock-tree``
    * - the partitions' registers, read flat
-     - 359.8 to 382.4
+     - 373.9 to 400.6
      -
-     - 204.3 to 232.3
+     - 219.2 to 244.0
      - ``make clock-tree``
 
-The whole tree's skew at the top is 25.3 ps and the clock slew at the
-register pins at most 28.5 ps at TT (run 12).
+The whole tree's skew at the top is 39.9 ps at SS and the clock slew at the
+register pins at most 26.7 ps at TT (run 16). The port registers are a subset
+of the top's registers, so they lie within the offsets above. Run 16's clock
+check passed, but the run stopped before it wrote the port registers' own
+largest offset.
 
-The port budgets below count from the mean arrival at the port registers,
-not from the ``clk`` pin. They hold where the integrator's clock meets these
-conditions.
+The port budgets below count from the mean arrival at the top's registers,
+not from the ``clk`` pin. The SDC takes it at the register nearest that mean.
+They hold where the integrator's clock meets these conditions.
 
 - It reaches the neighbours' registers when it reaches our port registers,
   which is the insertion delay above after the edge at our ``clk`` pin, at
-  every corner. The delay falls by 159 ps from SS to FF, so a neighbour whose
+  every corner. The delay falls by 163 ps from SS to FF, so a neighbour whose
   own tree scales differently sees that difference as skew.
 - Its jitter and the remaining skew to the neighbours stay within the 30 ps
   (setup) and 10 ps (hold) of clock uncertainty in the SDC, or any excess is
@@ -294,8 +310,8 @@ Every top port but ``clk`` and ``scan_en`` starts or ends at a register
 inside the block. The SDC of each mode (``constraints/cfr_top.func.sdc`` and
 ``constraints/cfr_top.shift.sdc``, and their written-out forms with every
 budget resolved in ``make handoff``) gives the outside world the share below
-of each cycle, counted from the mean arrival at the port registers. The budgets of the partitions inside the block
-are in the port budget note.
+of each cycle, counted from the mean arrival at the top's registers. The
+budgets of the partitions inside the block are in the port budget note.
 
 .. list-table:: Top port budgets, in ps
    :header-rows: 1
@@ -334,9 +350,10 @@ are in the port budget note.
      - output 2000, 0
 
 Every input was timed as driven by a BUFx4_ASAP7_75t_R at the pin, and every
-output into 4 fF. The clock uncertainty (30 ps setup, 10 ps hold) and 5% of
-on-chip variation are inside the block's share. In mode ``shift``
-``scan_en`` is held at 1.
+output into 4 fF. Every input but ``clk`` enters the block through a port
+buffer, which sign-off's electrical check held in run 16. The clock
+uncertainty (30 ps setup, 10 ps hold) and 5% of on-chip variation are inside
+the block's share. In mode ``shift`` ``scan_en`` is held at 1.
 
 A neighbour must guarantee the following.
 
@@ -351,14 +368,15 @@ A neighbour must guarantee the following.
 - Each input has a driver at least as strong as BUFx4_ASAP7_75t_R, and each
   output sees no more than 4 fF.
 
-The least margins in run 12 are at the inputs of the west edge: +16.8 ps
-from ``rst_n`` (the top's worst setup path) and +22.2 ps from ``beam_valid``
-to the ``beam_ready`` register, at SS (``make worst-paths``). The ``rst_n``
-path then ran through the output FIFO's reset logic, which the registered
-reset has since removed. The outputs
-have more: +119.0 ps of setup at SS (``scan_out[1]``) and +61.7 ps of hold at
-FF (``ant_data[21]``). To meet the 0 ps minimum input delay, the flow put
-501 hold buffers on the beam stream (bus plan, Layers).
+The least margins in run 16 are at inputs that feed clock gates, whose early
+clock shortens the path. At SS ``ant_ready`` reaches the enable of an output
+FIFO clock gate with +52.6 ps of setup, the top's worst setup path, and
+``beam_valid`` reaches an input buffer clock gate with +67.8 ps (``make
+worst-paths``). ``rst_n`` now ends at its two registers with +149.8 ps (the
+output merge's copy) and +165.3 ps (the west column's). The outputs have
++111.2 ps of setup at SS (``scan_out[1]``) and +64.6 ps of hold at FF
+(``ant_data[252]``). To meet the 0 ps minimum input delay, the flow put 620
+hold buffers on the beam stream (bus plan, Layers).
 
 Reset
 -----
@@ -367,9 +385,12 @@ Reset
 other logic, the west column's reset register and its copy in the east
 column, so the block acts on a reset one cycle after the pin. A single cycle
 low is a full reset, and it holds the partitions in reset for five cycles.
-The 550 ps input budget above now ends at those two registers. ``scan_en``
-must be 0 while ``rst_n`` is low, because the reset acts through the
-registers' data inputs, which ``scan_en`` deselects.
+Samples and matrix writes accepted before a reset are lost, and SRAM contents
+are kept. The 550 ps input budget above ends at the two reset registers. In
+run 16's layout the copy (``u_output_merge.rst_n_east``) was placed in the
+channel north of the projection partition, at x = 154.8 um, rather than in
+the east column. ``scan_en`` must be 0 while ``rst_n`` is low, because the
+reset acts through the registers' data inputs, which ``scan_en`` deselects.
 
 With ``rst_n`` first sampled low in cycle f, ``beam_ready``, ``ant_valid``
 and ``ant_data`` keep their values in cycles f and f+1. A beam beat
@@ -413,13 +434,13 @@ many edges as the chain is long, inverted where the length is odd.
      - 699
      - 3,747
      - inverted
-   * - 1, 3, 4, 6
+   * - 2, 5
      - 372
      - 670
      - 700
      - 3,752
      - same
-   * - 2, 5, 7
+   * - 1, 3, 4, 6, 7
      - 373
      - 670
      - 700
@@ -428,13 +449,13 @@ many edges as the chain is long, inverted where the length is odd.
 
 The lengths and polarities are those that ``make scan-shift-check``
 (``scripts/check_scan_shift.py``) shifts through the placed netlists of every
-level, with the partitions inside the top. ``scan_en`` selects the scan input
-of every flip-flop and holds every clock gate open through its test enable.
-It is buffered by a tree of 371 repeaters in the top (bus plan, Layers). Shifting runs at 10 ns (100 MHz),
-where the least setup slack is 7.50 ns and the least hold slack +14.9 ps at
-FF (run 12). The check holds ``rst_n`` high while it shifts, and we have not
-shifted with ``rst_n`` low. No pattern generation or fault grading has been
-done.
+level at commit 0fb2263, with the partitions inside the top. ``scan_en``
+selects the scan input of every flip-flop and holds every clock gate open
+through its test enable. It is buffered by a tree of 349 repeaters in the top
+(bus plan, Layers). Shifting runs at 10 ns (100 MHz), where the least setup
+slack is 7.50 ns and the least hold slack +15.5 ps at FF (run 16). The check
+holds ``rst_n`` high while it shifts, and we have not shifted with ``rst_n``
+low. No pattern generation or fault grading has been done.
 
 Routing and keep-outs
 ---------------------
@@ -463,11 +484,17 @@ These rest on estimates or were not checked:
 
 - The SRAMs have typical timing views only, so paths through them are
   estimates at SS and FF, and their power is only what their Liberty states.
-- DRC ran on drawn windows of each layout: 134 of the top's 667, 36 of the
-  lane's 121 and 36 of the projection partition's 154. Markers of the rules
-  that stock blocks break too (14 rules at the top) are not judged.
-- ASAP7 has no LVS deck. Sign-off traced metal and vias to the cells' pins and
-  extracted no device.
+- DRC ran on drawn windows of each layout, never on a whole die. Each level
+  is checked in three draws of windows, which the run records (Whole
+  sign-off runs of every level) list with their results. Runs 13 and 14
+  covered 36 of the lane's 121 windows and 36 of the projection partition's
+  154. Run 16 was stopped before its DRC finished. Markers of the rules that
+  stock blocks break too (11 rules in each partition) are not judged.
+- ASAP7 has no LVS deck, so no device was extracted. Sign-off traced metal
+  and vias to the cells' pins only.
+- Run 16 has no verdict and no report of its figures. The port registers'
+  largest clock offset from the mean is therefore bounded by that of all the
+  top's registers, not measured.
 - The IR analysis is static, with ideal supplies at the bump points above.
   Dynamic drop, the bumps and the package were not analysed.
 - Sign-off's antenna and fault checks did not apply in these runs.
@@ -476,6 +503,3 @@ These rest on estimates or were not checked:
   its east-to-west wire is combinational from the release logic. It meets
   timing in the top's own run, but it is not the register-to-register wire
   that the bus plan intends.
-- Each lane's ``beam_out_*`` pins sit 22.608 um off the next lane's
-  ``beam_in_*`` pins, which lengthens the beat bus between lanes to 31.4 um
-  a pin. It meets timing with +397.5 ps.
