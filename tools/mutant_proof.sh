@@ -20,7 +20,7 @@ for vt in LVT RVT SLVT; do
          "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
          "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
-for macro in fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32; do
+for macro in fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x64; do
   libs+=("$lib_dir/$macro.lib")
 done
 lib_options=()
