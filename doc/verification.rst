@@ -274,29 +274,19 @@ runs of 200,000 cycles at the top (dense matrix packets, peaks in most
 windows, random ``ant_ready`` and five resets each, 19,581 projections), in
 which the queue held at most 20 writes.
 
-The equivalence checker proved the window-full mutant equal to the original.
-The proof of the distance-test mutant did not finish, so that mutant stays a
-weakness of the bench, reasoned equivalent in the specification but not
-proved. Each job compares the original RTL (the reference) with the mutated
-RTL synthesized with every register kept, both inside a wrapper that drives
-the partition's inputs as the top does, from eight cycles of reset with
-``scan_en`` at 0. The wrappers assume only this:
-
-- window-full flag: lane 2's record valid and antenna equal lane 0's. All
-  other record fields, lanes 1 and 3, and the matrix writes are free.
-- distance test: tokens at least four cycles apart, any of which carries a
-  matrix write tagged with its slot's window, and window w's records at the
-  partition's pins 30 to 33 cycles after token 8w+8 reached lane 0, lanes 1
-  and 3 two cycles behind lanes 0 and 2, the delay measured in the run
-  ``workload``. The records' hit, index, set, excess and e are free.
+Each mutant has its own proof. The distance-test proof compares the
+original RTL (the reference) with the mutated RTL synthesized with every
+register kept, both inside a wrapper that drives the partition's inputs as
+the top does, from eight cycles of reset with ``scan_en`` at 0. The wrapper
+assumes only this: tokens at least four cycles apart, any of which carries
+a matrix write tagged with its slot's window, and window w's records at the
+partition's pins 30 to 33 cycles after token 8w+8 reached lane 0, lanes 1
+and 3 two cycles behind lanes 0 and 2, the delay measured in the run
+``workload``. The records' hit, index, set, excess and e are free. The proof
+did not finish:
 
 .. code-block:: none
 
-   window-full flag:
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-   (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 8 ticks
-   of clk: rst_n=0; the golden powers up in whatever state serves; ... boxes, compared at their pins alone: 4
-   distance test:
    diagnosis: no trace: no run was found that reaches a case in which the designs part
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1415 s;
    no-proof no relation between the registers was found
@@ -304,15 +294,47 @@ the partition's inputs as the top does, from eight cycles of reset with
 A second run of that job, with the registers that no reset sets chosen after
 the reset and a budget of 2700 s, ended the same way at 2536 s. A model
 checker's PDR engine, given the same wrapper with the wait as a
-property to hold, had no answer after 75 minutes either, while it proved the
-window-full wrapper's property (antennas 1 and 5 collected together) in
-seconds.
+property to hold, had no answer after 75 minutes either, while it proved
+antennas 1 and 5 collected together in seconds, with lane 2's records in
+the cycles of lane 0's. With a matrix write allowed in every cycle, the
+checker finds a difference in the distance-test wrapper at a matrix SRAM's
+write enable (exit 1). The partition simulation, the random runs, the
+distance-test wrapper and its jobs are kept outside the repository, so CI
+reruns none of them.
 
-Each wrapper fails once on a bad input. With lane 2's records free of lane
-0's, the checker finds a difference at a matrix SRAM's enable; with a matrix
-write allowed in every cycle, one at a matrix SRAM's write enable (exit 1
-both). The partition simulation, the random runs, the wrappers and the jobs
-are kept outside the repository, so CI reruns none of them.
+The window-full proof is run by ``tools/mutant_proof.sh`` as the jobs
+``projection_22`` and ``projection_22_bad``, in the context
+``gather_context``. The context holds lane 2's record valid and antenna
+equal to lane 0's, with ``scan_en`` at 0. All other record fields, lanes 1
+and 3, and the matrix writes are free. Its bad input takes lane 2's valid
+and antenna from ports of their own. Runs of ``tools/mutant_proof.sh
+projection_22 projection_22_bad`` at the RTL of commit 778dbb4 gave:
+
+.. code-block:: none
+
+   projection_22     1087 s  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up
+                             its share at 1085 s; no-proof no relation between the registers was found; the reset
+                             leaves registers unset, so it may hold with unset_registers: chosen_after_reset
+   projection_22_bad   66 s  Found difference for PO: u_projection.g_ram[0].u_ram.u_ram.ce_in (index 0);
+                             Verdict: NOT-EQUIVALENT (exit 1)
+
+The bad input fails as it should, but the proof found no answer within its
+1200 s budget, so ``projection_22`` is listed as a miss. A trial of the
+same job with the mutant built for area (no clock in its constraints) ended
+the same way at 1,088 s. An earlier run outside the repository had found the mutant
+equivalent in 43 s, on a mutant netlist built for area from the RVT cells
+alone with 5,215 registers, where the runner keeps all 5,598:
+
+.. code-block:: none
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 8 ticks
+   of clk: rst_n=0; the golden powers up in whatever state serves; ... boxes, compared at their pins alone: 4
+
+That run cannot be repeated from the repository, so the window-full mutant
+stays a weakness of the bench, reasoned equivalent above but not proved by
+the project's own jobs. The jobs take about 20 minutes, so CI does not run
+them.
 
 Mutant 102, the distance test stuck at 0, is now killed by a testbench of the
 partition alone (``tb/cfr_projection_wait_tb.sv``), which CI runs with
