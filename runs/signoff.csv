@@ -1,18 +1,18 @@
 name,figure,value
 cfr_lane,bench_cycles_per_sample,3.997
 cfr_lane,bench_latency_cycles,269
-cfr_lane,cell_area_um2,4329.11
+cfr_lane,cell_area_um2,4350.82
 cfr_lane,core_area_um2,9980.01
 cfr_lane,die_area_um2,10416.2
 cfr_lane,excepted_endpoints,0
 cfr_lane,exceptions,2
-cfr_lane,hold_slack_ns,0.014916
+cfr_lane,hold_slack_ns,0.014686
 cfr_lane,period_ns,1
-cfr_lane,power_mw,29.9273
-cfr_lane,setup_slack_ns,0.033412
+cfr_lane,power_mw,30.0045
+cfr_lane,setup_slack_ns,0.02721
 cfr_lane,synth_cells,23639
 cfr_lane,timed_endpoints,22638
-cfr_lane,wire_length_um,150861
+cfr_lane,wire_length_um,149349
 cfr_projection,bench_cycles_per_sample,3.997
 cfr_projection,bench_latency_cycles,269
 cfr_projection,cell_area_um2,4368.88
@@ -22,22 +22,22 @@ cfr_projection,excepted_endpoints,0
 cfr_projection,exceptions,2
 cfr_projection,hold_slack_ns,0.015437
 cfr_projection,period_ns,1
-cfr_projection,power_mw,23.7686
+cfr_projection,power_mw,23.7693
 cfr_projection,setup_slack_ns,0.023919
 cfr_projection,synth_cells,21415
 cfr_projection,timed_endpoints,23460
 cfr_projection,wire_length_um,189167
 cfr_top,bench_cycles_per_sample,3.997
 cfr_top,bench_latency_cycles,269
-cfr_top,cell_area_um2,1899.86
+cfr_top,cell_area_um2,1870.92
 cfr_top,core_area_um2,64095.8
 cfr_top,die_area_um2,64095.8
 cfr_top,excepted_endpoints,0
 cfr_top,exceptions,2
-cfr_top,hold_slack_ns,0.014879
+cfr_top,hold_slack_ns,0.015486
 cfr_top,period_ns,1
-cfr_top,power_mw,145.69
-cfr_top,setup_slack_ns,0.016789
-cfr_top,synth_cells,5250
-cfr_top,timed_endpoints,15162
-cfr_top,wire_length_um,119050
+cfr_top,power_mw,145.942
+cfr_top,setup_slack_ns,0.052577
+cfr_top,synth_cells,5259
+cfr_top,timed_endpoints,15170
+cfr_top,wire_length_um,111114
