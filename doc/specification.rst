@@ -23,15 +23,15 @@ ASAP7 and has three levels.
      - ``cfr_top``
      - 1
      - 5,500 own (first planned at 10,000)
-     - 5,250
-     - 6,717
+     - 5,259
+     - 6,653
      - none
    * - lane partition
      - ``cfr_lane``
      - ``u_lane0`` to ``u_lane3``
      - 24,000 each
      - 23,639
-     - 25,179
+     - 25,167
      - 4 each
    * - projection partition
      - ``cfr_projection``
@@ -44,23 +44,24 @@ ASAP7 and has three levels.
      -
      -
      - about 126,000 (121,500 with the top's new estimate)
-     - 121,221
-     - 131,026
+     - 121,230
+     - 130,914
      - 20
 
 The cell counts are estimates that size the floorplan, not limits. The
 measured counts are at ``PULSE_GENERATORS`` = 2. Synthesized counts are the
-sign-off runs' own synthesis of the frozen RTL (runs 9, 11 and 12). Placed
+sign-off runs' own synthesis (runs 17, 18 and 19, from a clean checkout of
+commit 778dbb4, with the reset registered in each column). Placed
 counts are the layouts' cells after placement, with the scan flip-flops and
 the placer's repair buffers and without tap cells, clock-tree and hold
 buffers. After routing the lane holds 27,707, the projection partition 26,780
-and the top 11,249. The top's growth after placement is repair on its long
-wires (2,448 slew buffers and 637 wire repeaters), 1,338 hold buffers and
-226 clock buffers.
+and the top 11,499. The top's growth after placement is 2,277 hold buffers,
+repair on its long wires (1,932 slew buffers and 344 wire repeaters) and 219
+clock buffers.
 
 The top was first planned at 10,000 cells and synthesizes to about half of
-that, so its estimate is now 5,500. The top is mostly storage: 2,979 of its
-5,250 cells are the flip-flops of the input buffer, the stations and the
+that, so its estimate is now 5,500. The top is mostly storage: 2,981 of its
+5,259 cells are the flip-flops of the input buffer, the stations and the
 output FIFO. Each entry is loaded through its own clock gate, so a stored
 bit needs no enable multiplexer, and the top's only arithmetic is pointers
 and counters. Nothing was cut or padded to reach either count.

@@ -166,6 +166,22 @@ caught:
      - 27
      - 17
      - 26 and 14
+   * - lane (run 17)
+     - 27
+     - 18
+     - 26 and 14
+   * - projection partition (run 18)
+     - 29
+     - 19
+     - 26 and 14
+   * - top (run 19)
+     - 27
+     - 17
+     - 26 and 14
+
+Runs 17, 18 and 19 are the whole runs of ``make signoff`` from a clean
+checkout of commit 778dbb4, with the twelve bench runs and the reset
+registered in each column. They leave the survivors discussed below.
 
 The lane's draw, run again by sign-off on its mutants alone with the twelve
 runs (``signoff run signoff/cfr_lane.toml --only mutants``, seeded as in run

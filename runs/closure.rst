@@ -182,7 +182,8 @@ DRC beyond the first draw
 Sign-off's ``drc`` runs the deck on a draw of windows. Besides the draw of
 each whole run (seed 0), we ran ``signoff run --only drc --seed 1`` and
 ``--seed 2`` at every level, side by side, each with its own ``--out``, on
-the layouts of commit 0fb2263. ``scripts/drc_windows.py`` lists the windows
+the layouts of commit 0fb2263, whose routed DEFs the clean checkout rebuilt
+byte for byte. ``scripts/drc_windows.py`` lists the windows
 and the markers' rules of each draw. Every draw passed: every marker lies in
 a rule that stock blocks break too, and sign-off judged none.
 
@@ -232,17 +233,108 @@ a rule that stock blocks break too, and sign-off judged none.
      - 14,159
      - 9
 
-The three draws together cover 67 of the lane's 121 windows and 74 of the
-projection partition's 154. The rules are LIG.LISD.S.7, LIG.S.4-5, M1.S.2,
-M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2, V4.M5.AUX.2,
-V5.M6.AUX.2 and, in the projection partition, GATE.S.1. The lane's seeds 1
+   * - top (667 windows)
+     - 0 (run 19)
+     - 134
+     - 134
+     - 134,036
+     - 14
+   * -
+     - 1
+     - 134
+     - 69
+     - 133,464
+     - 14
+   * -
+     - 2
+     - 134
+     - 60
+     - 138,794
+     - 14
+
+The three draws together cover 67 of the lane's 121 windows, 74 of the
+projection partition's 154 and 263 of the top's 667. The rules are
+LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1,
+V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, with GATE.S.1 in the projection
+partition and the top, and V6.M7.AUX.2 and V7.M8.AUX.2 in the top, whose
+grid reaches M9. The top's seeds took 105 and 110 minutes on three cores
+each, beside the other runs. The lane's seeds 1
 and 2 were also run on the lane's layout before commit ccce71d, and passed
 the same way; those draws are not counted here.
+
+One make signoff from a clean checkout
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` ran in a fresh clone
+of commit 778dbb4 with an empty build folder and an empty home folder. It
+rebuilt every level from the RTL to GDS (the routed DEFs equal those of runs
+13 to 16 byte for byte), ran the three whole sign-off runs in turn, and then
+every own check with its bad input. It ended with exit 0 after 6,598 s (110
+minutes), while the top's two extra DRC draws ran beside it at low priority.
+The record that ``--record`` wrote is committed as 40a50ed.
+
+.. code-block:: none
+
+   SIGNOFF PASS cfr_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfr_projection: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cfr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   flat timing: PASS over 32 rows
+   make signoff exit 0 after 6598 s
+
+Runs 17, 18 and 19 are these three runs. ``goals`` judged the frozen outlines
+at every level and passed. ``lock`` was not applicable in the clone, since
+the locked limits' master copy is not beside it; it passed in runs 13, 14
+and 16 in the working checkout. ``record`` is not applicable in a run that
+writes the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane (17)
+     - projection (18)
+     - top (19)
+   * - setup at SS, ps
+     - +27.2
+     - +23.9
+     - +52.6
+   * - hold at FF, ps
+     - +14.7
+     - +15.4
+     - +15.5
+   * - IR drop, worst rail
+     - 0.69%
+     - 0.46%
+     - 1.82%
+   * - power, mW
+     - 30.00
+     - 23.77
+     - 145.94 in all
+   * - mutants caught, of 30 and of 20
+     - 27 and 18
+     - 29 and 19
+     - 27 and 17
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 98.9% and 98.6%
+     - 99.7% and 99.6%
+   * - synthesized cells
+     - 23,639
+     - 21,415
+     - 5,259
+   * - cells after routing
+     - 27,707
+     - 26,780
+     - 11,499
+   * - DRC markers judged
+     - 0
+     - 0
+     - 0
 
 What these runs leave out
 -------------------------
 
 - Run 16 was stopped in ``drc``, so the top's seed-0 draw on these layouts
-  comes from the clean checkout's run.
+  comes from the clean checkout's run 19, whose routed DEF is byte for byte that of run 16.
 - Every DRC draw covers part of the die only, and ASAP7 has no LVS deck.
 - The SRAMs have typical timing views only.
