@@ -16,7 +16,10 @@ sign-off runs of every level) give them. Where a figure comes from one of the
 project's own reports on those layouts, the make target is named. Run 16
 passed every check it finished, but it was stopped during DRC, so it has no
 verdict and no report of its own figures. Its figures here are read from the
-outputs that its checks left.
+outputs that its checks left. ``make signoff`` from a clean checkout of
+commit 778dbb4 rebuilt the same layouts (the routed DEFs byte for byte) and
+passed at every level in runs 17, 18 and 19, with the same timing, IR drop
+and power figures (run records, Closure of the frozen design).
 
 Outline
 -------
