@@ -331,6 +331,27 @@ writes the record.
      - 0
      - 0
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 40a50ed, which adds the record of runs 17 to 19 to
+commit 778dbb4 and changes no build input. In the same checkout, after
+``make signoff`` had passed, each level had a run with ``--release``, the
+partitions side by side on seven cores each and then the top on fourteen:
+
+.. code-block:: none
+
+   SIGNOFF PASS cfr_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_projection: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cfr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+These are runs 20, 21 and 22. The top's took 38 minutes, 2,285 s of it in
+``drc``. ``record`` passed 16 of 16 at every level, so every figure stood
+within 2% of runs 17 to 19, and no bar failed that the sign-off runs had
+passed. ``make handoff`` then built 39 files (489.0 MB) from these runs in 35
+s, its manifest naming commit 40a50ed with a clean tree, and each of its six
+bad inputs failed.
+
 What these runs leave out
 -------------------------
 

@@ -142,6 +142,106 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,900
+   * - 13
+     - lane
+     - eb30711
+     - sign-off with ``--release``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 14
+     - projection
+     - eb30711
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 15
+     - top
+     - 852cc87
+     - sign-off, stopped (electrical: ``scan_in[2]`` without a port buffer)
+     - n/m
+     - n/m
+     - n/m
+     - 0
+     - n/m
+     - n/m
+   * - 16
+     - top
+     - 852cc87
+     - sign-off, every check but drc passed; stopped in drc
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - n/m
+     - n/m
+   * - 17
+     - lane
+     - eb30711
+     - sign-off from a clean checkout, ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 18
+     - projection
+     - eb30711
+     - sign-off from a clean checkout, ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 19
+     - top
+     - 852cc87
+     - sign-off from a clean checkout, ``--record``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 20
+     - lane
+     - eb30711
+     - sign-off with ``--release``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 21
+     - projection
+     - eb30711
+     - sign-off with ``--release``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 22
+     - top
+     - 852cc87
+     - sign-off with ``--release``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -155,5 +255,14 @@ runs. None of this is a sign-off.
 Runs 9 to 12 are whole sign-off runs with ``--record`` on every level,
 rebuilt from the committed files at commit e1ea627; each level passed.
 
+Runs 13 to 16 are on the layouts of commit 0fb2263: the lane with its
+fed-through pins aligned (commit ccce71d) and the top with the reset
+registered in each column (RTL of commit 852cc87) and its port buffers kept.
+Runs 17 to 19 are the whole runs of ``make signoff`` from a clean checkout
+of commit 778dbb4, which rebuilt those layouts byte for byte in the routed
+DEF, and runs 20 to 22 the release runs at commit 40a50ed in the same
+checkout.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
-(runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12).
+(runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
+on).
