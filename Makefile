@@ -12,6 +12,7 @@ all: place-lane place-projection place-top
 
 include checks.mk
 include handoff.mk
+include eco/eco.mk
 
 # LEVELS
 top_lane := cfr_lane

@@ -212,8 +212,8 @@ plus the number of data words before it.
      - {pulse[2:0], word[4:0]}, 8 bits
      - pulse samples 2·word [15:0] and 2·word+1 [31:16]; both copies are written
    * - 2 lane registers
-     - 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select
-     - threshold [15:0] (unsigned), pulse select [2:0]
+     - 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select, 3 bypass (release 1.1)
+     - threshold [15:0] (unsigned), pulse select [2:0], bypass [1:0] (bit 0 antenna 2k, bit 1 antenna 2k+1)
    * - 3 matrix P
      - {set[4:0], k[2:0], half}, 9 bits
      - P[2·half][k] at [31:0], P[2·half+1][k] at [63:32]
@@ -223,7 +223,8 @@ plus the number of data words before it.
 
 A complex entry holds I at [15:0] and Q at [31:16] of its 32 bits. Addresses
 wrap within their width. A header with a target above 4 drops the packet, and
-a write to a lane register address above 2 is ignored. A ``beam_first`` inside
+a write to a lane register address above 3 is ignored (above 2 in release
+1.0). A ``beam_first`` inside
 a packet ends that packet and starts a new one. Configuration words outside a
 packet are dropped, and after reset every word is outside a packet until one
 with ``beam_first``. A sample
@@ -548,7 +549,8 @@ partitions in reset for five cycles. Reset clears slot, packet, window,
 queue, generator, delay-line flag, credit and FIFO state. Samples accepted
 before a reset are lost, and so are matrix writes still queued. SRAM contents
 are kept. The lane registers take their reset values: thresholds 65535, so no
-sample is a peak, and pulse select 0.
+sample is a peak, pulse select 0 and, from release 1.1, bypass 0 with its
+held copy.
 
 A pulse-table word is stored in a lane with the next token after its own,
 which reaches lanes 1 and 3 two cycles after lanes 0 and 2. The word is
@@ -595,3 +597,56 @@ These changes were made after the freeze:
   FIFO's pointers, because the pin reached them across the die through their
   reset logic. Every reset time at the ports moved one cycle later, as the
   reset section gives them.
+
+Release 1.1: antenna bypass
+---------------------------
+
+During predistortion training the radio unit switches crest-factor reduction
+off for one antenna at a time. Release 1.1 adds lane register 3, ``bypass``,
+for this. Bit 0 bypasses antenna 2k and bit 1 antenna 2k+1, and both reset to
+0, which is cancellation on. It is written like pulse select, by the lane that
+the header names or by all lanes with broadcast, and a write replaces both
+bits. The stream's slots, delay, latency and throughput do not change, and a
+bypassed antenna still gives an antenna beat for every valid delayed sample.
+
+A bypassed antenna reports no peaks and arms no coefficients. Its record of a
+window is that of a window with no peak (hit = 0 and the other fields 0), so
+the projection partition sees no peak from it. The detector goes on deciding
+the antenna's peaks as before, and only the record is changed. A coefficient
+for the antenna that is due at a bypassed arming token is dropped from the
+queue as an older one would be. Pulses that are active or pending when the
+bit is set play to their end. After the last of them, the antenna's combiner
+adds nothing, so its output is its delayed input exactly
+(yI = sat16((xI·32768 + 16384) >> 15) = xI).
+
+A bit written in a slot takes effect one cycle after that slot's token. Two
+points read it, each at a token, so the outcome does not depend on how far
+backpressure holds the tokens apart.
+
+- Records. The lane takes both bits into a held copy with token 8w+8, which
+  decides window w, and the two records of window w use that copy. A write in
+  slots up to 8w+7 counts for window w's records. A write in the deciding
+  slot 8w+8 counts from window w+1's. The register itself is not read by the
+  detector's record cycles, because they come a fixed time after the deciding
+  token, so a register read there would see a write of slot 8w+9 at full rate
+  and miss it when credits hold that token back.
+- Arming. The arming of window w at token 8w+28 reads the register at that
+  token. A write in slots up to 8w+27 counts for window w's arming, and a
+  write in the arming slot 8w+28 counts from window w+1's arming.
+
+The two points are twenty slots apart, so a write between them gives a window
+whose records show the antenna's peak while its arming is already bypassed,
+or the other way round when the bit is cleared. The first gives coefficients
+that are computed with the antenna as a possible reference and then dropped by
+that antenna alone. Clearing the bit brings back records from the first
+window whose deciding token follows the write and arming from the first
+arming token after it. Reset clears the register and its held copy together
+with the other lane registers.
+
+The projection partition is unchanged. With an antenna bypassed it still
+computes that antenna's coefficient from the other antennas' peaks, and the
+lane drops it. The correction that the other seven antennas radiate then no
+longer lies in the beams' space, so the beam nulls leak for as long as an
+antenna is bypassed. This is a property of training mode, where the bypassed
+antenna's chain is being measured, and it ends with the last pulse armed
+before the bit is cleared.
