@@ -25,10 +25,11 @@ below_top = $(macros_lane) $(macros_projection)
 # it out, with every budget resolved against its reference pin.
 handoff_views = $(if $(filter top,$(1)),$(HANDOFF_WORK)/top,$(BUILD)/$(1)/views)
 handoff_view_source = $(if $(filter top,$(1)),flow:gds-top+write_views.tcl,flow:views-$(1))
+handoff_lef_source = $(if $(filter top,$(1)),flow:gds-top+write_top_lef.tcl,flow:views-$(1))
 handoff_lib = $(call handoff_views,$(1))/$(top_$(1))_$(view_corner_$(2)).lib
 handoff_run = build/signoff/$(top_$(1))
 handoff_rows = '$(top_$(1))|gds|-|-|flow:gds-$(1)|$(BUILD)/$(1)/final.gds|$(top_$(1)).gds' \
-  '$(top_$(1))|lef|-|-|$(call handoff_view_source,$(1))|$(call handoff_views,$(1))/$(top_$(1)).lef|$(top_$(1)).lef' \
+  '$(top_$(1))|lef|-|-|$(call handoff_lef_source,$(1))|$(call handoff_views,$(1))/$(top_$(1)).lef|$(top_$(1)).lef' \
   $(foreach corner,$(handoff_corners),'$(top_$(1))|liberty|$(corner)|func|$(call handoff_view_source,$(1))|$(call handoff_lib,$(1),$(corner))|$(notdir $(call handoff_lib,$(1),$(corner)))') \
   '$(top_$(1))|netlist|-|-|flow:gds-$(1)+write_netlist.tcl|$(HANDOFF_WORK)/$(1)/$(top_$(1)).v|$(top_$(1)).v' \
   $(foreach corner,$(handoff_corners),'$(top_$(1))|spef|$(corner)|-|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/parasitics/$(corner).spef|$(top_$(1))_$(corner).spef') \
@@ -44,6 +45,11 @@ handoff_top_view = DATABASE=$(call final_results,top)/6_final.odb MODE_SDC=const
   VIEW_CORNER=$(1) CORNER_LIBS='$(call kit_libs,$(2)) $(call macro_libs,top) $(call view_libs_top,$(1))' \
   VIEW_DIR=$(HANDOFF_WORK)/top $(call run_pnr_script,flow/scripts/write_views.tcl,$(HANDOFF_WORK)/top/$(1).log)
 
+# The top's LEF is then written again with every M9 strap of VDD and VSS as a shape of its
+# supply pin, cut out of the M9 obstruction, as the chip's bumps land on these straps.
+handoff_top_lef = DATABASE=$(call final_results,top)/6_final.odb LEF_FILE=$(HANDOFF_WORK)/top/cfr_top.lef \
+  $(call run_pnr_script,flow/scripts/write_top_lef.tcl,$(HANDOFF_WORK)/top/lef.log)
+
 # The routed netlist with its scan chains, without fill, taps and decaps.
 handoff_netlist = DATABASE=$(call final_results,$(1))/6_final.odb NETLIST_FILE=$(HANDOFF_WORK)/$(1)/$(top_$(1)).v \
   $(call run_pnr_script,flow/scripts/write_netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
@@ -55,12 +61,22 @@ no_layout = $(foreach macro,$(below_$(1)),$(if $(wildcard $(PLATFORM_DIR)/gds/$(
 check_gds = $(HANDOFF_PYTHON) scripts/check_gds.py $(2) --top $(top_$(1)) $(call no_layout,$(1)) \
   $(if $(filter top,$(1)),--partition cfr_lane=$(BUILD)/lane/final.gds --partition cfr_projection=$(BUILD)/projection/final.gds)
 
+# TOP LEF
+# The top's LEF read into a trial parent with the technology LEF, against the M9 straps of
+# the routed top: count, position, USE, the obstruction clear of them and closed elsewhere.
+top_lef_tech := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+check_top_lef = DATABASE=$(call final_results,top)/6_final.odb TECH_LEF=$(top_lef_tech) LEF_FILE=$(1) \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/check_top_lef.tcl
+
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level))
 	@$(call handoff_top_view,slow,SS)
 	@$(call handoff_top_view,typical,TT)
 	@$(call handoff_top_view,fast,FF)
 	@rm -f $(HANDOFF_WORK)/top/cfr_top_*.spef
+	@$(call handoff_top_lef)
+	@$(call check_top_lef,$(HANDOFF_WORK)/top/cfr_top.lef) > $(HANDOFF_WORK)/top/lef_check.log 2>&1; status=$$?; \
+	  grep -E '^(ok  |FAIL|top LEF)' $(HANDOFF_WORK)/top/lef_check.log || tail -5 $(HANDOFF_WORK)/top/lef_check.log; exit $$status
 	@$(call handoff_netlist,lane)
 	@$(call handoff_netlist,projection)
 	@$(call handoff_netlist,top)
@@ -70,10 +86,11 @@ handoff:
 	@printf '%s\n' $(all_handoff_rows) | scripts/handoff.py $(HANDOFF)
 
 # BAD INPUTS
-# The top's GDS with the lane's cell emptied, an empty view, a missing view, and as the
-# lane's sign-off run one whose verdict is FAIL, one made from another layout and one that
-# is absent. Each must fail, and for its own reason. The other views are those of the last
-# make handoff.
+# The top's GDS with the lane's cell emptied, the top's LEF with its M9 supply shapes under
+# the obstruction, without them and without the M9 obstruction, an empty view, a missing
+# view, and as the lane's sign-off run one whose verdict is FAIL, one made from another
+# layout and one that is absent. Each must fail, and for its own reason. The other views
+# are those of the last make handoff.
 handoff_bad := $(CHECKS_BUILD)/handoff_bad
 lane_report := build/signoff/cfr_lane/report.json
 # $(1) command, $(2) log, $(3) name, $(4) the finding it must report
@@ -85,6 +102,12 @@ handoff-bad-input:
 	@rm -rf $(handoff_bad) && mkdir -p $(handoff_bad)/verdict $(handoff_bad)/layout
 	@$(HANDOFF_PYTHON) tests/cases/gds_empty_cell.py $(BUILD)/top/final.gds cfr_lane $(handoff_bad)/cfr_top.gds
 	@$(call handoff_refuses,$(call check_gds,top,$(handoff_bad)/cfr_top.gds),$(handoff_bad)/gds.log,handoff GDS (lane emptied),empty where a layout is due (cfr_lane))
+	@for mode in covered bare open; do \
+	  $(HANDOFF_PYTHON) tests/cases/top_lef_bad.py $$mode $(HANDOFF)/cfr_top/cfr_top.lef $(handoff_bad)/cfr_top_$$mode.lef || exit 1; \
+	done
+	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_covered.lef),$(handoff_bad)/lef_covered.log,top LEF (supplies under the obstruction),under the M9 obstruction)
+	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_bare.lef),$(handoff_bad)/lef_bare.log,top LEF (no M9 supply shapes),has 0 pin shapes on M9)
+	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_open.lef),$(handoff_bad)/lef_open.log,top LEF (no M9 obstruction),but open at)
 	@touch $(handoff_bad)/empty.gds
 	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(BUILD)/lane/final.gds|$(handoff_bad)/empty.gds|'),$(handoff_bad)/empty.log,handoff (empty view),empty.gds is empty)
 	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(BUILD)/lane/final.gds|$(handoff_bad)/none.gds|'),$(handoff_bad)/missing.log,handoff (missing view),none.gds is missing)

@@ -465,12 +465,17 @@ Routing and keep-outs
 
 The top routes signals on M2 to M7, the clock from M4 up, and M7 also over
 the partitions, which route on M1 to M6 themselves. M8 and M9 hold only the
-power straps, over the whole die. The block's LEF obstructs M1 to M9 over the
-whole outline, so chip wiring must stay off the block and reach its pins at
-the west and east edges on M4. The IR analysis assumes that the chip's
-supply reaches the M9 straps through the bumps. Note that the LEF shows only
-strap and rail ends at the side edges as supply pins, so a tool that connects
-to the M9 straps must read them from the GDS or the DEF.
+power straps, over the whole die. The block's LEF obstructs M1 to M8 over the
+whole outline, so chip wiring must stay off the block and reach its signal
+pins at the west and east edges on M4. The IR analysis assumes that the
+chip's supply reaches the M9 straps through the bumps, so the LEF gives every
+M9 strap of the table above as a shape of its supply pin, 21 for VDD (USE
+POWER) and 21 for VSS (USE GROUND). M9 is obstructed everywhere else. The
+strap and rail ends at the side edges stay in the supply pins, under the
+obstruction of their layers. ``make handoff`` reads the LEF into a trial
+parent with the technology LEF and fails unless each supply's M9 pin shapes
+match the straps of the routed top in count and position and lie clear of
+the obstruction.
 
 Inside the block, rows and the straps up to M6 stop 1 um short of every
 partition. The gaps in the rows are filled with filler and decap cells. No
