@@ -7,7 +7,7 @@ ECO_SOURCE := $(ECO_BUILD)/source
 eco_patches := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 eco_inputs = $(shell find rtl model tb -type f -not -name '*.pyc' | sort) design.json $(wildcard designs/*.json) $(eco_patches) eco/designs.py
 
-.PHONY: eco-source eco-bench
+.PHONY: eco-source eco-bench eco-synth-lane eco-lane
 
 $(ECO_BUILD)/source.stamp: FORCE
 	$(call stamp,$@,$(eco_inputs),release 1.1)
@@ -28,3 +28,84 @@ eco-source: $(ECO_SOURCE)/rtl/cfr_lane.sv
 # The 1.1 bench on the patched RTL, run inside the copy.
 eco-bench: eco-source
 	@$(ECO_SOURCE)/tb/run.sh
+
+# RESYNTHESIS OF THE LANE
+# The patched lane RTL through the same synthesis as 1.0. Its netlist is the reference of the
+# 1.1 equivalence check and the source of the new registers' names.
+eco_lane_files = $(addprefix $(ECO_SOURCE)/,$(call files_of,$(design_lane)))
+
+$(ECO_BUILD)/lane/synth.stamp: FORCE $(ECO_SOURCE)/rtl/cfr_lane.sv
+	$(call stamp,$@,$(eco_lane_files) $(SYNTH_SCRIPT) constraints/cfr_lane.func.sdc,$(SYNTH_VERSION) $(SYNTH_THREADS) $(call kit_libs,SS) $(call macro_libs,lane))
+
+$(ECO_BUILD)/lane/synth/cfr_lane.v: $(ECO_BUILD)/lane/synth.stamp
+	@echo "synthesis of cfr_lane, release 1.1"
+	@rm -rf $(ECO_BUILD)/lane/synth && mkdir -p $(ECO_BUILD)/lane/synth/rtl
+	@cp $(eco_lane_files) $(ECO_BUILD)/lane/synth/rtl/
+	@SYNTH_FILES='$(addprefix $(CURDIR)/$(ECO_BUILD)/lane/synth/rtl/,$(notdir $(eco_lane_files)))' \
+	  SYNTH_LIBERTY='$(call kit_libs,SS) $(call macro_libs,lane)' SYNTH_SDC=constraints/cfr_lane.func.sdc SYNTH_BLACKBOXES= \
+	  $(call run_synthesis,cfr_lane,$(ECO_BUILD)/lane/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/lane/synth/synth.log
+
+eco-synth-lane: $(ECO_BUILD)/lane/synth/cfr_lane.v
+
+# LANE ECO
+# The patch logic is synthesized alone, from 1.0 register outputs to the registers that it
+# feeds, and the ECO script places and routes it into the routed 1.0 lane.
+ECO_LANE := $(ECO_BUILD)/lane
+lane_start_odb = $(call final_results,lane)/6_final.odb
+
+$(ECO_LANE)/patch.stamp: FORCE
+	$(call stamp,$@,eco/cfr_lane_bypass_patch.sv eco/cfr_lane_bypass_patch.sdc eco/patch_cells.py $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(call kit_libs,SS))
+
+$(ECO_LANE)/patch/cells.tcl: $(ECO_LANE)/patch.stamp
+	@rm -rf $(ECO_LANE)/patch && mkdir -p $(ECO_LANE)/patch
+	@SYNTH_FILES='$(CURDIR)/eco/cfr_lane_bypass_patch.sv' SYNTH_LIBERTY='$(call kit_libs,SS)' \
+	  SYNTH_SDC=eco/cfr_lane_bypass_patch.sdc SYNTH_BLACKBOXES= $(call run_synthesis,cfr_lane_bypass_patch,$(ECO_LANE)/patch)
+	@python3 eco/patch_cells.py $(ECO_LANE)/patch/cfr_lane_bypass_patch.v $@
+
+$(ECO_LANE)/eco.stamp: FORCE $(BUILD)/lane/final.def $(ECO_LANE)/patch/cells.tcl
+	$(call stamp,$@,$(lane_start_odb) $(ECO_LANE)/patch/cells.tcl eco/lane_bypass.tcl constraints/cfr_lane.func.sdc,$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(ECO_LANE)/eco.odb: $(ECO_LANE)/eco.stamp
+	@echo "ECO of cfr_lane, release 1.1"
+	@mkdir -p $(ECO_LANE)/reports
+	@DATABASE=$(lane_start_odb) ECO_DATABASE=$@ PATCH_CELLS=$(ECO_LANE)/patch/cells.tcl MODE_SDC=constraints/cfr_lane.func.sdc SCAN_EN_FREE=1 \
+	  SLOW_LIBS='$(call slow_libs,lane)' FAST_LIBS='$(call fast_libs,lane)' DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(fill_cells)' \
+	  HOLD_SLACK_MARGIN=15 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M6 REPORT_FILE=$(ECO_LANE)/reports/eco.txt \
+	  $(call run_pnr_script,eco/lane_bypass.tcl,$(ECO_LANE)/eco.log)
+	@grep -v '^added ' $(ECO_LANE)/reports/eco.txt
+
+eco-lane: $(ECO_LANE)/eco.odb
+
+# FINAL REPORT, GDS AND VIEWS OF THE 1.1 LANE
+# The flow's last steps on the ECO database, in a work folder of their own, so that the
+# 1.0 results stay as they are.
+eco_orfs = env -u MAKEFILES $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_BUILD)/$(1)/orfs FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=final
+eco_results = $(ECO_BUILD)/$(1)/orfs/results/asap7/$(top_$(1))/final
+
+$(ECO_LANE)/final.def: $(ECO_LANE)/eco.odb
+	@echo "final report and GDS of cfr_lane, release 1.1"
+	@rm -rf $(ECO_LANE)/orfs && mkdir -p $(call eco_results,lane)
+	@cp $< $(call eco_results,lane)/5_route.odb
+	@cp $(call final_results,lane)/5_route.sdc $(call eco_results,lane)/5_route.sdc
+	@$(call eco_orfs,lane) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ECO_LANE)/finish.log 2>&1 || \
+	  (tail -30 $(ECO_LANE)/finish.log; exit 1)
+	@cp $(call eco_results,lane)/6_final.gds $(ECO_LANE)/final.gds
+	@DATABASE=$(call eco_results,lane)/6_final.odb DEF_FILE=$@ $(call run_pnr_script,flow/scripts/write_def.tcl,$(ECO_LANE)/write_def.log)
+
+eco_write_view = DATABASE=$(call eco_results,lane)/6_final.odb MODE_SDC=constraints/cfr_lane.func.sdc VIEW_CORNER=$(1) \
+  CORNER_LIBS='$(call kit_libs,$(2)) $(call macro_libs,lane)' VIEW_DIR=$(ECO_LANE)/views \
+  $(call run_pnr_script,flow/scripts/write_views.tcl,$(ECO_LANE)/views/$(1).log)
+
+$(ECO_LANE)/views/cfr_lane.lef: $(ECO_LANE)/final.def
+	@echo "views of cfr_lane, release 1.1"
+	@mkdir -p $(ECO_LANE)/views
+	@$(call eco_write_view,slow,SS)
+	@$(call eco_write_view,typical,TT)
+	@$(call eco_write_view,fast,FF)
+
+.PHONY: eco-gds-lane eco-views-lane
+eco-gds-lane: $(ECO_LANE)/final.def
+eco-views-lane: $(ECO_LANE)/views/cfr_lane.lef
