@@ -5,9 +5,10 @@
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 eco_patches := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
+eco_lane_files = $(addprefix $(ECO_SOURCE)/,$(call files_of,$(design_lane)))
 eco_inputs = $(shell find rtl model tb -type f -not -name '*.pyc' | sort) design.json $(wildcard designs/*.json) $(eco_patches) eco/designs.py
 
-.PHONY: eco-source eco-bench eco-synth-lane eco-lane
+.PHONY: eco-source eco-bench eco-synth-lane eco-lane eco-equiv-lane
 
 $(ECO_BUILD)/source.stamp: FORCE
 	$(call stamp,$@,$(eco_inputs),release 1.1)
@@ -29,25 +30,6 @@ eco-source: $(ECO_SOURCE)/rtl/cfr_lane.sv
 eco-bench: eco-source
 	@$(ECO_SOURCE)/tb/run.sh
 
-# RESYNTHESIS OF THE LANE
-# The patched lane RTL through the same synthesis as 1.0. Its netlist is the reference of the
-# 1.1 equivalence check and the source of the new registers' names.
-eco_lane_files = $(addprefix $(ECO_SOURCE)/,$(call files_of,$(design_lane)))
-
-$(ECO_BUILD)/lane/synth.stamp: FORCE $(ECO_SOURCE)/rtl/cfr_lane.sv
-	$(call stamp,$@,$(eco_lane_files) $(SYNTH_SCRIPT) constraints/cfr_lane.func.sdc,$(SYNTH_VERSION) $(SYNTH_THREADS) $(call kit_libs,SS) $(call macro_libs,lane))
-
-$(ECO_BUILD)/lane/synth/cfr_lane.v: $(ECO_BUILD)/lane/synth.stamp
-	@echo "synthesis of cfr_lane, release 1.1"
-	@rm -rf $(ECO_BUILD)/lane/synth && mkdir -p $(ECO_BUILD)/lane/synth/rtl
-	@cp $(eco_lane_files) $(ECO_BUILD)/lane/synth/rtl/
-	@SYNTH_FILES='$(addprefix $(CURDIR)/$(ECO_BUILD)/lane/synth/rtl/,$(notdir $(eco_lane_files)))' \
-	  SYNTH_LIBERTY='$(call kit_libs,SS) $(call macro_libs,lane)' SYNTH_SDC=constraints/cfr_lane.func.sdc SYNTH_BLACKBOXES= \
-	  $(call run_synthesis,cfr_lane,$(ECO_BUILD)/lane/synth)
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/lane/synth/synth.log
-
-eco-synth-lane: $(ECO_BUILD)/lane/synth/cfr_lane.v
-
 # LANE ECO
 # The patch logic is synthesized alone, from 1.0 register outputs to the registers that it
 # feeds, and the ECO script places and routes it into the routed 1.0 lane.
@@ -63,8 +45,22 @@ $(ECO_LANE)/patch/cells.tcl: $(ECO_LANE)/patch.stamp
 	  SYNTH_SDC=eco/cfr_lane_bypass_patch.sdc SYNTH_BLACKBOXES= $(call run_synthesis,cfr_lane_bypass_patch,$(ECO_LANE)/patch)
 	@python3 eco/patch_cells.py $(ECO_LANE)/patch/cfr_lane_bypass_patch.v $@
 
+# The 1.0 netlist of synthesis with the same patch is the reference of the 1.1 equivalence
+# check. A whole new synthesis of the patched RTL rebuilt the multipliers in another form,
+# which the check could not decide (see the run record of the ECO).
+$(ECO_LANE)/synth.stamp: FORCE $(ECO_LANE)/patch/cells.tcl $(BUILD)/lane/synth/cfr_lane.v
+	$(call stamp,$@,$(BUILD)/lane/synth/cfr_lane.v $(ECO_LANE)/patch/cells.tcl eco/synth_bypass.tcl eco/bypass_patch.tcl,$(PNR_VERSION))
+
+$(ECO_LANE)/synth/cfr_lane.v: $(ECO_LANE)/synth.stamp
+	@echo "netlist of cfr_lane with the bypass patch"
+	@mkdir -p $(ECO_LANE)/synth
+	@LEF_FILES='$(call check_lefs,lane)' LIBS='$(call kit_libs,SS) $(call macro_libs,lane)' NETLIST=$(BUILD)/lane/synth/cfr_lane.v \
+	  PATCH_CELLS=$(ECO_LANE)/patch/cells.tcl OUT_NETLIST=$@ $(call run_pnr_script,eco/synth_bypass.tcl,$(ECO_LANE)/synth/patch.log)
+
+eco-synth-lane: $(ECO_LANE)/synth/cfr_lane.v
+
 $(ECO_LANE)/eco.stamp: FORCE $(BUILD)/lane/final.def $(ECO_LANE)/patch/cells.tcl
-	$(call stamp,$@,$(lane_start_odb) $(ECO_LANE)/patch/cells.tcl eco/lane_bypass.tcl constraints/cfr_lane.func.sdc,$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+	$(call stamp,$@,$(lane_start_odb) $(ECO_LANE)/patch/cells.tcl eco/lane_bypass.tcl eco/bypass_patch.tcl constraints/cfr_lane.func.sdc,$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
 
 $(ECO_LANE)/eco.odb: $(ECO_LANE)/eco.stamp
 	@echo "ECO of cfr_lane, release 1.1"
@@ -109,3 +105,9 @@ $(ECO_LANE)/views/cfr_lane.lef: $(ECO_LANE)/final.def
 .PHONY: eco-gds-lane eco-views-lane
 eco-gds-lane: $(ECO_LANE)/final.def
 eco-views-lane: $(ECO_LANE)/views/cfr_lane.lef
+
+# EQUIVALENCE OF THE 1.1 LANE
+# The routed ECO netlist, scan included, against the patched RTL, with scan_en low.
+eco-equiv-lane: $(ECO_LANE)/final.def
+	@echo "equivalence of cfr_lane, release 1.1"
+	$(call run_equivalence,cfr_lane,$(shell readlink -f build)/eco/lane/equiv,$(CURDIR)/$(call eco_results,lane)/6_final.v,$(abspath $(eco_lane_files)),$(call kit_libs,SS) $(call macro_libs,lane),$(CURDIR)/$(BUILD)/lane/synth/stages,,)

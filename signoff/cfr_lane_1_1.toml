@@ -10,11 +10,13 @@ gds = "build/eco/lane/final.gds"
 # The new registers add sinks to the clock tree, so the tree is not kept; the run record
 # shows that none of its cells moved or changed.
 [frozen]
-start = "build/flow/lane/orfs/results/asap7/cfr_lane/final/6_final.odb"
+start = "build/flow/lane/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds the antenna bypass by ECO, with every 1.0 cell in place and the lane's pins and outline as the top places them"
 
-# The estimate of the run record on the ECO, made before the run.
+# The ECO's own targets. The estimate is that of the run record on the ECO, derived from the
+# patch before the run: 4 registers, 41 patch gates and at most two hold buffers on each of
+# the 4 new scan hops; 46 new nets, at most 55 changed 1.0 nets and 2 nets a hold buffer.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -25,11 +27,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 80
+max = 53
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 117
 
 [[mode]]
 name = "func"
