@@ -51,3 +51,9 @@ SIM_EXE := poppy
 define run_simulation
 $(SIM_EXE) sim --seed 1 --top $(1) -f $(2) > $(3) 2>&1
 endef
+
+# The same run of a bench around a netlist, with the cell models' specify blocks off, so
+# that the cells switch without delay as the RTL does.
+define run_netlist_simulation
+$(SIM_EXE) sim --seed 1 -nospecify --top $(1) -f $(2) > $(3) 2>&1
+endef
