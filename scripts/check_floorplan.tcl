@@ -39,12 +39,19 @@ set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # UTILIZATION
-# Cells, taps and macros over the core, 56% +-1 in each partition.
+# Cells, taps and macros over the core, 56% +-1 in each partition. The rule holds for the
+# placed partitions: a filled layout also carries the clock tree and the repair of later
+# stages, so its fillers and decaps are left out and its utilization is only reported.
 set cell_area 0.0
 set macros {}
 set cells {}
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
@@ -54,7 +61,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
-if {$level ne "top"} {
+if {$fillers} {
+  puts [format "skip utilization %.1f%% of a filled layout, without its %d fillers and decaps" $utilization $fillers]
+} elseif {$level ne "top"} {
   if {abs($utilization - 56.0) <= 1.0} {
     pass [format "utilization %.1f%%" $utilization]
   } else {
