@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: scripts/check_scan_shift.py [LEVEL ...] [--netlist MODULE=FILE ...] [--out FOLDER]
+# Usage: scripts/check_scan_shift.py [LEVEL ...] [--netlist MODULE=FILE ...] [--layout LEVEL=DEF ...] [--out FOLDER]
 
 import argparse
 import concurrent.futures
@@ -346,7 +346,7 @@ def cell_models(work):
 
 # LEVELS
 
-def run_level(level, netlists, cells, work):
+def run_level(level, netlists, layouts, cells, work):
     module = LEVELS[level]["module"]
     folder = os.path.join(work, level)
     os.makedirs(folder, exist_ok=True)
@@ -356,14 +356,20 @@ def run_level(level, netlists, cells, work):
     needed = [level] + sorted(set(LEVELS[level]["partitions"].values()))
     report = []
     for name in needed:
-        definition = os.path.join(BUILD, "flow", name, "placed.def")
+        definition = layouts.get(name, os.path.join(BUILD, "flow", name, "placed.def"))
         if not os.path.isfile(definition):
             raise ScanError("%s is missing" % definition)
         flops, partitions, chains = trace_level(definition, LEVELS[name]["partitions"])
         traces[name] = {"chains": chains,
                         "partitions": {inst: LEVELS[name]["partitions"][master] for inst, master in partitions.items()}}
         own = [sum(1 for step in steps if step[0] == "flop") for steps in chains]
-        if own != stitched_lengths(len(flops)):
+        # An ECO inserts its registers into the flow's chains, so a layout given on the
+        # command line need not keep the bands, but it must still chain every flop.
+        if name in layouts:
+            if sum(own) != len(flops):
+                raise ScanError("%s: chains of %s flops hold %d of its %d scan flip-flops"
+                                % (name, own, sum(own), len(flops)))
+        elif own != stitched_lengths(len(flops)):
             raise ScanError("%s: chains of %s flops, the stitching by bands gives %s"
                             % (name, own, stitched_lengths(len(flops))))
         report.append((name, own))
@@ -422,6 +428,8 @@ def main():
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help="lane, projection or top; all by default")
     parser.add_argument("--netlist", action="append", default=[], metavar="MODULE=FILE",
                         help="simulate FILE in place of the placed netlist of MODULE")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
+                        help="take the chains of LEVEL from DEF in place of its placed layout")
     parser.add_argument("--out", default=os.path.join(BUILD, "checks", "scan_shift"), help="work folder")
     arguments = parser.parse_args()
     levels = arguments.levels or list(LEVELS)
@@ -433,6 +441,12 @@ def main():
     for entry in arguments.netlist:
         module, _, path = entry.partition("=")
         netlists[module] = os.path.abspath(path)
+    layouts = {}
+    for entry in arguments.layout:
+        name, _, path = entry.partition("=")
+        if name not in LEVELS:
+            parser.error("unknown level %s in --layout" % name)
+        layouts[name] = os.path.abspath(path)
     # A partition needs its own netlist, the top every level's.
     needed = set()
     for level in levels:
@@ -446,7 +460,7 @@ def main():
     failed = 0
     # One simulation a level, three at most side by side.
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        futures = {level: pool.submit(run_level, level, netlists, cells, arguments.out) for level in levels}
+        futures = {level: pool.submit(run_level, level, netlists, layouts, cells, arguments.out) for level in levels}
         for level in levels:
             try:
                 passed, lines = futures[level].result()
