@@ -106,6 +106,88 @@ $(ECO_LANE)/views/cfr_lane.lef: $(ECO_LANE)/final.def
 eco-gds-lane: $(ECO_LANE)/final.def
 eco-views-lane: $(ECO_LANE)/views/cfr_lane.lef
 
+# CHECKS OF THE 1.1 LANE
+# The floorplan, scan-shift and reset checks of release 1.0 on the lane's ECO layout and its
+# routed netlist. Like the other checks they start no step of the ECO, so run make
+# eco-views-lane first. A missing file fails them.
+.PHONY: eco-checks eco-floorplan-check eco-floorplan-bad-input eco-scan-shift-check eco-scan-shift-bad-input \
+  eco-reset-x-check eco-reset-x-bad-input netlist-simulation
+eco_lane_def = $(ECO_LANE)/final.def
+eco_lane_netlist = $(call eco_results,lane)/6_final.v
+eco_lane_report = $(ECO_LANE)/reports/eco.txt
+
+eco-checks: eco-floorplan-check eco-floorplan-bad-input eco-scan-shift-check eco-scan-shift-bad-input \
+  eco-reset-x-check eco-reset-x-bad-input
+
+# FLOORPLAN AND SCAN
+# The lane's floorplan check, which also follows the eight chains through every scan
+# flip-flop: $(1) DEF, $(2) log.
+eco_floorplan = LEVEL=lane DEF_FILE=$(1) CONFIG_FILES='flow/common.mk flow/cfr_lane/config.mk' LEF_FILES='$(call check_lefs,lane)' \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl > $(2) 2>&1
+
+eco-floorplan-check:
+	@mkdir -p $(CHECKS_BUILD)/eco_floorplan
+	@[ -f $(eco_lane_def) ] || { echo "floorplan check: FAIL, $(eco_lane_def) is missing"; exit 1; }
+	@$(call eco_floorplan,$(eco_lane_def),$(CHECKS_BUILD)/eco_floorplan/check.log); status=$$?; \
+	  grep -E '^(ok|FAIL|skip|floorplan check)' $(CHECKS_BUILD)/eco_floorplan/check.log; \
+	  [ $$status -eq 0 ] && grep -qx 'floorplan check: passed' $(CHECKS_BUILD)/eco_floorplan/check.log
+
+# The ECO's layout with one added register made a plain flip-flop, and with another taken
+# off its chain, which then closes around it. Each must fail in the check itself.
+ECO_FLOORPLAN_BAD := $(CHECKS_BUILD)/eco_floorplan_bad
+
+eco-floorplan-bad-input:
+	@mkdir -p $(ECO_FLOORPLAN_BAD)
+	@python3 tests/cases/eco_lane_bad.py plain $(eco_lane_def) $(ECO_FLOORPLAN_BAD)/plain.def 'record_bypass[0]'
+	@python3 tests/cases/eco_lane_bad.py unstitch $(eco_lane_def) $(ECO_FLOORPLAN_BAD)/unstitch.def 'u_config.bypass[1]'
+	@for mode in plain unstitch; do \
+	  $(call refuses,$(call eco_floorplan,$(ECO_FLOORPLAN_BAD)/$$mode.def,$(ECO_FLOORPLAN_BAD)/$$mode.log),floorplan ($$mode)); \
+	  grep -q '^floorplan check: [0-9]* failed' $(ECO_FLOORPLAN_BAD)/$$mode.log || \
+	    { echo "floorplan ($$mode): the check gave no verdict"; exit 1; }; \
+	  grep '^FAIL' $(ECO_FLOORPLAN_BAD)/$$mode.log; \
+	done
+
+# SCAN SHIFT
+# The lane and the top with every lane from the ECO's netlist, against the chains of the
+# ECO's layout.
+eco-scan-shift-check:
+	@scripts/check_scan_shift.py lane top --netlist cfr_lane=$(eco_lane_netlist) --layout lane=$(eco_lane_def) \
+	  --out $(CHECKS_BUILD)/eco_scan_shift
+
+# The ECO's netlist with one added register's SI tied low, and with two scan flip-flops
+# swapped.
+ECO_SCAN_SHIFT_BAD := $(CHECKS_BUILD)/eco_scan_shift_bad
+
+eco-scan-shift-bad-input:
+	@mkdir -p $(ECO_SCAN_SHIFT_BAD)
+	@python3 tests/cases/eco_lane_bad.py cut $(eco_lane_netlist) $(ECO_SCAN_SHIFT_BAD)/cfr_lane_cut.v 'record_bypass[1]'
+	@python3 tests/cases/scan_shift_bad.py swap $(eco_lane_netlist) $(ECO_SCAN_SHIFT_BAD)/cfr_lane_swap.v
+	@for mode in cut swap; do \
+	  $(call refuses,scripts/check_scan_shift.py lane --netlist cfr_lane=$(ECO_SCAN_SHIFT_BAD)/cfr_lane_$$mode.v \
+	    --layout lane=$(eco_lane_def) --out $(ECO_SCAN_SHIFT_BAD)/$$mode > $(ECO_SCAN_SHIFT_BAD)/$$mode.log,scan shift ($$mode)); \
+	  grep -m 2 -E '^  chain [0-9]: .*expected' $(ECO_SCAN_SHIFT_BAD)/$$mode.log; \
+	  grep -E '^  (scan shift:|FAIL)' $(ECO_SCAN_SHIFT_BAD)/$$mode.log; \
+	done
+
+# RESET FROM X
+# The reset bench of 1.0 on the 1.1 top and projection RTL, with every lane from the
+# ECO's netlist and the added registers judged as well.
+netlist-simulation:
+	@$(call run_netlist_simulation,$(SIM_TOP),$(SIM_FILES),$(SIM_LOG))
+
+eco-reset-x-check: eco-source
+	@scripts/check_reset_x_netlist.sh $(eco_lane_netlist) $(eco_lane_report) $(CHECKS_BUILD)/eco_reset_x
+
+# The ECO's netlist with the reset input of the gate ahead of u_config.bypass[0] tied low.
+ECO_RESET_X_BAD := $(CHECKS_BUILD)/eco_reset_x_bad
+
+eco-reset-x-bad-input: eco-source
+	@mkdir -p $(ECO_RESET_X_BAD)
+	@python3 tests/cases/eco_lane_bad.py noreset $(eco_lane_netlist) $(ECO_RESET_X_BAD)/cfr_lane.v 'u_config.bypass[0]'
+	@$(call refuses,scripts/check_reset_x_netlist.sh $(ECO_RESET_X_BAD)/cfr_lane.v $(eco_lane_report) $(ECO_RESET_X_BAD)/run \
+	  > $(ECO_RESET_X_BAD)/check.log,reset X (added register))
+	@grep -E '^reset X: ([0-9]+ values|FAIL)' $(ECO_RESET_X_BAD)/check.log; grep -m 3 '^reset X: u_lane' $(ECO_RESET_X_BAD)/check.log
+
 # EQUIVALENCE OF THE 1.1 LANE
 # The routed ECO netlist, scan included, against the patched RTL, with scan_en low.
 eco-equiv-lane: $(ECO_LANE)/final.def
