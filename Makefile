@@ -309,13 +309,14 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 pictures: $(foreach level,$(LEVELS),doc/$(top_$(level)).png)
 
 # SIGN-OFF
-# Every level from the RTL to GDS, then the sign-off command at each level, the
-# partitions first, and the project's own checks. A failed build stops it. After that
+# Every level from the RTL to GDS, release 1.0 and then the ECO stages of release 1.1, then
+# the sign-off command at each level of both releases, the partitions first, and the
+# project's own checks. A failed build stops it. After that
 # every run and check goes ahead, and the target fails if any of them failed.
 SIGNOFF_CORES := 8
 # --release applies the release bars, --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
-signoff_levels := cfr_lane cfr_projection cfr_top
+signoff_levels := cfr_lane cfr_projection cfr_top cfr_lane_1_1 cfr_top_1_1
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 signoff:
@@ -331,6 +332,8 @@ signoff-build:
 	$(MAKE) --no-print-directory views-lane views-projection
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.v)
+	$(MAKE) --no-print-directory eco-source eco-synth-lane eco-views-lane
+	$(MAKE) --no-print-directory eco-gds-top
 
 # The runs go one after another, as each takes much of the machine's memory and cores.
 signoff-runs:
@@ -348,6 +351,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory flat-timing flat-timing-bad-input || status=1; \
 	  $(MAKE) --no-print-directory clock-tree clock-tree-bad-input || status=1; \
 	  $(MAKE) --no-print-directory bus-layers bus-layers-bad-input worst-paths || status=1; \
+	  $(MAKE) --no-print-directory eco-release-checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -100,15 +100,19 @@ flat_libs = $(foreach vt,LVT RVT SLVT,$(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_
   $(FLAT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x64,$(FLAT_LIB_DIR)/$(macro).lib)
 
+# FLAT_RUNS names the folder of the three runs, FLAT_OUT the report folder.
+FLAT_RUNS := build/signoff
+FLAT_OUT := $(CHECKS_BUILD)/flat
+
 flat-timing:
-	@mkdir -p $(CHECKS_BUILD)/flat
+	@mkdir -p $(FLAT_OUT)
 	@for mode in func shift; do for corner in SS FF; do \
-	  CORNER=$$corner MODE=$$mode LIBS='$(call flat_libs,'$$corner')' SIGNOFF_DIR=build/signoff \
-	    REPORT_FILE=$(CHECKS_BUILD)/flat/$$mode\_$$corner.txt sta -no_splash -threads 4 -exit scripts/flat_timing.tcl \
-	    > $(CHECKS_BUILD)/flat/$$mode\_$$corner.log 2>&1 || { echo "flat timing: $$mode $$corner did not run"; exit 1; }; \
-	  grep -v '^#' $(CHECKS_BUILD)/flat/$$mode\_$$corner.txt; \
-	done; done > $(CHECKS_BUILD)/flat/summary.txt; status=$$?; cat $(CHECKS_BUILD)/flat/summary.txt; \
-	  [ $$status -eq 0 ] && scripts/check_flat_timing.py $(CHECKS_BUILD)/flat/summary.txt
+	  CORNER=$$corner MODE=$$mode LIBS='$(call flat_libs,'$$corner')' SIGNOFF_DIR=$(FLAT_RUNS) \
+	    REPORT_FILE=$(FLAT_OUT)/$$mode\_$$corner.txt sta -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/$$mode\_$$corner.log 2>&1 || { echo "flat timing: $$mode $$corner did not run"; exit 1; }; \
+	  grep -v '^#' $(FLAT_OUT)/$$mode\_$$corner.txt; \
+	done; done > $(FLAT_OUT)/summary.txt; status=$$?; cat $(FLAT_OUT)/summary.txt; \
+	  [ $$status -eq 0 ] && scripts/check_flat_timing.py $(FLAT_OUT)/summary.txt
 
 .PHONY: flat-timing-bad-input
 flat-timing-bad-input:

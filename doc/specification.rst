@@ -650,3 +650,29 @@ longer lies in the beams' space, so the beam nulls leak for as long as an
 antenna is bypassed. This is a property of training mode, where the bypassed
 antenna's chain is being measured, and it ends with the last pulse armed
 before the bit is cleared.
+
+Placement of the credit return and east reset (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the credit return's three stations were placed in the west
+column, so the credits crossed the die from the release logic to station 0
+in one unpipelined wire, and the east column's reset register stood in the
+channel north of the projection partition. Release 1.1 moves them to the
+places that the floorplan gives, by an ECO on the routed top.
+
+- Station 0 is placed in the east column at the height of the release logic
+  that feeds it.
+- Station 1 is placed in the channel between lanes 0 and 1 and the
+  projection partition, at the middle of the die in x.
+- Station 2 stays in the west column beside the slot issue's credit counter.
+- ``rst_n_east`` is placed in the east column at the height of the output
+  FIFO's reset loads.
+
+The columns are the strips between the die's edges and the partitions
+(x below 7.968 um and above 220.08 um), and that channel spans y = 171.21 to
+178.992 um. Each hop between stations is then one wire of at most 120 um. The
+return still takes ``CREDIT_RETURN_CYCLES`` = 3 cycles, so the credit timing
+of the output merge does not change. Note that the release logic itself and
+the FIFO's reset loads were placed in that channel near x = 156 um, not in the
+east column, so station 0 and ``rst_n_east`` are about 70 um from their
+neighbours.

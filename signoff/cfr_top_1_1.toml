@@ -6,6 +6,34 @@ synth = "build/flow/top/synth/cfr_top.v"
 def = "build/eco/top/final.def"
 gds = "build/eco/top/final.gds"
 
+# ECO ON THE ROUTED 1.0 TOP
+# Added cells that the logic check takes as buffers and inverters match no change of a kept
+# kind, so they are named in the reason only.
+[frozen]
+start = "build/flow/top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+except = [
+  "u_credit_return.stage[0][0]$_DFF_P_", "u_credit_return.stage[0][1]$_SDFF_PP0_", "_08913_", "_08916_", "_08917_", "_08918_", "hold7124",
+  "u_credit_return.stage[1][0]$_DFF_P_", "u_credit_return.stage[1][1]$_DFF_P_", "_08876_", "_08877_",
+  "u_output_merge.rst_n_east$_DFF_P_",
+  "load_slew3971", "load_slew4036", "load_slew4047", "load_slew4101", "load_slew4344", "rebuffer1003",
+  "clkbuf_eco_0", "clkbuf_eco_1",
+]
+reason = "Release 1.1 places the credit return's stations 0 and 1 and the east reset register where the floorplan puts them, station 0 and the reset register in the east column and station 1 in the north channel at the die's middle. The stations move with their own gates and hold buffer. The six buffers of the old crossing into station 0 are removed. The moved registers are clocked by clkbuf_eco_0 and clkbuf_eco_1, copies of the leaf buffers clkbuf_leaf_18_clk and clkbuf_leaf_17_clk on their input nets, which lose those sinks as clkbuf_leaf_14_clk and clkbuf_leaf_15_clk do. The other added cells are six repeaters on the new station wires, an inverter on station 0's reset and a buffer that keeps the east reset register's scan input off ring_count[2]."
+
+# The estimate of the run record on the top's ECO, made before the run.
+[[goal]]
+figure = "cells_moved"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+[[goal]]
+figure = "cells_added"
+max = 12
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cfr_top.func.sdc"]
