@@ -30,6 +30,50 @@ eco-source: $(ECO_SOURCE)/rtl/cfr_lane.sv
 eco-bench: eco-source
 	@$(ECO_SOURCE)/tb/run.sh
 
+# MODEL, CASES AND BENCH OF RELEASE 1.1
+# The copy's model tests, its case generator against the committed runs, and the 1.1 bench, each
+# with a bad input that must fail: the 1.0 model, a corrupted run and the 1.0 RTL.
+.PHONY: eco-model-check eco-model-bad-input eco-cases-check eco-cases-bad-input eco-bench-bad-input
+ECO_CASES_REFERENCE := tests/cases
+
+eco-model-check: eco-source
+	@python3 $(ECO_SOURCE)/model/test_model.py
+
+eco-model-bad-input: eco-source
+	@rm -rf $(ECO_BUILD)/model_bad && mkdir -p $(ECO_BUILD)/model_bad/model $(ECO_BUILD)/model_bad/rtl
+	@cp model/cfr_model.py $(ECO_SOURCE)/model/test_model.py $(ECO_SOURCE)/model/cases.py $(ECO_BUILD)/model_bad/model/
+	@cp $(ECO_SOURCE)/rtl/cfr_pkg.sv $(ECO_BUILD)/model_bad/rtl/
+	@$(call refuses,python3 $(ECO_BUILD)/model_bad/model/test_model.py > $(ECO_BUILD)/model_bad/test.log 2>&1,release 1.1 model tests on the 1.0 model)
+	@grep -E '^FAILED|passed' $(ECO_BUILD)/model_bad/test.log
+
+# Every run that the copy's generator writes, the 1.0 runs among them, must match its folder.
+eco-cases-check: eco-source
+	@rm -rf $(ECO_BUILD)/cases && mkdir -p $(ECO_BUILD)/cases
+	@python3 $(ECO_SOURCE)/model/cases.py --out $(ECO_BUILD)/cases > $(ECO_BUILD)/cases.log
+	@for run in $$(ls $(ECO_BUILD)/cases); do \
+	  diff -r -q $(ECO_BUILD)/cases/$$run $(ECO_CASES_REFERENCE)/$$run || \
+	    { echo "release 1.1 cases: FAIL, $(ECO_CASES_REFERENCE)/$$run differs from its generator"; exit 1; }; \
+	done
+	@echo "release 1.1 cases: $$(ls $(ECO_BUILD)/cases | wc -l) runs match their generator"
+
+eco-cases-bad-input:
+	@rm -rf $(ECO_BUILD)/cases_bad && mkdir -p $(ECO_BUILD)/cases_bad
+	@cp -r tests/cases/. $(ECO_BUILD)/cases_bad/
+	@sed -i '40y/0123456789abcdef/123456789abcdef0/' $(ECO_BUILD)/cases_bad/bypass_slots/expected.hex
+	@$(call refuses,$(MAKE) --no-print-directory eco-cases-check ECO_CASES_REFERENCE=$(ECO_BUILD)/cases_bad,release 1.1 cases)
+
+# The 1.0 RTL under the 1.1 bench: every run that plays a bypass case must fail, and the others pass.
+ECO_BENCH_BAD := $(ECO_BUILD)/bench_bad
+eco-bench-bad-input: eco-source
+	@rm -rf $(ECO_BENCH_BAD) && mkdir -p $(ECO_BENCH_BAD)
+	@cp -r rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(ECO_BENCH_BAD)/
+	@ln -s $(CURDIR)/tests $(ECO_BENCH_BAD)/tests
+	@$(ECO_BENCH_BAD)/tb/run.sh > $(ECO_BENCH_BAD)/bench.log 2>&1 || true
+	@grep -E 'BENCH (PASS|FAIL)' $(ECO_BENCH_BAD)/bench.log | cut -c1-120
+	@awk '/BENCH (PASS|FAIL)/ { runs++; bypass += ($$1 ~ /bypass_/); if (($$1 ~ /bypass_/) == ($$0 ~ /BENCH FAIL/)) right++ } \
+	  END { if (bypass > 0 && right == runs) { print "release 1.1 bench: the 1.0 RTL fails the " bypass " runs with bypass cases, as it must"; exit 0 } \
+	        print "release 1.1 bench: FAIL, the 1.0 RTL gave " right + 0 " of " runs + 0 " runs as expected"; exit 1 }' $(ECO_BENCH_BAD)/bench.log
+
 # LANE ECO
 # The patch logic is synthesized alone, from 1.0 register outputs to the registers that it
 # feeds, and the ECO script places and routes it into the routed 1.0 lane.

@@ -61,5 +61,14 @@ check early_lane signoff run signoff/cfr_lane.toml --early build/flow/lane/place
 check early_projection signoff run signoff/cfr_projection.toml --early build/flow/projection/synth/cfr_projection.v --out build/ci/early_projection
 check early_top signoff run signoff/cfr_top.toml --early build/flow/top/synth/cfr_top.v --out build/ci/early_top
 
+# RELEASE 1.1
+check eco_source make eco-source
+check eco_model make eco-model-check
+check eco_model_bad_input make eco-model-bad-input
+check eco_cases make eco-cases-check
+check eco_cases_bad_input make eco-cases-bad-input
+check eco_bench make eco-bench
+check eco_bench_bad_input make eco-bench-bad-input
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
