@@ -101,6 +101,128 @@ The peak-loop monitor (``tb/cfr_peak_loop_monitor.sv``) is bound to the
 partition ports and prints ``FIGURE peak_loop_cycles``. The project's own check
 runs it with the bench and holds it to 72.
 
+Release 1.1
+~~~~~~~~~~~
+
+The antenna bypass (specification, Release 1.1: antenna bypass) is verified
+on the patched copy that ``make eco-source`` builds. The model, its tests, the
+case generator and the bench are patches in ``eco/``. The patched generator
+writes five new runs and reproduces the twelve runs of 1.0 byte for byte.
+
+The bench keeps to twelve runs, so a run may name several cases, such as
+``+test=density,bypass_traffic``. The bench plays them in turn, with ``rst_n``
+low for 16 cycles between them, and each case starts from its own cycle 0, so
+it is checked exactly as in a run of its own. The run's ``FIGURE`` lines are
+those of its first case. A single case runs as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - played after
+     - what it drives
+     - covers
+   * - ``bypass_traffic``
+     - ``density``
+     - antenna 5 bypassed in traffic while it holds two active pulses and a pending one, its crests while bypassed, then the bit cleared; prints the null leak
+     - B2, B3, B4, B5
+   * - ``bypass_backpressure``
+     - ``backpressure``
+     - writes in slot 8w+9 at full rate and with that token withheld by credits, in the deciding slot and in slot 8w+7 with the deciding token withheld
+     - B1
+   * - ``bypass_slots``
+     - ``matrix_rewrite``
+     - the bit set and cleared in the deciding slot 8w+8 and in the arming slot 8w+28
+     - B7
+   * - ``bypass_registers``
+     - ``set_change``
+     - a write to one lane, then a broadcast write; writes to lane-register addresses 4 to 7 and 0x83, one of them the second word of a packet at address 3
+     - B8, B9
+   * - ``bypass_reset``
+     - ``reset_traffic``
+     - a reset with a bit set, then a header accepted in the first enabled cycle whose bypass data word follows in slot 2
+     - B6, B10
+
+B1 (the held copy), B3 (the nulls' leak), B6 (the first access after reset)
+and B8 (writes above address 3) are the findings of the change's review. We
+added B2 (one antenna bypassed in traffic), B4 (a bypassed antenna's output
+equals its delayed input once its pulses end, which the model asserts), B5
+(clearing the bit), B7 (writes in the deciding and arming slots), B9
+(broadcast) and B10 (reset clears the bit).
+
+The generator also runs each bypass case through the model with the rules
+read wrongly: the held copy taken after the deciding slot's write, arming
+that counts a write of its own slot, and the register read at record time,
+5 to 40 cycles after the deciding token. Each summary says which windows and
+how many antenna beats would differ. In ``bypass_backpressure`` a read at
+record time would change windows 16 and 40 and 118 antenna beats, and would
+treat windows 16 and 28 differently although their writes differ only in how
+long credits withhold the token.
+
+``make eco-model-check``, ``eco-cases-check`` and ``eco-bench`` run these
+checks, and each has a bad input that must fail. The 1.0 model fails three of
+the new model tests, a changed digit in one expected beat fails the case
+check, and the 1.0 RTL fails exactly the five runs that play a bypass case.
+
+The nulls' leak is measured in ``bypass_traffic`` while antenna 5 passes its
+input (antenna beats 347 to 594). For each antenna beat the correction
+d = x - y of the eight antennas, delayed input less output, is split by
+I - W·P, with set 5's matrices as the case writes them, into its part in the
+beams' space and the rest. The leak is the rest's power relative to the power
+of d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - over
+   * - ``null_leak_db``
+     - -12.75 dB
+     - the 248 beats' power together
+   * - ``null_leak_worst_db``
+     - -4.78 dB
+     - the worst beat with a correction power of 4096 or more
+   * - ``null_leak_clear_db``
+     - -62.94 dB
+     - beats 0 to 318, before the bit is set (rounding alone)
+
+Per projection, the seven armed coefficients with antenna 5's dropped leak
+-4.81 dB at worst and -8.24 dB on average (mean of the power ratios) over
+the seven projections. The model computes the same beat figures, and the
+summary of ``bypass_traffic`` gives both.
+
+Sign-off's draws on the patched RTL with the twelve runs of release 1.1
+(``signoff run signoff/cfr_lane_1_1.toml --only design,bench,coverage,mutants``
+and the same for ``cfr_top_1_1``) give these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, of 30
+     - control logic, of 20
+     - lines
+     - branches
+   * - lane
+     - 27
+     - 18
+     - 434 of 434
+     - 125 of 125
+   * - top
+     - 27
+     - 17
+     - 744 of 746
+     - 230 of 231
+
+No drawn mutant lies in the bypass logic, and the survivors are those of
+release 1.0 with the same numbers: 11, 17, 23, 99 and 105 in the lane, and
+4, 6, 8, 96, 98 and 100 at the top, as discussed below. The top's two
+uncovered lines set the projection's wait flag, which only the partition's
+own ports reach (``make projection-wait-check``). The reset of the held copy
+cannot be seen at the ports, because the lane takes the copy again with
+token 8 before it sends the first records after a reset.
+
 Assertions
 ----------
 
