@@ -124,3 +124,96 @@ The run names refer to the testbench runs of the verification plan.
      - The threshold used in the comparison is kept with the candidate and
        used by the scaler.
      - ``threshold_crest``
+
+Release 1.1 change
+------------------
+
+The antenna bypass of release 1.1 was reviewed before its design, against
+the requirements and the 1.0 specification, in the same way. Rows E1 to E5
+are its serious findings and E6 to E10 its minor ones. The runs named are
+the 1.1 bench's (verification plan, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The detector's record cycles come a fixed time after the deciding
+       token, so a bypass bit read from the register there sees a write of
+       slot 8w+9 at full rate and misses it when credits hold that token
+       back. The outcome then depends on backpressure.
+     - serious
+     - The bits are taken into a held copy with token 8w+8, and the arming
+       reads the register with token 8w+28.
+     - ``bypass_backpressure`` (B1): windows 16 and 28 agree, and a read at
+       record time would change 118 antenna beats
+   * - E2
+     - The new registers are added after the chains were stitched, so a
+       plain or unstitched flip-flop would leave the lane untestable.
+     - serious
+     - The ECO adds scan flip-flops and stitches each ahead of its nearest
+       1.0 register, with hold repair on the new hops.
+     - ``make eco-checks``: floorplan and scan check and scan-shift
+       simulation on the ECO database, each failing on its bad input
+   * - E3
+     - The projection still computes a bypassed antenna's coefficient and
+       the lane drops it, so the correction of the other seven antennas
+       leaves the beams' space and the nulls leak.
+     - serious
+     - A property of training mode, stated in the specification and the
+       integration notes with its size.
+     - ``bypass_traffic`` (B3): ``FIGURE null_leak_db``
+   * - E4
+     - An ECO that edits the flow or the frozen sources changes how the 1.0
+       databases rebuild, so 1.0 would no longer be the layout signed off.
+     - serious
+     - The frozen files stay as they are; every 1.1 change is a patch in
+       ``eco/`` applied to a copy, and the ECO stages start from the 1.0
+       databases.
+     - ``make signoff`` rebuilds 1.0 and signs off both releases in one run
+   * - E5
+     - The top ECO moves, removes and adds cells and changes the clock tree,
+       so a ``[frozen]`` table without every one of them either fails or
+       hides a change.
+     - serious
+     - The 1.1 top's table lists every moved and removed cell and the clock
+       tree's copies under ``except``, and names the added buffers in its
+       reason.
+     - the 1.1 top's sign-off ``frozen`` check
+   * - E6
+     - The first access after reset was not said to be a header with its
+       data word in the next slot, so a bypass write right after reset was
+       untested.
+     - minor
+     - The bench plays it.
+     - ``bypass_reset`` (B6)
+   * - E7
+     - The lane registers' table is the specification's Targets table, which
+       still said that addresses above 2 are ignored.
+     - minor
+     - Targets table and the rule changed with register 3.
+     - specification, Configuration packets
+   * - E8
+     - The 1.0 model rejects writes to lane-register addresses above 2, so
+       it cannot model a write to address 4.
+     - minor
+     - The model ignores writes above 3.
+     - ``bypass_registers`` (B8); the model's tests
+   * - E9
+     - The stations' target places were not named, so the top ECO had
+       nothing to be checked against.
+     - minor
+     - The specification names each station's place and the east reset
+       register's.
+     - specification, Placement of the credit return and east reset
+   * - E10
+     - The slack of ``rst_n`` into the east reset register was not on
+       record, so moving the register could cost it unseen.
+     - minor
+     - Recorded before and after the move.
+     - run record of the 1.1 ECO

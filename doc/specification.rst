@@ -651,6 +651,22 @@ antenna is bypassed. This is a property of training mode, where the bypassed
 antenna's chain is being measured, and it ends with the last pulse armed
 before the bit is cleared.
 
+The leak is measured by the 1.1 bench in run ``bypass_traffic``, with
+antenna 5 bypassed. For each antenna beat the correction of the eight
+antennas (delayed input less output) is split by I - W·P, with the matrices
+of the sample's set, into its part in the beams' space and the rest, and the
+leak is the rest's power relative to the correction's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - span of the run
+     - leak
+   * - antenna 5 bypassed, antenna beats 347 to 594
+     - -12.75 dB, worst beat -4.78 dB
+   * - before the bit is set, antenna beats 0 to 318
+     - -62.94 dB (rounding alone)
+
 Placement of the credit return and east reset (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
