@@ -193,9 +193,10 @@ eco-floorplan-bad-input:
 
 # SCAN SHIFT
 # The lane and the top with every lane from the ECO's netlist, against the chains of the
-# ECO's layout.
+# ECO's layouts. The top is the 1.1 top, whose moved stations keep their places in the chains.
 eco-scan-shift-check:
 	@scripts/check_scan_shift.py lane top --netlist cfr_lane=$(eco_lane_netlist) --layout lane=$(eco_lane_def) \
+	  --netlist cfr_top=$(call eco_results,top)/6_final.v --layout top=$(ECO_TOP)/final.def \
 	  --out $(CHECKS_BUILD)/eco_scan_shift
 
 # The ECO's netlist with one added register's SI tied low, and with two scan flip-flops
@@ -237,3 +238,72 @@ eco-reset-x-bad-input: eco-source
 eco-equiv-lane: $(ECO_LANE)/final.def
 	@echo "equivalence of cfr_lane, release 1.1"
 	$(call run_equivalence,cfr_lane,$(shell readlink -f build)/eco/lane/equiv,$(CURDIR)/$(call eco_results,lane)/6_final.v,$(abspath $(eco_lane_files)),$(call kit_libs,SS) $(call macro_libs,lane),$(CURDIR)/$(BUILD)/lane/synth/stages,,)
+
+# TOP AT RELEASE 1.1
+# The routed 1.0 top with the credit return's stations and the east reset register moved to
+# their places in the floorplan, timed with the 1.1 lane's views, and merged with the 1.1
+# lane's GDS.
+ECO_TOP := $(ECO_BUILD)/top
+top_start_odb = $(call final_results,top)/6_final.odb
+eco_view_libs_top = $(ECO_LANE)/views/cfr_lane_$(1).lib $(BUILD)/projection/views/cfr_projection_$(1).lib
+eco_view_lefs_top = $(ECO_LANE)/views/cfr_lane.lef $(BUILD)/projection/views/cfr_projection.lef
+eco_view_gds_top = $(ECO_LANE)/final.gds $(BUILD)/projection/final.gds
+
+$(ECO_TOP)/eco.stamp: FORCE $(BUILD)/top/final.def $(ECO_LANE)/views/cfr_lane.lef
+	$(call stamp,$@,$(top_start_odb) eco/top_stations.tcl constraints/cfr_top.func.sdc $(call eco_view_libs_top,slow) \
+	  $(call eco_view_libs_top,fast) $(eco_view_lefs_top),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.stamp
+	@echo "ECO of cfr_top, release 1.1"
+	@mkdir -p $(ECO_TOP)/reports
+	@DATABASE=$(top_start_odb) ECO_DATABASE=$@ MODE_SDC=constraints/cfr_top.func.sdc SCAN_EN_FREE=1 \
+	  SLOW_LIBS='$(call kit_libs,SS) $(call eco_view_libs_top,slow)' FAST_LIBS='$(call kit_libs,FF) $(call eco_view_libs_top,fast)' \
+	  DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(fill_cells)' MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  REPORT_FILE=$(ECO_TOP)/reports/eco.txt $(call run_pnr_script,eco/top_stations.tcl,$(ECO_TOP)/eco.log)
+	@grep -E '^(before|global|after|moved|removed|added)' $(ECO_TOP)/reports/eco.txt | head -40
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/eco.odb $(ECO_LANE)/final.def
+	@echo "final report and GDS of cfr_top, release 1.1"
+	@rm -rf $(ECO_TOP)/orfs && mkdir -p $(call eco_results,top)
+	@cp $(ECO_TOP)/eco.odb $(call eco_results,top)/5_route.odb
+	@cp $(call final_results,top)/5_route.sdc $(call eco_results,top)/5_route.sdc
+	@$(call eco_orfs,top) VIEW_LIBS_SLOW='$(abspath $(call eco_view_libs_top,slow))' VIEW_LIBS_FAST='$(abspath $(call eco_view_libs_top,fast))' \
+	  VIEW_LEFS='$(abspath $(eco_view_lefs_top))' VIEW_GDS='$(abspath $(eco_view_gds_top))' \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ECO_TOP)/finish.log 2>&1 || (tail -30 $(ECO_TOP)/finish.log; exit 1)
+	@cp $(call eco_results,top)/6_final.gds $(ECO_TOP)/final.gds
+	@DATABASE=$(call eco_results,top)/6_final.odb DEF_FILE=$@ $(call run_pnr_script,flow/scripts/write_def.tcl,$(ECO_TOP)/write_def.log)
+
+.PHONY: eco-top eco-gds-top
+eco-top: $(ECO_TOP)/eco.odb
+eco-gds-top: $(ECO_TOP)/final.def
+
+# FLAT TIMING AT RELEASE 1.1
+# The 1.1 lane and top runs with the projection partition's run, read flat as for 1.0.
+ECO_RUNS := $(ECO_BUILD)/signoff_runs
+
+.PHONY: eco-flat-timing
+eco-flat-timing:
+	@rm -rf $(ECO_RUNS) && mkdir -p $(ECO_RUNS)
+	@ln -s $(CURDIR)/build/signoff/cfr_lane_1_1 $(ECO_RUNS)/cfr_lane
+	@ln -s $(CURDIR)/build/signoff/cfr_projection $(ECO_RUNS)/cfr_projection
+	@ln -s $(CURDIR)/build/signoff/cfr_top_1_1 $(ECO_RUNS)/cfr_top
+	@$(MAKE) --no-print-directory flat-timing FLAT_RUNS=$(ECO_RUNS) FLAT_OUT=$(CHECKS_BUILD)/eco_flat
+
+# BUS LAYERS AT RELEASE 1.1
+.PHONY: eco-bus-layers
+eco-bus-layers:
+	@mkdir -p $(CHECKS_BUILD)/eco_bus_layers
+	@DATABASE=$(call eco_results,top)/6_final.odb REPORT_FILE=$(CHECKS_BUILD)/eco_bus_layers/bus_layers.txt \
+	  $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/bus_layers.tcl > $(CHECKS_BUILD)/eco_bus_layers/bus_layers.log 2>&1; status=$$?; \
+	  grep -v -e '^#' -e '^FAIL' $(CHECKS_BUILD)/eco_bus_layers/bus_layers.txt | column -t; \
+	  grep '^FAIL' $(CHECKS_BUILD)/eco_bus_layers/bus_layers.txt; exit $$status
+
+# RELEASE 1.1 CHECKS
+# Every own check of release 1.1, after the sign-off runs of both releases.
+.PHONY: eco-release-checks
+eco-release-checks:
+	@status=0; \
+	  $(MAKE) --no-print-directory eco-model-check eco-cases-check eco-bench eco-bench-bad-input || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-flat-timing eco-bus-layers || status=1; \
+	  exit $$status
