@@ -91,8 +91,10 @@ projection-wait-bad-input:
 # FLAT TIMING
 # The top with its partitions from the sign-off runs' netlists and parasitics, at the slow
 # and fast corners in both modes, with the setup and hold slack of each top-level bus.
-# OpenSTA runs it: the router's own timer gave mode shift the paths and hold slack of mode
-# func (tools/README.rst), which is not yet understood.
+# OpenSTA runs it for release 1.0. With scan_en at 1 it drops the clock gates' only rising
+# arc, whose condition the kit's Liberty leaves for the falling arcs, so in mode shift the
+# registers behind clock gates are untimed (tools/README.rst). Release 1.1 runs it in the
+# router's timer, which keeps that arc, and allows no bus without a path.
 .PHONY: flat-timing
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flat_libs = $(foreach vt,LVT RVT SLVT,$(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -103,16 +105,18 @@ flat_libs = $(foreach vt,LVT RVT SLVT,$(FLAT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_
 # FLAT_RUNS names the folder of the three runs, FLAT_OUT the report folder.
 FLAT_RUNS := build/signoff
 FLAT_OUT := $(CHECKS_BUILD)/flat
+FLAT_TIMER := sta -no_splash -threads 4
+FLAT_CHECK_FLAGS :=
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@for mode in func shift; do for corner in SS FF; do \
 	  CORNER=$$corner MODE=$$mode LIBS='$(call flat_libs,'$$corner')' SIGNOFF_DIR=$(FLAT_RUNS) \
-	    REPORT_FILE=$(FLAT_OUT)/$$mode\_$$corner.txt sta -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+	    REPORT_FILE=$(FLAT_OUT)/$$mode\_$$corner.txt $(FLAT_TIMER) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$$mode\_$$corner.log 2>&1 || { echo "flat timing: $$mode $$corner did not run"; exit 1; }; \
 	  grep -v '^#' $(FLAT_OUT)/$$mode\_$$corner.txt; \
 	done; done > $(FLAT_OUT)/summary.txt; status=$$?; cat $(FLAT_OUT)/summary.txt; \
-	  [ $$status -eq 0 ] && scripts/check_flat_timing.py $(FLAT_OUT)/summary.txt
+	  [ $$status -eq 0 ] && scripts/check_flat_timing.py $(FLAT_CHECK_FLAGS) $(FLAT_OUT)/summary.txt
 
 .PHONY: flat-timing-bad-input
 flat-timing-bad-input:

@@ -460,6 +460,51 @@ slack is 7.50 ns and the least hold slack +15.5 ps at FF (run 16). The check
 holds ``rst_n`` high while it shifts, and we have not shifted with ``rst_n``
 low. No pattern generation or fault grading has been done.
 
+In release 1.1 each lane holds four more scan flip-flops, added by the ECO
+ahead of their nearest 1.0 register: the two bypass bits in chain 2 and
+their held copy in chain 6. ``make eco-scan-shift-check`` shifts every chain
+of the 1.1 lane and of the top with the 1.1 lane in all four places.
+
+.. list-table:: Chains of release 1.1
+   :header-rows: 1
+
+   * - chain
+     - top
+     - each lane
+     - projection partition
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 372
+     - 669
+     - 699
+     - 3,747
+     - inverted
+   * - 2
+     - 372
+     - 672
+     - 700
+     - 3,760
+     - same
+   * - 5
+     - 372
+     - 670
+     - 700
+     - 3,752
+     - same
+   * - 6
+     - 373
+     - 672
+     - 700
+     - 3,761
+     - inverted
+   * - 1, 3, 4, 7
+     - 373
+     - 670
+     - 700
+     - 3,753
+     - inverted
+
 Routing and keep-outs
 ---------------------
 
@@ -511,3 +556,26 @@ These rest on estimates or were not checked:
   its east-to-west wire is combinational from the release logic. It meets
   timing in the top's own run, but it is not the register-to-register wire
   that the bus plan intends.
+
+Release 1.1
+-----------
+
+Release 1.1 adds lane register 3, ``bypass``, which switches cancellation off
+for single antennas during predistortion training (specification, Release
+1.1: antenna bypass). It was made as an ECO on the routed 1.0 layouts, so
+what integration sees is unchanged but for the points below.
+
+- The lane's outline, pins and pin order are those of 1.0, and every 1.0
+  cell of the lane is in place. The four lane placements in the top did not
+  change.
+- The top's credit return stations 0 and 1 and the east reset register were
+  moved to the places that the specification gives. The top's outline, pins
+  and pin order did not change.
+- Each lane has four more scan flip-flops, so chains 2 and 6 are longer
+  (Scan, above).
+- While any antenna is bypassed the beam nulls leak, because the lane drops
+  the bypassed antenna's coefficient that the projection computed with the
+  others. The 1.1 bench measured -12.75 dB of the correction's power outside
+  the beams' space with antenna 5 bypassed (worst antenna beat -4.78 dB),
+  against -62.94 dB with no antenna bypassed (run ``bypass_traffic``). The
+  radio unit should allow for this leak while it trains predistortion.

@@ -278,7 +278,9 @@ eco-top: $(ECO_TOP)/eco.odb
 eco-gds-top: $(ECO_TOP)/final.def
 
 # FLAT TIMING AT RELEASE 1.1
-# The 1.1 lane and top runs with the projection partition's run, read flat as for 1.0.
+# The 1.1 lane and top runs with the projection partition's run, read flat as for 1.0, in the
+# router's timer, which keeps the clock gates' rising arc in mode shift where OpenSTA drops
+# it. Every bus must then have a path in both modes.
 ECO_RUNS := $(ECO_BUILD)/signoff_runs
 
 .PHONY: eco-flat-timing
@@ -287,7 +289,8 @@ eco-flat-timing:
 	@ln -s $(CURDIR)/build/signoff/cfr_lane_1_1 $(ECO_RUNS)/cfr_lane
 	@ln -s $(CURDIR)/build/signoff/cfr_projection $(ECO_RUNS)/cfr_projection
 	@ln -s $(CURDIR)/build/signoff/cfr_top_1_1 $(ECO_RUNS)/cfr_top
-	@$(MAKE) --no-print-directory flat-timing FLAT_RUNS=$(ECO_RUNS) FLAT_OUT=$(CHECKS_BUILD)/eco_flat
+	@$(MAKE) --no-print-directory flat-timing FLAT_RUNS=$(ECO_RUNS) FLAT_OUT=$(CHECKS_BUILD)/eco_flat \
+	  FLAT_TIMER='$(PNR_EXE) -threads $(PNR_THREADS)' FLAT_CHECK_FLAGS=--every-path
 
 # BUS LAYERS AT RELEASE 1.1
 .PHONY: eco-bus-layers
@@ -305,5 +308,11 @@ eco-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory eco-model-check eco-cases-check eco-bench eco-bench-bad-input || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	  $(MAKE) --no-print-directory eco-flat-timing eco-bus-layers || status=1; \
+	  $(MAKE) --no-print-directory eco-flat-timing eco-flat-timing-bad-input eco-bus-layers || status=1; \
 	  exit $$status
+
+# The 1.0 report of OpenSTA in mode shift, in which the antenna chain between lanes has no
+# path.
+.PHONY: eco-flat-timing-bad-input
+eco-flat-timing-bad-input:
+	@$(call refuses,scripts/check_flat_timing.py --every-path tests/cases/flat_timing_shift_bad.txt,flat timing (every path))

@@ -2,9 +2,12 @@
 """Holds the flat timing summary to zero slack: setup at the slow corner, hold at the fast one."""
 import sys
 
+# With --every-path a bus without a path fails in every mode.
+every_path = "--every-path" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if argument != "--every-path"]
 rows = 0
 failures = []
-for line in open(sys.argv[1]):
+for line in open(arguments[0]):
     if line.startswith("#"):
         continue
     fields = line.split()
@@ -15,10 +18,10 @@ for line in open(sys.argv[1]):
     rows += 1
     checked = setup if corner == "SS" else hold
     kind = "setup" if corner == "SS" else "hold"
-    if checked == "none" and mode == "shift" and bus != "all":
-        # With scan_en at 1 the chain input is selected, so a bus that ends only on scan
-        # flip-flops' data pins has no path in this mode.
-        print("flat timing: note %s %s %s has no %s path, as scan selects the chain" % (bus, mode, corner, kind))
+    if checked == "none" and mode == "shift" and bus != "all" and not every_path:
+        # OpenSTA drops the clock gates' rising arc with scan_en at 1, so a bus that starts or
+        # ends behind a clock gate has no path in this mode there.
+        print("flat timing: note %s %s %s has no %s path in OpenSTA, whose clock gates lose their rising arc" % (bus, mode, corner, kind))
     elif checked == "none":
         failures.append("%s %s %s: no %s path through the bus" % (bus, mode, corner, kind))
     elif float(checked) < 0:
