@@ -13,6 +13,23 @@ cfr_lane,setup_slack_ns,0.02721
 cfr_lane,synth_cells,23639
 cfr_lane,timed_endpoints,22638
 cfr_lane,wire_length_um,149349
+cfr_lane_1_1,bench_cycles_per_sample,3.997
+cfr_lane_1_1,bench_latency_cycles,269
+cfr_lane_1_1,bench_null_leak_clear_db,-62.94
+cfr_lane_1_1,bench_null_leak_db,-12.75
+cfr_lane_1_1,bench_null_leak_worst_db,-4.78
+cfr_lane_1_1,cell_area_um2,4355.85
+cfr_lane_1_1,core_area_um2,9980.01
+cfr_lane_1_1,die_area_um2,10416.2
+cfr_lane_1_1,excepted_endpoints,0
+cfr_lane_1_1,exceptions,2
+cfr_lane_1_1,hold_slack_ns,0.014126
+cfr_lane_1_1,period_ns,1
+cfr_lane_1_1,power_mw,30.0125
+cfr_lane_1_1,setup_slack_ns,0.02721
+cfr_lane_1_1,synth_cells,23684
+cfr_lane_1_1,timed_endpoints,22654
+cfr_lane_1_1,wire_length_um,149839
 cfr_projection,bench_cycles_per_sample,3.997
 cfr_projection,bench_latency_cycles,269
 cfr_projection,cell_area_um2,4368.88
