@@ -1,12 +1,26 @@
-.PHONY: handoff handoff-bad-input
+.PHONY: handoff handoff-bad-input handoff-1.1 handoff-1.1-bad-input handoff-release-bad-input
 
 # HANDOFF
 # Every view that chip integration takes, for the top and each partition, in build/handoff
 # with a manifest. Like the checks it reads what the flow and the sign-off runs have built
 # and starts no flow step, so it fails on a missing or empty view and on a sign-off run
 # that is missing, did not pass or was made from another layout.
-HANDOFF := build/handoff
+
+# RELEASES
+# HANDOFF_RELEASE selects the layouts, sign-off runs and output folder. Release 1.1 (make
+# handoff-1.1) takes the lane and the top from their ECO stages with the runs cfr_lane_1_1
+# and cfr_top_1_1, and the projection partition as in release 1.0.
+HANDOFF_RELEASE := 1.0
+handoff_eco_levels.1.0 :=
+handoff_eco_levels.1.1 := lane top
+handoff_folder.1.0 := build/handoff
+handoff_folder.1.1 := build/handoff_1_1
+handoff_previous.1.1 := 1.0
+
+HANDOFF := $(handoff_folder.$(HANDOFF_RELEASE))
 HANDOFF_WORK := $(HANDOFF)/work
+# Release 1.0's manifest keeps the header that it was handed over with.
+handoff_manifest_release := $(if $(filter-out 1.0,$(HANDOFF_RELEASE)),--release $(HANDOFF_RELEASE) )
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 handoff_corners := SS TT FF
 view_corner_SS := slow
@@ -16,6 +30,16 @@ below_lane = $(macros_lane)
 below_projection = $(macros_projection)
 below_top = $(macros_lane) $(macros_projection)
 
+# LAYOUTS OF A RELEASE
+# $(1) level, $(2) release if not the selected one
+handoff_eco = $(filter $(1),$(handoff_eco_levels.$(or $(2),$(HANDOFF_RELEASE))))
+handoff_layout = $(if $(call handoff_eco,$(1),$(2)),$(ECO_BUILD)/$(1),$(BUILD)/$(1))
+handoff_database = $(if $(call handoff_eco,$(1),$(2)),$(call eco_results,$(1)),$(call final_results,$(1)))/6_final.odb
+handoff_run = build/signoff/$(top_$(1))$(if $(call handoff_eco,$(1),$(2)),_$(subst .,_,$(or $(2),$(HANDOFF_RELEASE))))
+# $(1) level, $(2) stage of the flow (gds, views)
+handoff_stage = $(if $(call handoff_eco,$(1)),eco:eco-$(2)-$(1),flow:$(2)-$(1))
+handoff_view_libs_top = $(if $(call handoff_eco,lane),$(call eco_view_libs_top,$(1)),$(call view_libs_top,$(1)))
+
 # VIEWS
 # One row a view: level|kind|corner|mode|source|file|name. The partitions' LEF and Liberty
 # are those of their view rules, which the top was built and signed off with. The top's
@@ -23,15 +47,14 @@ below_top = $(macros_lane) $(macros_projection)
 # from the sign-off runs, whose timing was judged on them. The SDC sources the sign-off
 # command's port-budget procedures, so each mode also goes over as the sign-off run wrote
 # it out, with every budget resolved against its reference pin.
-handoff_views = $(if $(filter top,$(1)),$(HANDOFF_WORK)/top,$(BUILD)/$(1)/views)
-handoff_view_source = $(if $(filter top,$(1)),flow:gds-top+write_views.tcl,flow:views-$(1))
-handoff_lef_source = $(if $(filter top,$(1)),flow:gds-top+write_top_lef.tcl,flow:views-$(1))
+handoff_views = $(if $(filter top,$(1)),$(HANDOFF_WORK)/top,$(call handoff_layout,$(1))/views)
+handoff_view_source = $(if $(filter top,$(1)),$(call handoff_stage,top,gds)+write_views.tcl,$(call handoff_stage,$(1),views))
+handoff_lef_source = $(if $(filter top,$(1)),$(call handoff_stage,top,gds)+write_top_lef.tcl,$(call handoff_stage,$(1),views))
 handoff_lib = $(call handoff_views,$(1))/$(top_$(1))_$(view_corner_$(2)).lib
-handoff_run = build/signoff/$(top_$(1))
-handoff_rows = '$(top_$(1))|gds|-|-|flow:gds-$(1)|$(BUILD)/$(1)/final.gds|$(top_$(1)).gds' \
+handoff_rows = '$(top_$(1))|gds|-|-|$(call handoff_stage,$(1),gds)|$(call handoff_layout,$(1))/final.gds|$(top_$(1)).gds' \
   '$(top_$(1))|lef|-|-|$(call handoff_lef_source,$(1))|$(call handoff_views,$(1))/$(top_$(1)).lef|$(top_$(1)).lef' \
   $(foreach corner,$(handoff_corners),'$(top_$(1))|liberty|$(corner)|func|$(call handoff_view_source,$(1))|$(call handoff_lib,$(1),$(corner))|$(notdir $(call handoff_lib,$(1),$(corner)))') \
-  '$(top_$(1))|netlist|-|-|flow:gds-$(1)+write_netlist.tcl|$(HANDOFF_WORK)/$(1)/$(top_$(1)).v|$(top_$(1)).v' \
+  '$(top_$(1))|netlist|-|-|$(call handoff_stage,$(1),gds)+write_netlist.tcl|$(HANDOFF_WORK)/$(1)/$(top_$(1)).v|$(top_$(1)).v' \
   $(foreach corner,$(handoff_corners),'$(top_$(1))|spef|$(corner)|-|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/parasitics/$(corner).spef|$(top_$(1))_$(corner).spef') \
   $(foreach mode,func shift,'$(top_$(1))|sdc|-|$(mode)|repository|constraints/$(top_$(1)).$(mode).sdc|$(top_$(1)).$(mode).sdc') \
   $(foreach mode,func shift,'$(top_$(1))|sdc-written|-|$(mode)|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/timing/$(mode)/SS/effective.sdc|$(top_$(1)).$(mode).written.sdc')
@@ -41,31 +64,34 @@ all_handoff_rows = $(foreach level,$(LEVELS),$(call handoff_rows,$(level)))
 # The top's LEF and Liberty in mode func, one corner a session, as for the partitions. The
 # parasitics that the views extract for themselves are not handed over.
 # $(1) corner of the view, $(2) library corner
-handoff_top_view = DATABASE=$(call final_results,top)/6_final.odb MODE_SDC=constraints/cfr_top.func.sdc \
-  VIEW_CORNER=$(1) CORNER_LIBS='$(call kit_libs,$(2)) $(call macro_libs,top) $(call view_libs_top,$(1))' \
+handoff_top_view = DATABASE=$(call handoff_database,top) MODE_SDC=constraints/cfr_top.func.sdc \
+  VIEW_CORNER=$(1) CORNER_LIBS='$(call kit_libs,$(2)) $(call macro_libs,top) $(call handoff_view_libs_top,$(1))' \
   VIEW_DIR=$(HANDOFF_WORK)/top $(call run_pnr_script,flow/scripts/write_views.tcl,$(HANDOFF_WORK)/top/$(1).log)
 
 # The top's LEF is then written again with every M9 strap of VDD and VSS as a shape of its
 # supply pin, cut out of the M9 obstruction, as the chip's bumps land on these straps.
-handoff_top_lef = DATABASE=$(call final_results,top)/6_final.odb LEF_FILE=$(HANDOFF_WORK)/top/cfr_top.lef \
+handoff_top_lef = DATABASE=$(call handoff_database,top) LEF_FILE=$(HANDOFF_WORK)/top/cfr_top.lef \
   $(call run_pnr_script,flow/scripts/write_top_lef.tcl,$(HANDOFF_WORK)/top/lef.log)
 
 # The routed netlist with its scan chains, without fill, taps and decaps.
-handoff_netlist = DATABASE=$(call final_results,$(1))/6_final.odb NETLIST_FILE=$(HANDOFF_WORK)/$(1)/$(top_$(1)).v \
+handoff_netlist = DATABASE=$(call handoff_database,$(1)) NETLIST_FILE=$(HANDOFF_WORK)/$(1)/$(top_$(1)).v \
   $(call run_pnr_script,flow/scripts/write_netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
 
 # GDS
 # Every cell below a level must hold shapes, but for the SRAMs that the kit has no layout
-# for, and each partition in the top must match its own GDS.
+# for, and each partition in the top must match its own GDS and be placed as in the top's
+# DEF: the release's lane in all four places.
+# $(1) level, $(2) GDS, $(3) lane's GDS, $(4) top's DEF
 no_layout = $(foreach macro,$(below_$(1)),$(if $(wildcard $(PLATFORM_DIR)/gds/$(macro).gds),,--no-layout $(macro)))
 check_gds = $(HANDOFF_PYTHON) scripts/check_gds.py $(2) --top $(top_$(1)) $(call no_layout,$(1)) \
-  $(if $(filter top,$(1)),--partition cfr_lane=$(BUILD)/lane/final.gds --partition cfr_projection=$(BUILD)/projection/final.gds)
+  $(if $(filter top,$(1)),--partition cfr_lane=$(or $(3),$(call handoff_layout,lane)/final.gds) \
+  --partition cfr_projection=$(call handoff_layout,projection)/final.gds --def $(or $(4),$(call handoff_layout,top)/final.def))
 
 # TOP LEF
 # The top's LEF read into a trial parent with the technology LEF, against the M9 straps of
 # the routed top: count, position, USE, the obstruction clear of them and closed elsewhere.
 top_lef_tech := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-check_top_lef = DATABASE=$(call final_results,top)/6_final.odb TECH_LEF=$(top_lef_tech) LEF_FILE=$(1) \
+check_top_lef = DATABASE=$(call handoff_database,top) TECH_LEF=$(top_lef_tech) LEF_FILE=$(1) \
   $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/check_top_lef.tcl
 
 handoff:
@@ -80,10 +106,13 @@ handoff:
 	@$(call handoff_netlist,lane)
 	@$(call handoff_netlist,projection)
 	@$(call handoff_netlist,top)
-	@$(call check_gds,lane,$(BUILD)/lane/final.gds)
-	@$(call check_gds,projection,$(BUILD)/projection/final.gds)
-	@$(call check_gds,top,$(BUILD)/top/final.gds)
-	@printf '%s\n' $(all_handoff_rows) | scripts/handoff.py $(HANDOFF)
+	@$(call check_gds,lane,$(call handoff_layout,lane)/final.gds)
+	@$(call check_gds,projection,$(call handoff_layout,projection)/final.gds)
+	@$(call check_gds,top,$(call handoff_layout,top)/final.gds)
+	@printf '%s\n' $(all_handoff_rows) | scripts/handoff.py $(handoff_manifest_release)$(HANDOFF)
+
+handoff-1.1:
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
 
 # BAD INPUTS
 # The top's GDS with the lane's cell emptied, the top's LEF with its M9 supply shapes under
@@ -91,8 +120,8 @@ handoff:
 # view, and as the lane's sign-off run one whose verdict is FAIL, one made from another
 # layout and one that is absent. Each must fail, and for its own reason. The other views
 # are those of the last make handoff.
-handoff_bad := $(CHECKS_BUILD)/handoff_bad
-lane_report := build/signoff/cfr_lane/report.json
+handoff_bad := $(CHECKS_BUILD)/$(notdir $(HANDOFF))_bad
+lane_report = $(call handoff_run,lane)/report.json
 # $(1) command, $(2) log, $(3) name, $(4) the finding it must report
 handoff_refuses = $(call refuses,$(1) > $(2) 2>&1,$(3)); grep '^FAIL' $(2); grep -q '^FAIL.*$(4)' $(2) || \
   { echo "$(3): failed for another reason"; exit 1; }
@@ -100,7 +129,7 @@ handoff_bad_rows = printf '%s\n' $(all_handoff_rows) | sed $(1) | scripts/handof
 
 handoff-bad-input:
 	@rm -rf $(handoff_bad) && mkdir -p $(handoff_bad)/verdict $(handoff_bad)/layout
-	@$(HANDOFF_PYTHON) tests/cases/gds_empty_cell.py $(BUILD)/top/final.gds cfr_lane $(handoff_bad)/cfr_top.gds
+	@$(HANDOFF_PYTHON) tests/cases/gds_empty_cell.py $(call handoff_layout,top)/final.gds cfr_lane $(handoff_bad)/cfr_top.gds
 	@$(call handoff_refuses,$(call check_gds,top,$(handoff_bad)/cfr_top.gds),$(handoff_bad)/gds.log,handoff GDS (lane emptied),empty where a layout is due (cfr_lane))
 	@for mode in covered bare open; do \
 	  $(HANDOFF_PYTHON) tests/cases/top_lef_bad.py $$mode $(HANDOFF)/cfr_top/cfr_top.lef $(handoff_bad)/cfr_top_$$mode.lef || exit 1; \
@@ -109,10 +138,33 @@ handoff-bad-input:
 	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_bare.lef),$(handoff_bad)/lef_bare.log,top LEF (no M9 supply shapes),has 0 pin shapes on M9)
 	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_open.lef),$(handoff_bad)/lef_open.log,top LEF (no M9 obstruction),but open at)
 	@touch $(handoff_bad)/empty.gds
-	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(BUILD)/lane/final.gds|$(handoff_bad)/empty.gds|'),$(handoff_bad)/empty.log,handoff (empty view),empty.gds is empty)
-	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(BUILD)/lane/final.gds|$(handoff_bad)/none.gds|'),$(handoff_bad)/missing.log,handoff (missing view),none.gds is missing)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(call handoff_layout,lane)/final.gds|$(handoff_bad)/empty.gds|'),$(handoff_bad)/empty.log,handoff (empty view),empty.gds is empty)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(call handoff_layout,lane)/final.gds|$(handoff_bad)/none.gds|'),$(handoff_bad)/missing.log,handoff (missing view),none.gds is missing)
 	@sed 's/"verdict": "PASS"/"verdict": "FAIL"/' $(lane_report) > $(handoff_bad)/verdict/report.json
-	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:build/signoff/cfr_lane|signoff:$(handoff_bad)/verdict|'),$(handoff_bad)/verdict.log,handoff (verdict FAIL),verdict FAIL)
-	@sed 's|"build/flow/lane/final.def": "[0-9a-f]*"|"build/flow/lane/final.def": "0000"|' $(lane_report) > $(handoff_bad)/layout/report.json
-	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:build/signoff/cfr_lane|signoff:$(handoff_bad)/layout|'),$(handoff_bad)/layout.log,handoff (other layout),build/flow/lane/final.def changed)
-	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:build/signoff/cfr_lane|signoff:$(handoff_bad)/absent|'),$(handoff_bad)/absent.log,handoff (no sign-off run),absent has no report.json)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:$(call handoff_run,lane)|signoff:$(handoff_bad)/verdict|'),$(handoff_bad)/verdict.log,handoff (verdict FAIL),verdict FAIL)
+	@sed 's|"$(call handoff_layout,lane)/final.def": "[0-9a-f]*"|"$(call handoff_layout,lane)/final.def": "0000"|' $(lane_report) > $(handoff_bad)/layout/report.json
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:$(call handoff_run,lane)|signoff:$(handoff_bad)/layout|'),$(handoff_bad)/layout.log,handoff (other layout),$(call handoff_layout,lane)/final.def changed)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:$(call handoff_run,lane)|signoff:$(handoff_bad)/absent|'),$(handoff_bad)/absent.log,handoff (no sign-off run),absent has no report.json)
+
+# VIEWS OF THE EARLIER RELEASE
+# In the selected release's handoff, each of these from the release before it must fail:
+# the lane's GDS, the lane's sign-off run and the lane's Liberty at SS in the rows, and in
+# the GDS check the top's GDS with the earlier lane in it or as its lane. The GDS check
+# also fails on a top's DEF with one flipped lane placed upright.
+handoff_earlier = $(handoff_previous.$(HANDOFF_RELEASE))
+handoff_earlier_lane = $(call handoff_layout,lane,$(handoff_earlier))
+handoff_slow_lib = views/cfr_lane_$(view_corner_SS).lib
+
+handoff-release-bad-input:
+	@[ -n "$(handoff_earlier)" ] || { echo "handoff: release $(HANDOFF_RELEASE) has no earlier release"; exit 1; }
+	@rm -rf $(handoff_bad)/release && mkdir -p $(handoff_bad)/release
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(call handoff_layout,lane)/final.gds|$(handoff_earlier_lane)/final.gds|'),$(handoff_bad)/release/lane_gds.log,handoff (lane GDS of release $(handoff_earlier)),did not read the GDS handed over)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|signoff:$(call handoff_run,lane)|signoff:$(call handoff_run,lane,$(handoff_earlier))|'),$(handoff_bad)/release/lane_run.log,handoff (lane run of release $(handoff_earlier)),did not read the GDS handed over)
+	@$(call handoff_refuses,$(call handoff_bad_rows,'s|$(call handoff_layout,lane)/$(handoff_slow_lib)|$(handoff_earlier_lane)/$(handoff_slow_lib)|'),$(handoff_bad)/release/lane_lib.log,handoff (lane Liberty of release $(handoff_earlier)),no sign-off run of this handoff read.*$(handoff_earlier_lane)/$(handoff_slow_lib))
+	@$(call handoff_refuses,$(call check_gds,top,$(call handoff_layout,top,$(handoff_earlier))/final.gds),$(handoff_bad)/release/top_gds.log,handoff GDS (top of release $(handoff_earlier)),cfr_lane in cfr_top has)
+	@$(call handoff_refuses,$(call check_gds,top,$(call handoff_layout,top)/final.gds,$(handoff_earlier_lane)/final.gds),$(handoff_bad)/release/lane_in_top.log,handoff GDS (lane of release $(handoff_earlier)),cfr_lane in cfr_top has)
+	@sed '0,/cfr_lane + FIXED \(.*\) FS ;/s//cfr_lane + FIXED \1 N ;/' $(call handoff_layout,top)/final.def > $(handoff_bad)/release/cfr_top.def
+	@$(call handoff_refuses,$(call check_gds,top,$(call handoff_layout,top)/final.gds,,$(handoff_bad)/release/cfr_top.def),$(handoff_bad)/release/placement.log,handoff GDS (lane flipped in the DEF),is not placed as in)
+
+handoff-1.1-bad-input:
+	@$(MAKE) --no-print-directory handoff-bad-input handoff-release-bad-input HANDOFF_RELEASE=1.1

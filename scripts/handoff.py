@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-# Usage: printf '%s\n' ROW ... | scripts/handoff.py OUT_DIR
-# ROW: level|kind|corner|mode|source|file|name, where source is flow:TARGET[+SCRIPT],
+# Usage: printf '%s\n' ROW ... | scripts/handoff.py [--release NAME] OUT_DIR
+# ROW: level|kind|corner|mode|source|file|name, where source is flow:TARGET[+SCRIPT] or
+# eco:TARGET[+SCRIPT] (+SCRIPT when the view is written here from the target's database),
 # signoff:RUN_FOLDER or repository.
 
+import argparse
+import functools
 import hashlib
 import json
 import os
@@ -19,6 +22,7 @@ REQUIRED = [("gds", "-", "-"), ("lef", "-", "-"), ("netlist", "-", "-"),
             ("sdc-written", "-", "func"), ("sdc-written", "-", "shift")]
 
 
+@functools.lru_cache(maxsize=None)
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
@@ -42,17 +46,17 @@ def read_rows(stream):
 
 def check_run(folder, judge):
     """A sign-off run passes when its report says PASS and it was made from the layout
-    files that the flow holds now."""
+    files that the flow holds now. Gives the build files that it read, with their digests."""
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
         judge(False, "sign-off run %s has no report.json" % folder)
-        return
+        return None
     try:
         with open(report_path) as handle:
             report = json.load(handle)
     except ValueError as error:
         judge(False, "%s does not parse: %s" % (report_path, error))
-        return
+        return None
     verdict = report.get("verdict")
     judge(verdict == "PASS", "sign-off run %s: verdict %s" % (folder, verdict))
 
@@ -65,6 +69,40 @@ def check_run(folder, judge):
                if not os.path.isfile(os.path.join(ROOT, path)) or sha256(os.path.join(ROOT, path)) != digest]
     judge(bool(inputs) and not changed, "sign-off run %s read the %d build files that the flow holds now%s" % (
         folder, len(inputs), "" if not changed else ", but %s changed since" % ", ".join(changed)))
+    return inputs
+
+
+def check_layouts(rows, read, judge):
+    """Each level's GDS must be the one that its own sign-off runs read, and every GDS, LEF
+    and Liberty taken as the flow left it one that a run of this handoff read. A view of
+    another layout or release then fails beside a run that passed on its own."""
+    def digest(row):
+        path = os.path.abspath(row["file"])
+        return sha256(path) if os.path.isfile(path) and os.path.getsize(path) else None
+
+    def was_read(run, row):
+        key = os.path.relpath(os.path.abspath(row["file"]), ROOT)
+        return read.get(run) is not None and digest(row) is not None and read[run].get(key) == digest(row)
+
+    for level in sorted({row["level"] for row in rows}):
+        own = [row for row in rows if row["level"] == level]
+        runs = sorted({row["source"].split(":", 1)[1] for row in own if row["source"].startswith("signoff:")})
+        for row in own:
+            if row["kind"] != "gds" or digest(row) is None:
+                continue
+            for run in runs:
+                if read.get(run) is not None:
+                    judge(was_read(run, row), "%s: sign-off run %s %s the GDS handed over, %s" % (
+                        level, run, "read" if was_read(run, row) else "did not read", row["file"]))
+
+        taken = [row for row in own if row["kind"] in ("gds", "lef", "liberty") and digest(row) is not None
+                 and row["source"].split(":", 1)[0] in ("flow", "eco") and "+" not in row["source"]]
+        unread = [row["file"] for row in taken if not any(was_read(run, row) for run in read)]
+        if unread:
+            judge(False, "%s: no sign-off run of this handoff read %s" % (level, " ".join(unread)))
+        else:
+            judge(True, "%s: sign-off runs of this handoff read every GDS, LEF and Liberty file taken from the flow (%d)" % (
+                level, len(taken)))
 
 
 def git(*args):
@@ -72,9 +110,11 @@ def git(*args):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: printf '%s\\n' ROW ... | scripts/handoff.py OUT_DIR")
-    out = sys.argv[1]
+    parser = argparse.ArgumentParser(usage="printf '%%s\\n' ROW ... | %(prog)s [--release NAME] OUT_DIR")
+    parser.add_argument("out")
+    parser.add_argument("--release", help="named in the manifest's header, for a release other than the first")
+    args = parser.parse_args()
+    out = args.out
     failures = []
 
     def judge(ok, text):
@@ -94,8 +134,8 @@ def main():
 
     # SIGN-OFF RUNS
     runs = sorted({row["source"].split(":", 1)[1] for row in rows if row["source"].startswith("signoff:")})
-    for run in runs:
-        check_run(run, judge)
+    read = {run: check_run(run, judge) for run in runs}
+    check_layouts(rows, read, judge)
 
     # FILES
     for row in rows:
@@ -120,7 +160,8 @@ def main():
     manifest = os.path.join(out, "MANIFEST.tsv")
     if os.path.exists(manifest):
         os.remove(manifest)
-    lines = ["# written by make handoff (scripts/handoff.py)",
+    writer = "make handoff" if not args.release else "make handoff-%s" % args.release
+    lines = ["# %swritten by %s (scripts/handoff.py)" % ("release %s, " % args.release if args.release else "", writer),
              "\t".join(("file", "level", "kind", "corner", "mode", "source", "read_from", "bytes", "sha256", "commit", "tree"))]
     total = 0
     for row in rows:
@@ -137,8 +178,8 @@ def main():
                                 row["source"], row["file"], str(size), digest, commit, tree)))
     with open(manifest, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("handoff: %d files, %.1f MB, commit %s (%s tree), manifest %s" % (
-        len(rows), total / 1e6, commit[:12], tree, manifest))
+    print("handoff: %s%d files, %.1f MB, commit %s (%s tree), manifest %s" % (
+        "release %s, " % args.release if args.release else "", len(rows), total / 1e6, commit[:12], tree, manifest))
     return 0
 
 
