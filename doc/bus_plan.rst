@@ -382,10 +382,91 @@ return runs inside the top and is timed by the top's own sign-off run.
      - 7535.9
      - 15.0
 
-In mode ``shift`` the antenna chain between lanes has no timed path, because
-every register behind those pins is a scan flip-flop whose chain input
-``scan_en`` selects. The closest margins are the antenna chain into the east
+In mode ``shift`` OpenSTA finds no path on the antenna chain between lanes,
+and its shift hold figures of the buses that start or end behind a clock
+gate are too high. With ``scan_en`` at 1 it drops the clock gates' only
+rising arc, whose condition the kit's Liberty writes for the falling arcs, so
+every register behind a clock gate loses its clock in that mode
+(``runs/shift_timer.rst``). The 1.1 figures below are timed in the router's
+timer, which keeps the arc. The closest margins are the antenna chain into the east
 column (setup +213.2 ps, hold +47.5 ps). The whole design's worst setup is
 +24.0 ps at SS, in the projection partition, and its worst hold +15.0 ps at
 FF, a scan hop in ``u_lane0``. The partitions' own runs give +23.9 ps and
 +14.7 ps.
+
+Release 1.1
+~~~~~~~~~~~
+
+``make eco-flat-timing`` times the 1.1 top with the 1.1 lane in its four
+places and the projection partition of 1.0, in the router's timer, and fails
+on a bus without a path in either mode. The figures come from the working
+build's sign-off runs 23 (``cfr_lane_1_1``), 14 (``cfr_projection``) and 24
+(``cfr_top_1_1``). The 1.0 columns are those of the table above.
+
+.. list-table:: Slack in ps, 1.0 against 1.1
+   :header-rows: 1
+
+   * - bus
+     - setup ``func``, 1.0
+     - setup ``func``, 1.1
+     - hold ``func``, 1.0
+     - hold ``func``, 1.1
+     - hold ``shift``, 1.1
+   * - beat bus, west column to lanes 0 and 2
+     - 357.6
+     - 357.7
+     - 80.2
+     - 80.2
+     - 80.2
+   * - beat bus, lane to lane
+     - 478.6
+     - 478.5
+     - 77.3
+     - 77.0
+     - 77.0
+   * - antenna chain, lane to lane
+     - 583.0
+     - 583.2
+     - 58.6
+     - 58.5
+     - 58.5
+   * - antenna chain, lanes 1 and 3 to the east column
+     - 213.2
+     - 209.8
+     - 47.5
+     - 47.6
+     - 47.6
+   * - peak
+     - 544.4
+     - 544.0
+     - 67.0
+     - 67.0
+     - 67.0
+   * - coefficient
+     - 403.3
+     - 403.2
+     - 68.6
+     - 68.6
+     - 68.6
+   * - matrix writes
+     - 464.5
+     - 465.1
+     - 68.2
+     - 68.0
+     - 68.0
+   * - whole flat design
+     - 24.0
+     - 21.4
+     - 15.0
+     - 15.0
+     - 15.0
+
+Every bus is met in both modes. Setup in mode ``shift`` is at least 9,209.8
+ps on every bus. The whole design's worst setup reads 21.4 ps in the router's
+timer against 24.0 ps in OpenSTA on the same path in ``u_lane1``'s square
+root, a difference of delay calculation on its first XOR gate, not of the
+release. The credit return is timed by the top's own run (``runs/eco_1_1.rst``):
+its wire is now 1,229.1 um with 24 repeaters and a longest net of 87.9 um,
+against 694.7 um, 21 and 69.6 um in 1.0, because the stations' whole input
+cone, scan and reset included, now crosses the die, while each data hop is
+at most 120 um.
