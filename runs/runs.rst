@@ -242,6 +242,26 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,871
+   * - 23
+     - lane 1.1
+     - cbf2c49
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 24
+     - top 1.1
+     - 8f42661
+     - sign-off with ``--record``, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -263,6 +283,10 @@ of commit 778dbb4, which rebuilt those layouts byte for byte in the routed
 DEF, and runs 20 to 22 the release runs at commit 40a50ed in the same
 checkout.
 
+Runs 23 and 24 are the first whole sign-off runs of release 1.1 in the
+working build: the lane after the bypass ECO and the top after the station
+ECO with that lane in its four places, both on the routed 1.0 databases.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
-on).
+to 22), ``eco_1_1.rst`` (runs 23 on).

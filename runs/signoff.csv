@@ -58,3 +58,20 @@ cfr_top,setup_slack_ns,0.052577
 cfr_top,synth_cells,5259
 cfr_top,timed_endpoints,15170
 cfr_top,wire_length_um,111114
+cfr_top_1_1,bench_cycles_per_sample,3.997
+cfr_top_1_1,bench_latency_cycles,269
+cfr_top_1_1,bench_null_leak_clear_db,-62.94
+cfr_top_1_1,bench_null_leak_db,-12.75
+cfr_top_1_1,bench_null_leak_worst_db,-4.78
+cfr_top_1_1,cell_area_um2,1871.21
+cfr_top_1_1,core_area_um2,64095.8
+cfr_top_1_1,die_area_um2,64095.8
+cfr_top_1_1,excepted_endpoints,0
+cfr_top_1_1,exceptions,2
+cfr_top_1_1,hold_slack_ns,0.015486
+cfr_top_1_1,period_ns,1
+cfr_top_1_1,power_mw,145.989
+cfr_top_1_1,setup_slack_ns,0.051614
+cfr_top_1_1,synth_cells,5259
+cfr_top_1_1,timed_endpoints,15170
+cfr_top_1_1,wire_length_um,112077
