@@ -210,3 +210,20 @@ north channel near x = 156 um, not in the east column. Station 0 and
 them beside that logic would have kept ``rst_n`` at +149.8 ps and saved the
 two clock copies, but it is not the place that the specification and the
 bus plan give.
+
+Clean make signoff
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a clean
+checkout of commit ac7d34a, with an empty build folder, rebuilt the 1.0
+databases, ran the lane and top ECO stages, and gave SIGNOFF PASS in runs 25
+to 29 (``cfr_lane``, ``cfr_projection``, ``cfr_top``, ``cfr_lane_1_1``,
+``cfr_top_1_1``), with every own check and bad input of both releases
+passing, in 175 minutes. The ECO stages gave the same 45 and 10 added cells,
+and ``--record`` wrote ``runs/signoff.csv`` unchanged, so every figure of
+runs 23 and 24 stands. ``make handoff-1.1`` in that checkout at commit
+71bf7f2 built 39 files (490.0 MB), and its 15 bad inputs failed.
+
+Not run: ``signoff run --release`` on ``cfr_top_1_1``, which takes about an
+hour, most of it DRC. Sign-off's DRC ran on 134 of the top's 667 windows in
+run 24, as for 1.0 on a draw of windows.

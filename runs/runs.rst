@@ -262,6 +262,56 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,871
+   * - 25
+     - lane
+     - ac7d34a
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 26
+     - projection
+     - ac7d34a
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 27
+     - top
+     - ac7d34a
+     - sign-off with ``--record``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 28
+     - lane 1.1
+     - ac7d34a
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 29
+     - top 1.1
+     - ac7d34a
+     - sign-off with ``--record``, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -286,6 +336,11 @@ checkout.
 Runs 23 and 24 are the first whole sign-off runs of release 1.1 in the
 working build: the lane after the bypass ECO and the top after the station
 ECO with that lane in its four places, both on the routed 1.0 databases.
+Runs 25 to 29 are the whole runs of ``make signoff`` from a clean checkout of
+commit ac7d34a with an empty build folder, which rebuilt the 1.0 databases,
+ran the ECO stages and signed off both releases in 175 minutes; their
+figures equal those of runs 17 to 19, 23 and 24. Run 30 is the release run of
+``cfr_lane_1_1`` at commit 71bf7f2 in the same checkout.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
