@@ -667,6 +667,12 @@ leak is the rest's power relative to the correction's power.
    * - before the bit is set, antenna beats 0 to 318
      - -62.94 dB (rounding alone)
 
+The ECO adds the four registers as scan flip-flops, the two bypass bits in
+the lane's chain 2 and the held copy in chain 6, so each lane holds 5,363
+scan flip-flops in chains of 669, 670, 672, 670, 670, 670, 672 and 670, and
+the top's chains 2 and 6 hold 3,760 and 3,761 flip-flops (integration
+notes, Scan).
+
 Placement of the credit return and east reset (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
