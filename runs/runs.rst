@@ -312,6 +312,16 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,871
+   * - 30
+     - lane 1.1
+     - 71bf7f2
+     - sign-off with ``--release``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
