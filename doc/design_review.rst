@@ -151,7 +151,9 @@ the 1.1 bench's (verification plan, Release 1.1).
      - The bits are taken into a held copy with token 8w+8, and the arming
        reads the register with token 8w+28.
      - ``bypass_backpressure`` (B1): windows 16 and 28 agree, and a read at
-       record time would change 118 antenna beats
+       record time would change 118 antenna beats; ``make eco-mutants``:
+       the mutants that take the copy with another token or read the
+       register are killed
    * - E2
      - The new registers are added after the chains were stitched, so a
        plain or unstitched flip-flop would leave the lane untestable.

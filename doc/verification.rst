@@ -219,9 +219,64 @@ No drawn mutant lies in the bypass logic, and the survivors are those of
 release 1.0 with the same numbers: 11, 17, 23, 99 and 105 in the lane, and
 4, 6, 8, 96, 98 and 100 at the top, as discussed below. The top's two
 uncovered lines set the projection's wait flag, which only the partition's
-own ports reach (``make projection-wait-check``). The reset of the held copy
-cannot be seen at the ports, because the lane takes the copy again with
-token 8 before it sends the first records after a reset.
+own ports reach (``make projection-wait-check``).
+
+The bypass logic therefore has hand-made mutants of its own
+(``eco/bypass_mutants.py``, ``make eco-mutants``): one for each of its
+decisions, each in a copy of the patched sources under the 1.1 bench. A
+mutant counts as killed only where the bench builds and at least one run
+fails; an edit that does not match its source once, or a bench that does not
+build, fails the check. All eleven are killed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it breaks
+     - runs that kill it
+   * - ``copy_every_token``
+     - held copy taken with every token
+     - ``bypass_slots``, ``bypass_backpressure``
+   * - ``copy_slot_one``
+     - held copy taken with the next token
+     - ``bypass_slots``, ``bypass_backpressure``
+   * - ``live_register``
+     - records read the register, not the held copy
+     - ``bypass_slots``, ``bypass_backpressure``
+   * - ``arm_held_copy``
+     - arming reads the held copy
+     - ``bypass_traffic``
+   * - ``no_record_mask``
+     - a bypassed antenna still reports peaks
+     - all five bypass runs
+   * - ``record_mask_other``
+     - the lane's other antenna is masked
+     - all five bypass runs
+   * - ``no_arm_mask``
+     - a bypassed antenna still arms coefficients
+     - all five bypass runs
+   * - ``bypass_no_reset``
+     - reset leaves the bypass register
+     - ``bypass_reset``
+   * - ``copy_no_reset``
+     - reset leaves the held copy
+     - ``bypass_reset``, by the bench's held-copy check only
+   * - ``address_low_bits``
+     - a write to address 7 reaches the register
+     - ``bypass_registers``
+   * - ``bits_swapped``
+     - data bit 0 bypasses antenna 2k+1
+     - all five bypass runs
+
+The reset of the held copy cannot be seen at the ports, because the lane
+takes the copy again with token 8 before it sends the first records after a
+reset. The 1.1 bench therefore reads each lane's held copy and fails if it
+is not 0 in the cycle after one in reset. That check names registers of the
+RTL, so it is compiled only with the RTL's own checks (``CFR_CHECKS``, see
+Assertions): our bench runs have it, and sign-off's bench, gate simulation
+and drawn mutants do not. Its bad input, ``make eco-mutants-bad-input``,
+adds an edit that changes nothing (the held copy's reset value written as
+``2'b00``); that mutant survives and the check fails, as it must.
 
 Assertions
 ----------

@@ -74,6 +74,20 @@ eco-bench-bad-input: eco-source
 	  END { if (bypass > 0 && right == runs) { print "release 1.1 bench: the 1.0 RTL fails the " bypass " runs with bypass cases, as it must"; exit 0 } \
 	        print "release 1.1 bench: FAIL, the 1.0 RTL gave " right + 0 " of " runs + 0 " runs as expected"; exit 1 }' $(ECO_BENCH_BAD)/bench.log
 
+# HAND-MADE MUTANTS OF THE BYPASS LOGIC
+# Sign-off's drawn mutants land on no line of the bypass logic. Each of its decisions is broken
+# once in a copy of the patched sources, and the 1.1 bench must kill every mutant; the bad
+# input adds an edit that changes nothing, which must survive and fail the check.
+ECO_MUTANTS := $(ECO_BUILD)/mutants
+ECO_MUTANT_JOBS ?= 4
+.PHONY: eco-mutants eco-mutants-bad-input
+
+eco-mutants: eco-source
+	@eco/bypass_mutants.py $(ECO_SOURCE) $(ECO_MUTANTS) --jobs $(ECO_MUTANT_JOBS)
+
+eco-mutants-bad-input: eco-source
+	@$(call refuses,eco/bypass_mutants.py $(ECO_SOURCE) $(ECO_MUTANTS)_bad --jobs 2 --only copy_no_reset --null,bypass mutants)
+
 # LANE ECO
 # The patch logic is synthesized alone, from 1.0 register outputs to the registers that it
 # feeds, and the ECO script places and routes it into the routed 1.0 lane.
@@ -307,6 +321,7 @@ eco-bus-layers:
 eco-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory eco-model-check eco-cases-check eco-bench eco-bench-bad-input || status=1; \
+	  $(MAKE) --no-print-directory eco-mutants eco-mutants-bad-input || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  $(MAKE) --no-print-directory eco-flat-timing eco-flat-timing-bad-input eco-bus-layers || status=1; \
 	  exit $$status

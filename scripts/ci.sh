@@ -69,6 +69,8 @@ check eco_cases make eco-cases-check
 check eco_cases_bad_input make eco-cases-bad-input
 check eco_bench make eco-bench
 check eco_bench_bad_input make eco-bench-bad-input
+check eco_mutants make eco-mutants
+check eco_mutants_bad_input make eco-mutants-bad-input
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
