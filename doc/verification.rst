@@ -52,7 +52,10 @@ cycle after ``rst_n`` is first sampled low up to the first enabled cycle.
 Runs
 ----
 
-At most twelve runs, under 40 seconds together in Verilator.
+At most twelve runs. ``tb/run.sh`` runs them in the team's simulator, in
+four states from unknown registers, side by side in about 9 seconds; with
+``BENCH_SIMULATOR=verilator`` it builds them in Verilator (two states), in
+which sign-off runs the bench, and both give the same verdicts and figures.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +229,9 @@ The bypass logic therefore has hand-made mutants of its own
 decisions, each in a copy of the patched sources under the 1.1 bench. A
 mutant counts as killed only where the bench builds and at least one run
 fails; an edit that does not match its source once, or a bench that does not
-build, fails the check. All eleven are killed:
+build, fails the check. All eleven are killed, in the team's simulator as
+tabled and in Verilator (``BENCH_SIMULATOR=verilator make eco-mutants``),
+where the two reset mutants fall to ``bypass_reset`` alone:
 
 .. list-table::
    :header-rows: 1
@@ -257,10 +262,12 @@ build, fails the check. All eleven are killed:
      - all five bypass runs
    * - ``bypass_no_reset``
      - reset leaves the bypass register
-     - ``bypass_reset``
+     - all twelve (unknown bits from the start); in Verilator
+       ``bypass_reset``
    * - ``copy_no_reset``
      - reset leaves the held copy
-     - ``bypass_reset``, by the bench's held-copy check only
+     - all twelve, by the bench's held-copy check only; in Verilator
+       ``bypass_reset``
    * - ``address_low_bits``
      - a write to address 7 reaches the register
      - ``bypass_registers``

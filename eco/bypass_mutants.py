@@ -76,7 +76,8 @@ def make_copy(source, folder, mutant):
             shutil.copytree(origin, os.path.join(folder, entry), symlinks=True)
         elif os.path.exists(origin):
             shutil.copy(origin, os.path.join(folder, entry))
-    os.symlink(os.path.realpath(os.path.join(source, "tests")), os.path.join(folder, "tests"))
+    for linked in ("tests", "tools"):
+        os.symlink(os.path.realpath(os.path.join(source, linked)), os.path.join(folder, linked))
     target = os.path.join(folder, path)
     with open(target) as handle:
         text = handle.read()

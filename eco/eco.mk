@@ -13,13 +13,14 @@ eco_inputs = $(shell find rtl model tb -type f -not -name '*.pyc' | sort) design
 $(ECO_BUILD)/source.stamp: FORCE
 	$(call stamp,$@,$(eco_inputs),release 1.1)
 
-# The copy holds rtl/, model/, tb/ and the design descriptions, patched; tests/ is the
-# checkout's own. Design descriptions that name the copy's files from the project's root
+# The copy holds rtl/, model/, tb/ and the design descriptions, patched; tests/ and tools/
+# are the checkout's own. Design descriptions that name the copy's files from the project's root
 # are written beside it for the 1.1 sign-off configurations.
 $(ECO_SOURCE)/rtl/cfr_lane.sv: $(ECO_BUILD)/source.stamp
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r rtl model tb designs design.json $(ECO_SOURCE)/
 	@ln -s $(CURDIR)/tests $(ECO_SOURCE)/tests
+	@ln -s $(CURDIR)/tools $(ECO_SOURCE)/tools
 	@for patch in $(eco_patches); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	@python3 eco/designs.py $(ECO_SOURCE) $(ECO_BUILD)
 	@echo "release 1.1 sources in $(ECO_SOURCE)"
@@ -63,11 +64,15 @@ eco-cases-bad-input:
 	@$(call refuses,$(MAKE) --no-print-directory eco-cases-check ECO_CASES_REFERENCE=$(ECO_BUILD)/cases_bad,release 1.1 cases)
 
 # The 1.0 RTL under the 1.1 bench: every run that plays a bypass case must fail, and the others pass.
+# The bench's held-copy check names a register that 1.0 lacks, so it is taken out of this copy.
 ECO_BENCH_BAD := $(ECO_BUILD)/bench_bad
 eco-bench-bad-input: eco-source
 	@rm -rf $(ECO_BENCH_BAD) && mkdir -p $(ECO_BENCH_BAD)
 	@cp -r rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $(ECO_BENCH_BAD)/
+	@sed -i '/^`ifdef CFR_CHECKS$$/,/^`endif$$/d' $(ECO_BENCH_BAD)/tb/cfr_tb.sv
+	@! grep -q record_bypass $(ECO_BENCH_BAD)/tb/cfr_tb.sv || { echo "release 1.1 bench: FAIL, the held-copy check is still in the 1.0 copy"; exit 1; }
 	@ln -s $(CURDIR)/tests $(ECO_BENCH_BAD)/tests
+	@ln -s $(CURDIR)/tools $(ECO_BENCH_BAD)/tools
 	@$(ECO_BENCH_BAD)/tb/run.sh > $(ECO_BENCH_BAD)/bench.log 2>&1 || true
 	@grep -E 'BENCH (PASS|FAIL)' $(ECO_BENCH_BAD)/bench.log | cut -c1-120
 	@awk '/BENCH (PASS|FAIL)/ { runs++; bypass += ($$1 ~ /bypass_/); if (($$1 ~ /bypass_/) == ($$0 ~ /BENCH FAIL/)) right++ } \
