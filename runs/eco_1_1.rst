@@ -224,6 +224,22 @@ and ``--record`` wrote ``runs/signoff.csv`` unchanged, so every figure of
 runs 23 and 24 stands. ``make handoff-1.1`` in that checkout at commit
 71bf7f2 built 39 files (490.0 MB), and its 15 bad inputs failed.
 
-Not run: ``signoff run --release`` on ``cfr_top_1_1``, which takes about an
-hour, most of it DRC. Sign-off's DRC ran on 134 of the top's 667 windows in
-run 24, as for 1.0 on a draw of windows.
+Release runs
+------------
+
+Runs 31 and 32 are ``signoff run --release -j 14`` on ``cfr_lane_1_1`` and
+then ``cfr_top_1_1``, at commit 68f7c72 in the same checkout and build
+folder, with the reference copy of the locked limits beside the checkout so
+that ``lock`` compared it (in runs 25 to 30 it read n/a, as the copy was
+missing there). Both read SIGNOFF PASS:
+
+- run 31, ``cfr_lane_1_1``: 30 checks passed, ``lock``, ``frozen``,
+  ``goals`` and ``record`` among them, 17 minutes; setup +27.2 ps at SS,
+  hold +14.1 ps at FF, 30.01 mW.
+- run 32, ``cfr_top_1_1``: 31 checks passed, ``lock``, ``frozen`` (8 of 8),
+  ``levels`` (reading run 31's lane report), ``goals`` (6 of 6) and
+  ``record`` (19 of 19) among them, 45 minutes, of which DRC took 2,673 s;
+  setup +51.6 ps, hold +15.5 ps, 145.99 mW.
+
+Sign-off's DRC ran on a draw of the top's windows, as for 1.0 (134 of 667 in
+run 24).

@@ -322,6 +322,26 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 4,356
+   * - 31
+     - lane 1.1
+     - 68f7c72
+     - sign-off with ``--release``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 32
+     - top 1.1
+     - 68f7c72
+     - sign-off with ``--release``, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -350,7 +370,14 @@ Runs 25 to 29 are the whole runs of ``make signoff`` from a clean checkout of
 commit ac7d34a with an empty build folder, which rebuilt the 1.0 databases,
 ran the ECO stages and signed off both releases in 175 minutes; their
 figures equal those of runs 17 to 19, 23 and 24. Run 30 is the release run of
-``cfr_lane_1_1`` at commit 71bf7f2 in the same checkout.
+``cfr_lane_1_1`` at commit 71bf7f2 in the same checkout. Its ``lock``
+check, like that of runs 17 to 22 and 25 to 29, read n/a: the reference
+copy of the locked limits that it compares with was not beside the clean
+checkout. With that copy put beside it, runs 31 and 32 are the release runs
+of ``cfr_lane_1_1`` and then ``cfr_top_1_1`` at commit 68f7c72 in the same
+checkout and build, and both compared the lock and passed it (30 and 31
+checks passed, in 17 and 45 minutes). The working-build runs 23 and 24 had
+compared it too.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
