@@ -342,6 +342,36 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,871
+   * - 33
+     - lane
+     - 68f7c72
+     - sign-off with ``--release``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 34
+     - projection
+     - 68f7c72
+     - sign-off with ``--release``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 35
+     - top
+     - 68f7c72
+     - sign-off with ``--release``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -377,7 +407,11 @@ checkout. With that copy put beside it, runs 31 and 32 are the release runs
 of ``cfr_lane_1_1`` and then ``cfr_top_1_1`` at commit 68f7c72 in the same
 checkout and build, and both compared the lock and passed it (30 and 31
 checks passed, in 17 and 45 minutes). The working-build runs 23 and 24 had
-compared it too.
+compared it too. Runs 33 to 35 then repeated the 1.0 release runs in the
+same checkout and build (``cfr_lane``, ``cfr_projection``, ``cfr_top``),
+with ``lock`` compared: each read SIGNOFF PASS (29, 29 and 30 checks
+passed) with the figures of runs 17 to 22, so 1.0 stays signed off and
+releasable from the checkout of release 1.1.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
