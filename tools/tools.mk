@@ -27,19 +27,23 @@ endef
 
 # EQUIVALENCE
 EQUIV_EXE := eqcheck
+EQUIV_COMMA := ,
 
 # Equivalence of a level's placed netlist with its RTL, in mode func. The job runs in the
 # real build folder, with its inputs one folder below, and scan_out is taken off both sides.
 # $(1) top module, $(2) job folder, $(3) placed netlist, $(4) RTL files, $(5) Liberty files,
 # $(6) synthesis stages, $(7) modules kept as black boxes, $(8) partition pins that the
-# chains took over, as INSTANCE.PIN=NET.
+# chains took over, as INSTANCE.PIN=NET, $(9) optional stages of a second synthesis, which
+# guide the search beside $(6).
 define run_equivalence
 @rm -rf $(2) && mkdir -p $(2)/in
 @python3 scripts/remove_ports.py $(3) $(2)/in/net.v --top $(1) --port scan_out $(foreach pin,$(8),--rejoin $(pin))
 @$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) --remove-port scan_out --findings $(2)/in/findings.txt \
   -o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
 @cp -r $(6) $(2)/in/stages
-@sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$(foreach lib,$(5),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(2)/job.yaml
+$(if $(9),@cp -r $(9) $(2)/in/stages_second)
+@sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$(foreach lib,$(5),'$(lib)',)|" -e 's|,]|]|' \
+  -e "s|@SECOND_HINTS@|$(if $(9),$(EQUIV_COMMA) 'in/stages_second')|" tools/eqcheck.yaml > $(2)/job.yaml
 @cd $(2) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
 
