@@ -253,10 +253,43 @@ eco-reset-x-bad-input: eco-source
 	@grep -E '^reset X: ([0-9]+ values|FAIL)' $(ECO_RESET_X_BAD)/check.log; grep -m 3 '^reset X: u_lane' $(ECO_RESET_X_BAD)/check.log
 
 # EQUIVALENCE OF THE 1.1 LANE
-# The routed ECO netlist, scan included, against the patched RTL, with scan_en low.
-eco-equiv-lane: $(ECO_LANE)/final.def
+# The routed ECO netlist, scan included, against the patched RTL, with scan_en low. Two
+# syntheses guide the search: the 1.0 synthesis, whose multipliers the ECO netlist keeps, and a
+# whole synthesis of the patched RTL, whose stages carry the patched RTL's names through the
+# bypass logic. With the 1.0 stages alone the search found no relation in 1,349 s; the 1.0
+# routed netlist is proved against the 1.0 RTL with them in seconds. The second synthesis's
+# netlist is used for nothing else.
+ECO_EQUIV_RTL = $(abspath $(eco_lane_files))
+ECO_EQUIV_DIR = $(shell readlink -f build)/eco/lane/equiv
+
+$(ECO_LANE)/resynth.stamp: FORCE $(ECO_SOURCE)/rtl/cfr_lane.sv
+	$(call stamp,$@,$(eco_lane_files) $(SYNTH_SCRIPT) constraints/cfr_lane.func.sdc,$(SYNTH_VERSION) $(SYNTH_THREADS) $(call kit_libs,SS) $(call macro_libs,lane))
+
+$(ECO_LANE)/resynth/cfr_lane.v: $(ECO_LANE)/resynth.stamp
+	@echo "synthesis of the patched cfr_lane, for the equivalence proof's hints"
+	@rm -rf $(ECO_LANE)/resynth && mkdir -p $(ECO_LANE)/resynth
+	@SYNTH_FILES='$(abspath $(eco_lane_files))' SYNTH_LIBERTY='$(call kit_libs,SS) $(call macro_libs,lane)' \
+	  SYNTH_SDC=constraints/cfr_lane.func.sdc SYNTH_BLACKBOXES= \
+	  $(call run_synthesis,cfr_lane,$(ECO_LANE)/resynth)
+
+eco-equiv-lane: $(ECO_LANE)/final.def $(ECO_LANE)/resynth/cfr_lane.v
 	@echo "equivalence of cfr_lane, release 1.1"
-	$(call run_equivalence,cfr_lane,$(shell readlink -f build)/eco/lane/equiv,$(CURDIR)/$(call eco_results,lane)/6_final.v,$(abspath $(eco_lane_files)),$(call kit_libs,SS) $(call macro_libs,lane),$(CURDIR)/$(BUILD)/lane/synth/stages,,)
+	$(call run_equivalence,cfr_lane,$(ECO_EQUIV_DIR),$(CURDIR)/$(call eco_results,lane)/6_final.v,$(ECO_EQUIV_RTL),$(call kit_libs,SS) $(call macro_libs,lane),$(CURDIR)/$(BUILD)/lane/synth/stages,,,$(CURDIR)/$(ECO_LANE)/resynth/stages)
+
+# The bad input: the patched RTL with the bypass register's two data bits swapped, against the
+# same netlist, must end in a difference, not in no answer.
+ECO_EQUIV_BAD := $(ECO_BUILD)/equiv_bad
+.PHONY: eco-equiv-lane-bad-input
+eco-equiv-lane-bad-input: eco-source
+	@rm -rf $(ECO_EQUIV_BAD) && mkdir -p $(ECO_EQUIV_BAD)/run
+	@cp -r $(ECO_SOURCE)/rtl $(ECO_EQUIV_BAD)/rtl
+	@sed -i 's/bypass <= data\[1:0\];/bypass <= {data[0], data[1]};/' $(ECO_EQUIV_BAD)/rtl/cfr_lane_config.sv
+	@grep -q 'bypass <= {data\[0\], data\[1\]};' $(ECO_EQUIV_BAD)/rtl/cfr_lane_config.sv || { echo "equivalence bad input: the edit did not apply"; exit 1; }
+	@$(call refuses,$(MAKE) --no-print-directory eco-equiv-lane ECO_EQUIV_DIR=$(abspath $(ECO_EQUIV_BAD))/run/equiv \
+	  ECO_EQUIV_RTL='$(patsubst $(abspath $(ECO_SOURCE))/%,$(abspath $(ECO_EQUIV_BAD))/%,$(abspath $(eco_lane_files)))' \
+	  > $(ECO_EQUIV_BAD)/make.log 2>&1,equivalence of the 1.1 lane)
+	@grep -q 'exit 1' $(ECO_EQUIV_BAD)/run/equiv/run.log || { echo "equivalence bad input: no difference was found, see $(ECO_EQUIV_BAD)/run/equiv/run.log"; exit 1; }
+	@grep -m 1 'Verdict' $(ECO_EQUIV_BAD)/run/equiv/run.log | cut -c1-200
 
 # TOP AT RELEASE 1.1
 # The routed 1.0 top with the credit return's stations and the east reset register moved to
@@ -327,6 +360,7 @@ eco-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory eco-model-check eco-cases-check eco-bench eco-bench-bad-input || status=1; \
 	  $(MAKE) --no-print-directory eco-mutants eco-mutants-bad-input || status=1; \
+	  $(MAKE) --no-print-directory eco-equiv-lane eco-equiv-lane-bad-input || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  $(MAKE) --no-print-directory eco-flat-timing eco-flat-timing-bad-input eco-bus-layers || status=1; \
 	  exit $$status

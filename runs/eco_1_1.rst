@@ -131,8 +131,19 @@ What failed on the way
   passed, with 602 of 16,750 points resting on random runs, as in 1.0.
 - The equivalence tool's own proof of the routed ECO netlist against the
   patched RTL, with the hints of the 1.0 synthesis, ended inconclusive after
-  1,349 s. ``make eco-equiv-lane`` is kept and listed as failing; ``make
-  signoff`` does not run it.
+  1,349 s, and again after 1,633 s with eight threads and the unset
+  registers chosen after reset, which its diagnosis had proposed. The same
+  job proved the routed 1.0 lane equal to the 1.0 RTL in seconds, so the
+  routing was not the cause: the 1.0 stages, the stepping stones of the
+  search, hold none of the bypass logic and carry the 1.0 RTL's names.
+  With the stages of the whole synthesis of the patched RTL added beside
+  them as a second set of hints, the proof passed in 230 s (EQUIVALENT,
+  exit 0, registers free, from the reset, scan_en held at 0), and in 95 s,
+  that synthesis included, as ``make eco-equiv-lane`` now runs it on four
+  threads. Its bad input, the patched RTL with the bypass register's
+  two data bits swapped, ended NOT-EQUIVALENT (exit 1). Both now run in
+  ``make eco-release-checks``; the clean ``make signoff`` at ac7d34a ran
+  neither.
 - The database escapes the brackets of a register name that is no bus, so
   the first script found no ``in_lane[0]``.
 - The reset bench of 1.0 passed with a new register's reset gate tied off,
