@@ -261,10 +261,10 @@ After release
 Later commits add the held-copy check to the 1.1 bench (compiled only with
 ``CFR_CHECKS``, which sign-off does not define), the bypass mutants, the
 bench's move to the team's simulator and the two-synthesis equivalence
-proof. None changes a layout or a build input of the ECO stages. At commit
-07468ff in the working build, ``signoff run --only
-lock,design,bench,coverage,mutants`` on ``cfr_lane_1_1`` and on
-``cfr_top_1_1`` passed all five checks each with the figures of runs 31 and
+proof. None changes a layout or a build input of the ECO stages. In the
+working build, ``signoff run --only lock,design,bench,coverage,mutants`` on
+``cfr_lane_1_1`` at commit 7e356b0 and on ``cfr_top_1_1`` at commit 07468ff
+(the same bench patch) passed all five checks each with the figures of runs 31 and
 32: mutants 27 of 30 and 18 of 20 in the lane and 27 of 30 and 17 of 20 at
 the top, coverage 100% in the lane and 744 of 746 lines and 230 of 231
 branches at the top. These are partial runs, not sign-offs. A clean clone
