@@ -448,7 +448,7 @@ s). The whole lane, compared in mode reset for mutant 11, had no answer
 after 1,127 s either. The four jobs that stay listed (``top_6``,
 ``top_96``, ``lane_11``, ``projection_22``) were also run with the stages
 of a synthesis of the original RTL as hints beside the mutant's, which
-settled the release 1.1 lane's proof (Release 1.1). All four again found no
+settled the release 1.1 lane's proof (``runs/eco_1_1.rst``). All four again found no
 relation between the registers (exit 2, after 759, 881, 1,086 and 1,078
 s), so that change was not kept: these mutants change state that the
 outputs never show, and the search needs an invariant, not names.
