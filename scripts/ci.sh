@@ -72,5 +72,13 @@ check eco_bench_bad_input make eco-bench-bad-input
 check eco_mutants make eco-mutants
 check eco_mutants_bad_input make eco-mutants-bad-input
 
+# DERIVATIVE G4
+check g4_source make g4-source
+check g4_model make g4-model-check
+check g4_cases make g4-cases-check
+check g4_cases_bad_input make g4-cases-bad-input
+check g4_bench make g4-bench
+check g4_bench_bad_input make g4-bench-bad-input
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
