@@ -1,7 +1,18 @@
 include tools/tools.mk
 
 BUILD := build/flow
-REAL_BUILD = $(shell readlink -f build)/flow
+# A derivative builds its levels with these rules in a build folder of its own, from its own
+# flow settings (FLOW_DIR) and sources (FILES_level). Its added settings files are named in
+# FLOW_EXTRA, and those of one level in FLOW_EXTRA_level, so that they join the stamps.
+# PROJECTION_BUILD holds the projection partition that the top places, and TOP_VIEW_DEPS the
+# partitions that are built for it.
+FLOW_DIR := flow
+FLOW_EXTRA :=
+FLOW_EXTRA_lane :=
+FLOW_EXTRA_top :=
+PROJECTION_BUILD = $(BUILD)
+TOP_VIEW_DEPS := views-lane views-projection
+REAL_BUILD = $(shell readlink -m $(BUILD))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEVELS := lane projection top
@@ -13,6 +24,7 @@ all: place-lane place-projection place-top
 include checks.mk
 include handoff.mk
 include eco/eco.mk
+include g4/g4.mk
 
 # LEVELS
 top_lane := cfr_lane
@@ -45,9 +57,9 @@ kit_libs = $(foreach vt,$(flavours),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 macro_libs = $(foreach macro,$(macros_$(1)),$(LIB_DIR)/$(macro).lib)
-view_libs_top = $(BUILD)/lane/views/cfr_lane_$(1).lib $(BUILD)/projection/views/cfr_projection_$(1).lib
-view_lefs_top = $(BUILD)/lane/views/cfr_lane.lef $(BUILD)/projection/views/cfr_projection.lef
-view_gds_top = $(BUILD)/lane/final.gds $(BUILD)/projection/final.gds
+view_libs_top = $(BUILD)/lane/views/cfr_lane_$(1).lib $(PROJECTION_BUILD)/projection/views/cfr_projection_$(1).lib
+view_lefs_top = $(BUILD)/lane/views/cfr_lane.lef $(PROJECTION_BUILD)/projection/views/cfr_projection.lef
+view_gds_top = $(BUILD)/lane/final.gds $(PROJECTION_BUILD)/projection/final.gds
 
 # The platform overwrites DONT_USE_CELLS from a design's configuration, so it is given on
 # the command line. DFFHQx4 has no scan twin.
@@ -64,7 +76,7 @@ endef
 
 # The flow runs with -j1: the steps named on one command line must run in turn, also
 # when this make runs with -j.
-orfs = env -u MAKEFILES $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(top_$(1))/config.mk \
+orfs = env -u MAKEFILES $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_DIR)/$(top_$(1))/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs FLOW_BUILD=$(CURDIR)/$(BUILD) NUM_CORES=$(PNR_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(DONT_USE)' $(if $(filter top,$(1)),VIEW_LIBS_SLOW='$(abspath $(call view_libs_top,slow))' \
   VIEW_LIBS_FAST='$(abspath $(call view_libs_top,fast))' VIEW_LEFS='$(abspath $(view_lefs_top))' \
@@ -91,8 +103,8 @@ synth-$(1): $(BUILD)/$(1)/synth/$(top_$(1)).v
 # FLOORPLAN
 # The netlist of synthesis stands in for the flow's own synthesis step. Outline, SRAMs,
 # pins, scan swap, taps and power grid.
-$(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth/$(top_$(1)).v $(if $(filter top,$(1)),views-lane views-projection)
-	$$(call stamp,$$@,$(BUILD)/$(1)/synth/$(top_$(1)).v flow/common.mk flow/$(top_$(1))/config.mk \
+$(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/synth/$(top_$(1)).v $(if $(filter top,$(1)),$(TOP_VIEW_DEPS))
+	$$(call stamp,$$@,$(BUILD)/$(1)/synth/$(top_$(1)).v flow/common.mk $(FLOW_DIR)/$(top_$(1))/config.mk $(FLOW_EXTRA) $(FLOW_EXTRA_$(1)) \
 	  flow/scripts/floorplan.tcl flow/scripts/pdn.tcl $(if $(filter top,$(1)),flow/scripts/pdn_top.tcl) flow/scripts/scan_swap.tcl \
 	  constraints/$(top_$(1)).func.sdc \
 	  $(call view_inputs,$(1)),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
@@ -109,7 +121,7 @@ $(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.stamp
 # Global placement with the chains stitched, then resizing and legal placement. The
 # timing report is the slow corner in mode func.
 $(BUILD)/$(1)/place.stamp: FORCE $(BUILD)/$(1)/floorplan.def
-	$$(call stamp,$$@,$(BUILD)/$(1)/floorplan.def flow/common.mk flow/$(top_$(1))/config.mk flow/scripts/scan_stitch.tcl \
+	$$(call stamp,$$@,$(BUILD)/$(1)/floorplan.def flow/common.mk $(FLOW_DIR)/$(top_$(1))/config.mk $(FLOW_EXTRA) $(FLOW_EXTRA_$(1)) flow/scripts/scan_stitch.tcl \
 	  flow/scripts/report_place.tcl constraints/$(top_$(1)).func.sdc $(call view_inputs,$(1)),$(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.stamp
@@ -145,7 +157,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # routed database of the base variant stays as the router left it.
 fill_cells := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 final_results = $(BUILD)/$(1)/orfs/results/asap7/$(top_$(1))/final
-route_settings = flow/common.mk tools/flow.mk flow/$(top_$(1))/config.mk constraints/$(top_$(1)).func.sdc $(call view_inputs,$(1))
+route_settings = flow/common.mk tools/flow.mk $(FLOW_DIR)/$(top_$(1))/config.mk $(FLOW_EXTRA) $(FLOW_EXTRA_$(1)) constraints/$(top_$(1)).func.sdc $(call view_inputs,$(1))
 slow_libs = $(call kit_libs,SS) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,slow))
 fast_libs = $(call kit_libs,FF) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,fast))
 
@@ -256,7 +268,7 @@ check_lefs = $(kit_lefs) $(foreach macro,$(macros_$(1)),$(PLATFORM_DIR)/lef/$(ma
 
 define check_rules
 floorplan-check-$(1): $(BUILD)/$(1)/placed.def
-	@LEVEL=$(1) DEF_FILE=$(or $(FLOORPLAN_CHECK_DEF),$(BUILD)/$(1)/placed.def) CONFIG_FILES='flow/common.mk flow/$(top_$(1))/config.mk $(FLOORPLAN_CHECK_CONFIG)' \
+	@LEVEL=$(1) DEF_FILE=$(or $(FLOORPLAN_CHECK_DEF),$(BUILD)/$(1)/placed.def) CONFIG_FILES='flow/common.mk $(filter %.mk,$(FLOW_EXTRA)) $(FLOW_DIR)/$(top_$(1))/config.mk $(FLOORPLAN_CHECK_CONFIG)' \
 	  LEF_FILES='$(call check_lefs,$(1))' $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/floorplan_check.log 2>&1; \
 	  status=$$$$?; grep -E '^(ok|FAIL|floorplan check)' $(BUILD)/$(1)/floorplan_check.log; exit $$$$status
 endef

@@ -1,0 +1,62 @@
+# DERIVATIVE G4 (RELEASE 2.0)
+# Release 1.1's function with four pulse generators per antenna. The released sources stay
+# as they are: the 1.1 patches and then the derivative's own are applied to a copy under
+# build/g4/source, and the levels are built by the project's flow rules in build/g4/flow, with
+# the derivative's flow settings in g4/flow. The projection partition is release 1.0's.
+G4_BUILD := build/g4
+G4_SOURCE := $(G4_BUILD)/source
+G4_FLOW := $(G4_BUILD)/flow
+g4_patches := g4/rtl.patch $(wildcard g4/model.patch g4/bench.patch)
+g4_inputs = $(eco_inputs) $(g4_patches)
+
+# The derivative's bench, cases and own checks.
+-include g4/bench.mk g4/checks.mk
+
+.PHONY: g4-source
+
+$(G4_BUILD)/source.stamp: FORCE
+	$(call stamp,$@,$(g4_inputs),derivative G4)
+
+# The copy holds rtl/, model/, tb/ and the design descriptions, patched for release 1.1 and
+# then for the derivative; tests/ and tools/ are the checkout's own. Design descriptions that
+# name the copy's files from the project's root are written beside it for the derivative's
+# sign-off configurations.
+$(G4_SOURCE)/rtl/cfr_lane.sv: $(G4_BUILD)/source.stamp
+	@rm -rf $(G4_SOURCE) && mkdir -p $(G4_SOURCE)
+	@cp -r rtl model tb designs design.json $(G4_SOURCE)/
+	@ln -s $(CURDIR)/tests $(G4_SOURCE)/tests
+	@ln -s $(CURDIR)/tools $(G4_SOURCE)/tools
+	@for patch in $(eco_patches) $(g4_patches); do patch -s -p1 -d $(G4_SOURCE) < $$patch || exit 1; done
+	@python3 eco/designs.py $(G4_SOURCE) $(G4_BUILD)
+	@grep -q 'PULSE_GENERATORS = 4;' $(G4_SOURCE)/rtl/cfr_pkg.sv || { echo "derivative G4: FAIL, the copy does not set four generators"; exit 1; }
+	@echo "derivative G4 sources in $(G4_SOURCE)"
+
+g4-source: $(G4_SOURCE)/rtl/cfr_lane.sv
+
+# LEVELS
+# The project's flow rules, run on the copy's RTL with the derivative's settings. The top
+# places release 1.0's projection partition from build/flow.
+g4_flow = $(MAKE) --no-print-directory BUILD=$(G4_FLOW) FLOW_DIR=g4/flow \
+  FLOW_EXTRA='g4/flow/common.mk g4/flow/scripts/spare_cells.tcl g4/flow/scripts/cts_post.tcl' \
+  FLOW_EXTRA_top='g4/flow/scripts/top_regions.tcl g4/flow/scripts/scan_stitch_top.tcl g4/flow/scripts/place_top.tcl g4/flow/scripts/regions_adopt.tcl g4/flow/scripts/regions_release.tcl' \
+  FILES_lane='$(addprefix $(G4_SOURCE)/,$(call files_of,$(design_lane)))' \
+  FILES_top='$(addprefix $(G4_SOURCE)/,$(call files_of,$(design_top)))' \
+  PROJECTION_BUILD=$(BUILD) TOP_VIEW_DEPS=views-lane
+G4_STEPS := synth place equiv cts grt route eco gds floorplan-check
+
+define g4_step_rule
+.PHONY: g4-$(1)-$(2)
+g4-$(1)-$(2): g4-source
+	@$$(g4_flow) $(1)-$(2)
+endef
+$(foreach level,lane top,$(foreach step,$(G4_STEPS),$(eval $(call g4_step_rule,$(step),$(level)))))
+
+.PHONY: g4-views-lane g4-build
+g4-views-lane: g4-source
+	@$(g4_flow) views-lane
+
+# Every stage of the derivative, the lane and its views first.
+g4-build: g4-source
+	@$(g4_flow) gds-lane views-lane
+	@$(g4_flow) gds-top
+	@$(g4_flow) $(G4_FLOW)/lane/placed.v $(G4_FLOW)/top/placed.v
