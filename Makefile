@@ -321,14 +321,15 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 pictures: $(foreach level,$(LEVELS),doc/$(top_$(level)).png)
 
 # SIGN-OFF
-# Every level from the RTL to GDS, release 1.0 and then the ECO stages of release 1.1, then
-# the sign-off command at each level of both releases, the partitions first, and the
-# project's own checks. A failed build stops it. After that
-# every run and check goes ahead, and the target fails if any of them failed.
+# Every level from the RTL to GDS, release 1.0, the ECO stages of release 1.1 and the
+# derivative G4, then the sign-off command at each level of every release, the partitions
+# first, and the project's own checks. A failed build stops it. After that every run and
+# check goes ahead, and the target fails if any of them failed.
 SIGNOFF_CORES := 8
 # --release applies the release bars, --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
 signoff_levels := cfr_lane cfr_projection cfr_top cfr_lane_1_1 cfr_top_1_1
+g4_signoff_levels := cfr_lane_g4 cfr_projection_g4 cfr_top_g4
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 signoff:
@@ -346,12 +347,22 @@ signoff-build:
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.v)
 	$(MAKE) --no-print-directory eco-source eco-synth-lane eco-views-lane
 	$(MAKE) --no-print-directory eco-gds-top
+	$(MAKE) --no-print-directory g4-build
 
-# The runs go one after another, as each takes much of the machine's memory and cores.
+# Release 1.x and the derivative run side by side, each release's runs one after another,
+# with SIGNOFF_CORES each: a top's run takes much of the machine's memory. Each stream's
+# output is kept in its own log and shown when both have ended.
+signoff_stream = status=0; for design in $(1); do \
+  signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$design || status=1; \
+  done; exit $$status
+
 signoff-runs:
-	@status=0; for design in $(signoff_levels); do \
-	  signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$design || status=1; \
-	done; exit $$status
+	@mkdir -p build/signoff
+	@( $(call signoff_stream,$(signoff_levels)) ) > build/signoff/runs_1_x.log 2>&1 & first=$$!; \
+	  ( $(call signoff_stream,$(g4_signoff_levels)) ) > build/signoff/runs_g4.log 2>&1 & second=$$!; \
+	  status=0; wait $$first || status=1; wait $$second || status=1; \
+	  cat build/signoff/runs_1_x.log build/signoff/runs_g4.log; \
+	  grep -h '^SIGNOFF' build/signoff/runs_1_x.log build/signoff/runs_g4.log; exit $$status
 
 signoff-checks:
 	@mkdir -p build/signoff
@@ -364,6 +375,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory clock-tree clock-tree-bad-input || status=1; \
 	  $(MAKE) --no-print-directory bus-layers bus-layers-bad-input worst-paths || status=1; \
 	  $(MAKE) --no-print-directory eco-release-checks || status=1; \
+	  $(MAKE) --no-print-directory g4-release-checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION

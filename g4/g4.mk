@@ -10,7 +10,7 @@ g4_patches := g4/rtl.patch $(wildcard g4/model.patch g4/bench.patch)
 g4_inputs = $(eco_inputs) $(g4_patches)
 
 # The derivative's bench, cases and own checks.
--include g4/bench.mk g4/checks.mk
+-include g4/bench.mk g4/checks.mk g4/flat.mk
 
 .PHONY: g4-source
 
@@ -60,3 +60,16 @@ g4-build: g4-source
 	@$(g4_flow) gds-lane views-lane
 	@$(g4_flow) gds-top
 	@$(g4_flow) $(G4_FLOW)/lane/placed.v $(G4_FLOW)/top/placed.v
+
+# CHECKS OF THE DERIVATIVE
+# Every own check of the derivative, after the sign-off runs of every release: model, cases
+# and bench, the equivalence of the placed lane, the floorplan, scan and reset checks, flat
+# timing and the bus layers, each with its bad input.
+.PHONY: g4-release-checks
+g4-release-checks:
+	@status=0; \
+	  $(MAKE) --no-print-directory g4-model-check g4-cases-check g4-cases-bad-input g4-bench g4-bench-bad-input || status=1; \
+	  $(MAKE) --no-print-directory g4-equiv-lane || status=1; \
+	  $(MAKE) --no-print-directory g4-checks || status=1; \
+	  $(MAKE) --no-print-directory g4-flat-timing g4-flat-timing-bad-input g4-bus-layers || status=1; \
+	  exit $$status
