@@ -219,3 +219,60 @@ the 1.1 bench's (verification plan, Release 1.1).
      - minor
      - Recorded before and after the move.
      - run record of the 1.1 ECO
+
+Derivative G4
+-------------
+
+The four-generator derivative was reviewed before its design, against the
+requirements, the plan and the released design's specification, records and
+RTL. Row D1 is its serious finding and D2 to D4 its minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - D1
+     - A spare flip-flop with tied inputs can't sit on a chain. Made before
+       the scan swap it would be chained by location and fail the scan-shift
+       simulation, and made after it the floorplan check fails it as plain or
+       unstitched.
+     - serious
+     - Spares are placed after global placement under the prefix
+       ``spare_``. The scan target is every functional flip-flop, and the
+       swap, the stitch and the floorplan check leave the prefix out. Spare
+       flip-flops pass equivalence, timing and electrical checks as unused
+       cells with every input tied low.
+     - ``make g4-floorplan-check`` and ``g4-scan-shift-check`` on the
+       derivative's layouts, with bad inputs (an unprefixed plain flip-flop,
+       one taken off its chain); sign-off runs of ``cfr_lane_g4`` and
+       ``cfr_top_g4``
+   * - D2
+     - The top's region rule in the shared floorplan check would fail the
+       1.0 and 1.1 tops, whose release logic and FIFO reset loads sit in the
+       north channel near x = 156 um.
+     - minor
+     - The region rule applies only with the derivative top's settings.
+     - the 1.x floorplan checks in ``make signoff``; the derivative's region
+       bad input
+   * - D3
+     - Spare groups every 20 um along the top's 8 um strips give about 66
+       groups, but 1% of the top is 53 to 115 cells, so most groups would hold
+       one cell.
+     - minor
+     - The top has 32 groups of seven spare cells about 40 um apart (224
+       cells), counted in its estimate.
+     - spare count and spacing in ``make g4-floorplan-check``
+   * - D4
+     - The bench reads its cases from a folder that it names itself, so an
+       unchanged bench at four generators would load the 1.x cases, which
+       expect a coefficient that four generators cancel.
+     - minor
+     - A bench patch of the derivative reads its own case folder.
+     - ``make g4-bench`` on the derivative's cases; ``g4-bench-bad-input``,
+       in which exactly the 10 entries that drop a coefficient fail on the
+       1.x cases

@@ -73,3 +73,21 @@ g4-release-checks:
 	  $(MAKE) --no-print-directory g4-checks || status=1; \
 	  $(MAKE) --no-print-directory g4-flat-timing g4-flat-timing-bad-input g4-bus-layers || status=1; \
 	  exit $$status
+
+# PICTURES
+# The derivative's routed lane and top for the documents, drawn as release 1.0's are.
+G4_LANE_PARTS := cfr_lane $(G4_FLOW)/lane/final.def cfr_projection $(BUILD)/projection/final.def
+g4_picture = QT_QPA_PLATFORM=offscreen LEF_FILES='$(2)' DEF_FILE=$(1) PARTITION_DEFS='$(3)' RESOLUTION=$(4) IMAGE=$(5) \
+  openroad -gui -no_splash -exit scripts/layout_picture.tcl > $(5:.png=.log) 2>&1 || (tail -20 $(5:.png=.log); exit 1)
+
+.PHONY: g4-pictures
+g4-pictures: doc/cfr_lane_g4.png doc/cfr_top_g4.png
+
+doc/cfr_lane_g4.png: $(G4_FLOW)/lane/final.def scripts/layout_picture.tcl
+	@$(call g4_picture,$<,$(call check_lefs,lane),,0.18,$(G4_FLOW)/lane/picture.png)
+	@cp $(G4_FLOW)/lane/picture.png $@
+
+doc/cfr_top_g4.png: $(G4_FLOW)/top/final.def $(G4_FLOW)/lane/final.def scripts/layout_picture.tcl
+	@$(call g4_picture,$<,$(kit_lefs) $(G4_FLOW)/lane/views/cfr_lane.lef $(BUILD)/projection/views/cfr_projection.lef \
+	  $(foreach macro,$(macros_lane) $(macros_projection),$(PLATFORM_DIR)/lef/$(macro).lef),$(G4_LANE_PARTS),0.27,$(G4_FLOW)/top/picture.png)
+	@cp $(G4_FLOW)/top/picture.png $@
