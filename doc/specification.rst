@@ -698,3 +698,166 @@ of the output merge does not change. Note that the release logic itself and
 the FIFO's reset loads were placed in that channel near x = 156 um, not in the
 east column, so station 0 and ``rst_n_east`` are about 70 um from their
 neighbours.
+
+Derivative G4: four pulse generators (release 2.0)
+--------------------------------------------------
+
+Release 2.0 is release 1.1's function, the bypass register included, with
+``PULSE_GENERATORS`` = 4 in place of 2. Ports, registers, the stream, the
+delay D, the latency and the throughput are those of 1.1. Each antenna
+cancels up to four peak windows in any 64 samples, which is the rated density
+of the derivative, and a fifth window in that span drops exactly one
+coefficient. The bench's ``density`` run tests both sides of that edge.
+
+The released sources are not changed. The derivative is built from a copy of
+release 1.1's sources with the generator count set by a patch of its own, and
+its cases are written by the patched model into a folder of their own. Its
+flow settings add to those of release 1.0 and apply only to its own builds.
+
+Sizes
+~~~~~
+
+The first synthesis corrected no estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+   * - lane
+     - 30,000
+     - 30,209
+     - 32,851
+   * - top
+     - 5,500 with its spares
+     - 5,264 and 256 spare cells
+     - 6,777
+
+The lane's locked ceiling is 60,000 cells. The projection partition is
+release 1.0's layout, unchanged.
+
+Floorplan
+~~~~~~~~~
+
+The lane keeps its 1.0 width of 102.06 um and every pin on its south, west and
+east edges where the 1.0 lane has it, so the projection partition and the
+corridors between lanes keep their places. It grows north to 443 rows, from
+56% utilization at its first placement (56.1% placed, with its spares). The
+die keeps its 228.042 um width and grows by twice the lanes' extra height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+     - area (um2)
+   * - lane
+     - 102.06 x 119.61
+     - 12,207.4
+   * - projection partition (1.0)
+     - 212.112 x 61.29
+     - 13,000.3
+   * - die
+     - 228.042 x 316.17
+     - 72,099.1
+
+The columns and the channels keep their 1.0 widths (at most 8 um). The lanes
+stand at y = 0 and 196.56 um, the projection partition at y = 127.44 um, and
+the channels span y = 119.61 to 127.44 um (south) and 188.73 to 196.56 um
+(north).
+
+The top's own logic is placed by region. Global placement runs free, and the
+detailed placer then brings each unit's cells into its region, together with
+the repair and port buffers that stand in a region or over a partition within
+40 um of one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - boxes (um)
+   * - west
+     - input buffer, packet parser, slot issue, beat station, reset pipe,
+       credit return station 2
+     - west column, y = 60 to 256
+   * - east
+     - output merge (antenna merge, output FIFO, credit release)
+     - east column, y = 60 to 180 and 190 to 256, and both channels from
+       x = 140 um to the east column
+   * - station 0
+     - credit return station 0, ``rst_n_east``
+     - east column, y = 180 to 190
+   * - station 1
+     - credit return station 1
+     - north channel, x = 104 to 124
+
+The regions hold the placed layout. Later steps add only clock and repair
+buffers and move cells by legalization alone.
+
+Spare cells
+~~~~~~~~~~~
+
+The lane and the top carry groups of spare cells for a metal-only change after
+tape-out. Every cell of a group has all its inputs on the group's tie-low
+cell (``TIELOx1``), the flip-flops' clock and data included, so no spare cell
+switches, and every output is open. A spare flip-flop is an unscanned
+``DFFHQNx1`` and is never on a chain. Spares are named ``spare_gNN_``, are
+placed after global placement and marked do-not-touch, and are counted in
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - groups
+     - spare cells
+     - spacing
+   * - lane
+     - 2 inverters, 2 buffers, NAND2, NOR2, AOI21, OAI21, 2 flip-flops
+     - 30
+     - 300 and 30 tie cells (1% of the lane)
+     - a grid of about 20 um
+   * - top
+     - inverter, buffer, NAND2, NOR2, AOI21, OAI21, flip-flop
+     - 32
+     - 224 and 32 tie cells
+     - about 40 um along the columns and channels
+
+A group that would fall on an SRAM moves beside it. The top's logic lies in
+8 um strips, so its groups are smaller and further apart.
+
+Scan
+~~~~
+
+The scan target is every functional flip-flop. The lane's 6,431 scan
+flip-flops are stitched by location in eight chains of 803 or 804, as in
+1.0. The top's 2,981 are stitched after detailed placement, each column's
+registers together: chains 0 and 1 run up the west column (331 each) and the
+channels, and chains 2 to 7 (386 or 387 each) along the north channel's east
+end, down the east column and back along the south channel. Every chain then
+continues through the partitions as in 1.0.
+
+Power
+~~~~~
+
+The lane draws 32.2 mW at the workload against 30.0 mW in 1.1 (sign-off run
+38), with 0.83% of drop against its 1.0% share. The top's grid is that of
+1.0, with M8 and M9 straps of 2 um at a 10.8 um pitch. Its bumps stand on
+every fourth M9 strap of each rail, 43.2 um apart across as in 1.0, and 40 um
+apart up in place of 50 um, in eight rows at y = 18.1 to 298.1 um. At about
+170 mW over the larger die the 1.0 pitch would have given a drop near 1.9% of
+the 2.0% share, and the closer rows cut the area that each bump feeds by a
+fifth. Sign-off run 40 measured 155.0 mW in all and a drop of 1.76% on VDD
+(at the projection partition) and 1.32% on VSS.
+
+Outline freeze
+~~~~~~~~~~~~~~
+
+The derivative's outlines are frozen at commit 362b67b, as the whole sign-off
+runs 38 and 40 measured them: the lane 102.06 x 119.61 um (12,207.4 um2) and
+the die 228.042 x 316.17 um (72,100.0 um2). From then on a change to the
+derivative's RTL needs a reason from a report, a review or a failing test.

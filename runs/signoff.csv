@@ -30,6 +30,23 @@ cfr_lane_1_1,setup_slack_ns,0.02721
 cfr_lane_1_1,synth_cells,23684
 cfr_lane_1_1,timed_endpoints,22654
 cfr_lane_1_1,wire_length_um,149839
+cfr_lane_g4,bench_cycles_per_sample,3.997
+cfr_lane_g4,bench_latency_cycles,269
+cfr_lane_g4,bench_null_leak_clear_db,-64.49
+cfr_lane_g4,bench_null_leak_db,-15.13
+cfr_lane_g4,bench_null_leak_worst_db,-4.78
+cfr_lane_g4,cell_area_um2,5410.83
+cfr_lane_g4,core_area_um2,11733.3
+cfr_lane_g4,die_area_um2,12207.4
+cfr_lane_g4,excepted_endpoints,0
+cfr_lane_g4,exceptions,2
+cfr_lane_g4,hold_slack_ns,0.015189
+cfr_lane_g4,period_ns,1
+cfr_lane_g4,power_mw,32.2285
+cfr_lane_g4,setup_slack_ns,0.035669
+cfr_lane_g4,synth_cells,30205
+cfr_lane_g4,timed_endpoints,26926
+cfr_lane_g4,wire_length_um,185162
 cfr_projection,bench_cycles_per_sample,3.997
 cfr_projection,bench_latency_cycles,269
 cfr_projection,cell_area_um2,4368.88
@@ -44,6 +61,23 @@ cfr_projection,setup_slack_ns,0.023919
 cfr_projection,synth_cells,21415
 cfr_projection,timed_endpoints,23460
 cfr_projection,wire_length_um,189167
+cfr_projection_g4,bench_cycles_per_sample,3.997
+cfr_projection_g4,bench_latency_cycles,269
+cfr_projection_g4,bench_null_leak_clear_db,-64.49
+cfr_projection_g4,bench_null_leak_db,-15.13
+cfr_projection_g4,bench_null_leak_worst_db,-4.78
+cfr_projection_g4,cell_area_um2,4368.88
+cfr_projection_g4,core_area_um2,12414.5
+cfr_projection_g4,die_area_um2,13000.3
+cfr_projection_g4,excepted_endpoints,0
+cfr_projection_g4,exceptions,2
+cfr_projection_g4,hold_slack_ns,0.015437
+cfr_projection_g4,period_ns,1
+cfr_projection_g4,power_mw,23.7693
+cfr_projection_g4,setup_slack_ns,0.023919
+cfr_projection_g4,synth_cells,21415
+cfr_projection_g4,timed_endpoints,23460
+cfr_projection_g4,wire_length_um,189167
 cfr_top,bench_cycles_per_sample,3.997
 cfr_top,bench_latency_cycles,269
 cfr_top,cell_area_um2,1870.92
@@ -75,3 +109,20 @@ cfr_top_1_1,setup_slack_ns,0.051614
 cfr_top_1_1,synth_cells,5259
 cfr_top_1_1,timed_endpoints,15170
 cfr_top_1_1,wire_length_um,112077
+cfr_top_g4,bench_cycles_per_sample,3.997
+cfr_top_g4,bench_latency_cycles,269
+cfr_top_g4,bench_null_leak_clear_db,-64.49
+cfr_top_g4,bench_null_leak_db,-15.13
+cfr_top_g4,bench_null_leak_worst_db,-4.78
+cfr_top_g4,cell_area_um2,2257.07
+cfr_top_g4,core_area_um2,72100
+cfr_top_g4,die_area_um2,72100
+cfr_top_g4,excepted_endpoints,0
+cfr_top_g4,exceptions,2
+cfr_top_g4,hold_slack_ns,0.014381
+cfr_top_g4,period_ns,1
+cfr_top_g4,power_mw,155.043
+cfr_top_g4,setup_slack_ns,0.070298
+cfr_top_g4,synth_cells,5259
+cfr_top_g4,timed_endpoints,15170
+cfr_top_g4,wire_length_um,127561
