@@ -11,17 +11,19 @@ proc pass {text} {
   puts "ok   $text"
 }
 
-# Settings of the flow, from the shared configuration and then the level's own.
+# Settings of the flow, from the shared configuration and then the level's own. A line
+# that ends in a backslash goes on in the next, as in make.
 proc setting {name} {
   set value ""
   foreach path $::env(CONFIG_FILES) {
     set file [open $path]
-    foreach line [split [read $file] "\n"] {
+    set text [regsub -all {\\\n\s*} [read $file] " "]
+    close $file
+    foreach line [split $text "\n"] {
       if {[regexp "^\\s*export\\s+$name\\s*\\+?=\\s*(.*)$" $line -> found]} {
         set value [string trim $found]
       }
     }
-    close $file
   }
   return $value
 }
@@ -42,9 +44,16 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 # Cells, taps and macros over the core, 56% +-1 in each partition. The rule holds for the
 # placed partitions: a filled layout also carries the clock tree and the repair of later
 # stages, so its fillers and decaps are left out and its utilization is only reported.
+set spare_prefix [setting SPARE_PREFIX]
+proc is_spare {inst} {
+  expr {$::spare_prefix ne "" && [string equal -length [string length $::spare_prefix] $::spare_prefix [$inst getName]]}
+}
+
 set cell_area 0.0
+set spare_area 0.0
 set macros {}
 set cells {}
+set spares {}
 set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -58,6 +67,10 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } else {
     lappend cells $inst
+    if {[is_spare $inst]} {
+      lappend spares $inst
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -68,6 +81,190 @@ if {$fillers} {
     pass [format "utilization %.1f%%" $utilization]
   } else {
     fail [format "utilization %.1f%%, not 56%% +-1" $utilization]
+  }
+}
+
+# SPARE CELLS
+# Cells named with SPARE_PREFIX stand in groups, each of the cells of SPARE_GROUP and a
+# tie-low cell gNN_tie. They count in the utilization above and are reported apart from the
+# function's cells. Every input of a group is on its tie cell's net, which reaches nothing
+# else, and every output is open, so no spare switches or joins a chain. A group pushed
+# aside by a macro may stand close to its neighbour, so the spacing rule judges the median
+# distance from a group to its nearest, which must be within a quarter of SPARE_PITCH, and
+# allows no nearest neighbour closer than a quarter pitch or further than 1.5 pitches.
+proc kind_of {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} kind
+  return $kind
+}
+
+if {$spare_prefix ne ""} {
+  set group_pattern "^[regsub -all {[][{}()*+?.\\^$|]} $spare_prefix {\\&}]g(\[0-9\]+)_"
+  set groups [dict create]
+  set ungrouped 0
+  foreach inst $spares {
+    if {[regexp $group_pattern [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    } else {
+      incr ungrouped
+      if {$ungrouped <= 3} {
+        puts "     [$inst getName] has the spare prefix but no group number"
+      }
+    }
+  }
+  if {$ungrouped} {
+    fail "$ungrouped cells named $spare_prefix* belong to no group"
+  }
+
+  # Count and kinds
+  set kinds [dict create]
+  set ties 0
+  foreach inst $spares {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      incr ties
+    } else {
+      dict incr kinds [kind_of $inst]
+    }
+  }
+  set count [expr {[llength $spares] - $ties}]
+  set kind_list {}
+  foreach kind [lsort [dict keys $kinds]] {
+    lappend kind_list "[dict get $kinds $kind] $kind"
+  }
+  if {[dict size $groups] == 0} {
+    fail "no spare cells named $spare_prefix*"
+  } else {
+    pass [format "%d spare cells and %d tie cells in %d groups, %.2f%% of the core: %s" \
+      $count $ties [dict size $groups] [expr {100.0 * $spare_area / $core_area}] [join $kind_list ", "]]
+  }
+
+  # Composition of each group
+  set expected [lsort [setting SPARE_GROUP]]
+  set incomplete 0
+  dict for {group members} $groups {
+    set found {}
+    foreach inst $members {
+      if {[$inst getName] ne "${spare_prefix}g${group}_tie"} {
+        lappend found [kind_of $inst]
+      }
+    }
+    if {[lsort $found] ne $expected || [$block findInst "${spare_prefix}g${group}_tie"] eq "NULL"} {
+      incr incomplete
+      if {$incomplete <= 3} {
+        puts "     spare group $group holds [lsort $found]"
+      }
+    }
+  }
+  if {$expected eq ""} {
+    fail "SPARE_GROUP is not set, so the spare groups cannot be judged"
+  } elseif {$incomplete} {
+    fail "$incomplete of [dict size $groups] spare groups do not hold a tie cell and $expected"
+  } elseif {[dict size $groups]} {
+    pass "every spare group holds a tie cell and $expected"
+  }
+
+  # Ties and open outputs
+  set loose 0
+  dict for {group members} $groups {
+    set tie [$block findInst "${spare_prefix}g${group}_tie"]
+    set tie_net NULL
+    if {$tie ne "NULL"} {
+      foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie_net [$iterm getNet]
+        }
+      }
+    }
+    if {$tie_net eq "NULL"} {
+      incr loose
+      puts "     spare group $group has no tie net"
+      continue
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {[lsearch -exact $members [$iterm getInst]] < 0} {
+        incr loose
+        if {$loose <= 3} {
+          puts "     [[$iterm getInst] getName] [[$iterm getMTerm] getName] is on the tie net of spare group $group"
+        }
+      }
+    }
+    foreach inst $members {
+      if {$inst eq $tie} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne $tie_net} {
+          set wrong "is not on its group's tie net"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          set wrong "drives [$net getName]"
+        } else {
+          continue
+        }
+        incr loose
+        if {$loose <= 3} {
+          puts "     [$inst getName] [[$iterm getMTerm] getName] $wrong"
+        }
+      }
+    }
+  }
+  if {$loose} {
+    fail "$loose spare pins are off their tie net or not open"
+  } elseif {[dict size $groups]} {
+    pass "every spare input on its group's tie net, every spare output open"
+  }
+
+  # Spacing between neighbouring groups
+  set centres {}
+  dict for {group members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x [expr {$x + [um [$box xCenter]]}]
+      set y [expr {$y + [um [$box yCenter]]}]
+    }
+    lappend centres [list $group [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set nearest {}
+  foreach centre $centres {
+    lassign $centre group x y
+    set closest ""
+    foreach other $centres {
+      lassign $other neighbour u v
+      if {$neighbour eq $group} continue
+      set distance [expr {hypot($x - $u, $y - $v)}]
+      if {$closest eq "" || $distance < [lindex $closest 0]} {
+        set closest [list $distance $group $neighbour]
+      }
+    }
+    if {$closest ne ""} {
+      lappend nearest $closest
+    }
+  }
+  set pitch [setting SPARE_PITCH]
+  if {$pitch eq ""} {
+    fail "SPARE_PITCH is not set, so the spacing of spare groups cannot be judged"
+  } elseif {[llength $nearest] < 2} {
+    fail "[dict size $groups] spare groups, too few to judge their spacing"
+  } else {
+    set nearest [lsort -real -index 0 $nearest]
+    set middle [expr {[llength $nearest] / 2}]
+    set median [expr {[llength $nearest] % 2 ? [lindex $nearest $middle 0] :
+                      ([lindex $nearest $middle-1 0] + [lindex $nearest $middle 0]) / 2.0}]
+    lassign [lindex $nearest 0] closest first second
+    lassign [lindex $nearest end] farthest lonely
+    set spacing [format "spare groups %.1f um from their nearest neighbour (median, %.1f to %.1f um), pitch %s um" \
+      $median $closest $farthest $pitch]
+    if {$closest < 0.25 * $pitch} {
+      puts [format "     spare groups %s and %s stand %.1f um apart" $first $second $closest]
+    }
+    if {$farthest > 1.5 * $pitch} {
+      puts [format "     spare group %s stands %.1f um from its nearest neighbour" $lonely $farthest]
+    }
+    if {abs($median - $pitch) > 0.25 * $pitch || $closest < 0.25 * $pitch || $farthest > 1.5 * $pitch} {
+      fail $spacing
+    } else {
+      pass $spacing
+    }
   }
 }
 
@@ -128,6 +325,114 @@ if {$crowded == 0} {
   pass "no cell within $halo_x x $halo_y um of a macro"
 } else {
   fail "$crowded cells within $halo_x x $halo_y um of a macro"
+}
+
+# PLACEMENT REGIONS
+# Each unit of TOP_REGIONS (NAME:PATTERNS:BOXES, patterns split by commas and boxes, each
+# x1,y1,x2,y2 in um, by semicolons) holds every placed cell whose name without the
+# database's escapes matches one of its patterns inside the union of its boxes. A cell that
+# the patterns of several units match belongs to the first of them. Regions are inclusive,
+# so other cells may stand in them as well.
+proc subtract {pieces cut} {
+  lassign $cut u1 v1 u2 v2
+  set left {}
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    if {$u2 <= $x1 || $u1 >= $x2 || $v2 <= $y1 || $v1 >= $y2} {
+      lappend left $piece
+      continue
+    }
+    if {$u1 > $x1} { lappend left [list $x1 $y1 $u1 $y2] }
+    if {$u2 < $x2} { lappend left [list $u2 $y1 $x2 $y2] }
+    set middle_x1 [expr {max($x1, $u1)}]
+    set middle_x2 [expr {min($x2, $u2)}]
+    if {$v1 > $y1} { lappend left [list $middle_x1 $y1 $middle_x2 $v1] }
+    if {$v2 < $y2} { lappend left [list $middle_x1 $v2 $middle_x2 $y2] }
+  }
+  return $left
+}
+
+set claimed [dict create]
+foreach entry [setting TOP_REGIONS] {
+  set fields [split $entry :]
+  set region_boxes {}
+  foreach box [split [lindex $fields 2] {;}] {
+    set corners [split $box ,]
+    if {[llength $corners] != 4} {
+      set region_boxes {}
+      break
+    }
+    set scaled {}
+    foreach value $corners {
+      if {![string is double -strict $value]} {
+        set scaled {}
+        break
+      }
+      lappend scaled [expr {round($value * $micron)}]
+    }
+    if {[llength $scaled] != 4} {
+      set region_boxes {}
+      break
+    }
+    lappend region_boxes $scaled
+  }
+  lassign $fields name patterns
+  if {[llength $fields] != 3 || $patterns eq "" || [llength $region_boxes] == 0} {
+    fail "TOP_REGIONS entry $entry is not NAME:PATTERN\[,PATTERN\]:x1,y1,x2,y2\[;x1,y1,x2,y2\]"
+    continue
+  }
+  set members 0
+  set outside {}
+  foreach inst $cells {
+    if {![$inst isPlaced]} continue
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[dict exists $claimed $plain]} continue
+    set matched 0
+    foreach pattern [split $patterns ,] {
+      if {[string match $pattern $plain]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} continue
+    dict set claimed $plain $name
+    incr members
+    set box [$inst getBBox]
+    set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    foreach region_box $region_boxes {
+      set pieces [subtract $pieces $region_box]
+    }
+    if {[llength $pieces]} {
+      set distance ""
+      foreach region_box $region_boxes {
+        lassign $region_box x1 y1 x2 y2
+        set dx [expr {max($x1 - [$box xCenter], 0, [$box xCenter] - $x2)}]
+        set dy [expr {max($y1 - [$box yCenter], 0, [$box yCenter] - $y2)}]
+        if {$distance eq "" || hypot($dx, $dy) < $distance} {
+          set distance [expr {hypot($dx, $dy)}]
+        }
+      }
+      lappend outside [list [um $distance] $plain [um [$box xMin]] [um [$box yMin]]]
+    }
+  }
+
+  # The cells furthest out first, those whose centre is inside but not the whole cell last.
+  foreach cell [lrange [lsort -real -decreasing -index 0 $outside] 0 2] {
+    lassign $cell distance plain x y
+    if {$distance > 0} {
+      puts [format "     %s at (%.3f, %.3f) is %.3f um outside region %s" $plain $x $y $distance $name]
+    } else {
+      puts [format "     %s at (%.3f, %.3f) is partly outside region %s" $plain $x $y $name]
+    }
+  }
+  set boxes_text [expr {[llength $region_boxes] == 1 ? "box" : "[llength $region_boxes] boxes"}]
+  if {$members == 0} {
+    fail "no placed cell matches the patterns of region $name"
+  } elseif {[llength $outside]} {
+    fail "[llength $outside] of $members cells of region $name are outside its $boxes_text"
+  } else {
+    pass "$members cells of region $name inside its $boxes_text"
+  }
 }
 
 # PIN SIDES
@@ -223,6 +528,135 @@ if {$level eq "lane"} {
   }
 }
 
+# PINS OF A REFERENCE LEF
+# With REFERENCE_LEF in the environment, the level keeps the width of the reference's macro
+# and every pin on its south, west and east edges, on the same layer with the same shape at
+# the same place from the die's lower left corner. The north edge may move, so its pins
+# are free.
+proc reference_pins {path name} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set inside 0
+  set size {}
+  set pins [dict create]
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set inside [expr {$macro eq $name}]
+      continue
+    }
+    if {!$inside} continue
+    if {$pin eq ""} {
+      if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+        set size [list $width $height]
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set use SIGNAL
+        set shapes {}
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> ending] && $ending eq $name} {
+        break
+      }
+      continue
+    }
+    regexp {^\s*USE\s+(\S+)\s*;} $line -> use
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      lappend shapes [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ending] && $ending eq $pin} {
+      if {$use ni {POWER GROUND}} {
+        dict set pins $pin $shapes
+      }
+      set pin ""
+    }
+  }
+  return [list $size $pins]
+}
+
+# A shape as its layer and corners in database units, from the die's lower left corner.
+proc shape_key {layer x1 y1 x2 y2} {
+  return [list $layer [expr {round($x1 * $::micron)}] [expr {round($y1 * $::micron)}] \
+    [expr {round($x2 * $::micron)}] [expr {round($y2 * $::micron)}]]
+}
+
+proc bterm_shapes {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set shapes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] [expr {[$box yMin] - [$die yMin]}] \
+        [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+set reference_lef [expr {[info exists ::env(REFERENCE_LEF)] ? $::env(REFERENCE_LEF) : ""}]
+if {$reference_lef ne "" && ![file readable $reference_lef]} {
+  fail "the reference LEF $reference_lef is missing"
+} elseif {$reference_lef ne ""} {
+  lassign [reference_pins $reference_lef [$block getName]] size pins
+  if {[llength $size] != 2 || [dict size $pins] == 0} {
+    fail "the reference LEF $reference_lef has no macro [$block getName] with a size and pins"
+  } else {
+    set width [lindex $size 0]
+    set width_key [expr {round($width * $micron)}]
+    if {[$die dx] == $width_key} {
+      pass [format "width %.3f um as in the reference" [um [$die dx]]]
+    } else {
+      fail [format "width %.3f um, the reference's is %.3f um" [um [$die dx]] $width]
+    }
+
+    # Reference pins on the south, west and east edges.
+    set held [dict create]
+    dict for {pin shapes} $pins {
+      set keys {}
+      set edge 0
+      foreach shape $shapes {
+        set key [shape_key {*}$shape]
+        lappend keys $key
+        lassign $key layer x1 y1 x2 y2
+        if {$x1 <= 0 || $x2 >= $width_key || $y1 <= 0} {
+          set edge 1
+        }
+      }
+      if {$edge} {
+        dict set held $pin [lsort $keys]
+      }
+    }
+    set moved 0
+    set seen [dict create]
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set side [side_of $bterm]
+      if {[dict exists $held $name]} {
+        dict set seen $name 1
+        if {[bterm_shapes $bterm] eq [dict get $held $name]} continue
+        set problem "is not where the reference has it"
+      } elseif {$side in {south west east}} {
+        set problem "is on the $side edge but not in the reference"
+      } else {
+        continue
+      }
+      incr moved
+      if {$moved <= 3} {
+        set box [$bterm getBBox]
+        puts [format "     %s at (%.3f, %.3f) %s" $name [um [expr {[$box xMin] - [$die xMin]}]] \
+          [um [expr {[$box yMin] - [$die yMin]}]] $problem]
+      }
+    }
+    set missing [expr {[dict size $held] - [dict size $seen]}]
+    if {$missing} {
+      fail "$missing pins of the reference's south, west and east edges are missing"
+    }
+    if {$moved} {
+      fail "$moved pins on the south, west and east edges differ from the reference"
+    } elseif {$missing == 0} {
+      pass "[dict size $held] pins on the south, west and east edges where the reference has them"
+    }
+  }
+}
+
 # ROUTING LAYERS
 # Partitions route on M1 to M6 and bring their supply out on M6, the top routes up to M7.
 set top_layer [expr {$level eq "top" ? "M7" : "M6"}]
@@ -253,10 +687,12 @@ if {$level ne "top"} {
 
 # SCAN CHAINS
 # Eight chains from scan_in[k] to scan_out[k], through every flip-flop once. At the top
-# each chain ends at the first partition's scan_in[k].
+# each chain ends at the first partition's scan_in[k]. Spare flip-flops are tied off and
+# stay out of the chains, so the spare cells are left out here.
 set flops 0
 set plain 0
 foreach inst $cells {
+  if {[is_spare $inst]} continue
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr flops
