@@ -372,6 +372,56 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 1,871
+   * - 36
+     - lane G4
+     - 2084e83
+     - sign-off, FAIL (gate simulation)
+     - n/m
+     - n/m
+     - n/m
+     - 0
+     - n/m
+     - n/m
+   * - 37
+     - projection G4
+     - 2084e83
+     - sign-off, FAIL (bench)
+     - n/m
+     - n/m
+     - n/m
+     - 0
+     - n/m
+     - n/m
+   * - 38
+     - lane G4
+     - 362b67b
+     - sign-off, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 39
+     - projection G4
+     - 362b67b
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 40
+     - top G4
+     - 362b67b
+     - sign-off, PASS
+     - +70.3
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,257
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -413,6 +463,15 @@ with ``lock`` compared: each read SIGNOFF PASS (29, 29 and 30 checks
 passed) with the figures of runs 17 to 22, so 1.0 stays signed off and
 releasable from the checkout of release 1.1.
 
+Runs 36 to 40 are the first whole sign-off runs of the derivative G4, in the
+working build on the layouts of commit 362b67b (the lane's and the
+projection partition's were unchanged from commit 2084e83). Runs 36 and 37
+failed gate simulation and the bench because the derivative's copy of the
+sources was rebuilt with its bench patch while they ran, so part of each ran
+the 1.x cases; their reports were overwritten by runs 38 and 39, which read
+SIGNOFF PASS on the same layouts. Run 40, the top, read SIGNOFF PASS with
+``levels`` reading runs 38 and 39.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
-to 22), ``eco_1_1.rst`` (runs 23 on).
+to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 on).
