@@ -60,5 +60,33 @@ foreach {bus patterns} $buses {
 puts $report "# worst of the whole flat design"
 puts $report "all $mode $corner [format %.1f [sta::worst_slack -max]] [format %.1f [sta::worst_slack -min]] -"
 close $report
+
+# ENDPOINTS
+# FLAT_ENDPOINTS names register inputs inside the top, as pairs of a name and pin patterns,
+# whose worst slack goes to a report of its own beside REPORT_FILE. An empty pin list would
+# time every endpoint, so a name that matches no pin is reported as missing.
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  set endpoints [open $::env(REPORT_FILE).endpoints w]
+  puts $endpoints "# endpoint mode corner setup_slack_ps hold_slack_ps pins"
+  foreach {name patterns} $::env(FLAT_ENDPOINTS) {
+    set pins [get_pins -quiet $patterns]
+    set row [list $name $mode $corner]
+    foreach delay {max min} {
+      if {[llength $pins] == 0} {
+        lappend row missing
+        continue
+      }
+      set ends [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] == 0} {
+        lappend row none
+      } else {
+        lappend row [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]]
+      }
+    }
+    lappend row [llength $pins]
+    puts $endpoints [join $row " "]
+  }
+  close $endpoints
+}
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(REPORT_FILE).paths
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(REPORT_FILE).paths
