@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Usage: scripts/check_channels.py [TOP.def]
+# Usage: scripts/check_channels.py [TOP.def] [--partition LEVEL=FOLDER ...] [--outline MODULE=WIDTHxHEIGHT ...]
 
+import argparse
 import os
 import re
 import sys
@@ -46,7 +47,29 @@ def macro_size(lef_path, name):
 
 
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "flow", "top", "placed.def")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("path", nargs="?", default=os.path.join(ROOT, "build", "flow", "top", "placed.def"), metavar="TOP.def")
+    parser.add_argument("--partition", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="take the placed layout and LEF of LEVEL from FOLDER in place of build/flow/LEVEL")
+    parser.add_argument("--outline", action="append", default=[], metavar="MODULE=WIDTHxHEIGHT",
+                        help="hold MODULE to this outline in um in place of its frozen one")
+    arguments = parser.parse_args()
+    path = arguments.path
+    folders = {level: os.path.join(ROOT, "build", "flow", level) for level in PARTITIONS.values()}
+    for entry in arguments.partition:
+        level, _, folder = entry.partition("=")
+        if level not in folders:
+            parser.error("unknown level %s in --partition" % level)
+        folders[level] = os.path.abspath(folder)
+    outlines = dict(FROZEN_UM)
+    for entry in arguments.outline:
+        module, _, size = entry.partition("=")
+        try:
+            outlines[module] = tuple(float(value) for value in size.split("x"))
+        except ValueError:
+            parser.error("%s is not WIDTHxHEIGHT" % size)
+        if module not in FROZEN_UM or len(outlines[module]) != 2:
+            parser.error("--outline takes one of %s and WIDTHxHEIGHT" % ", ".join(sorted(FROZEN_UM)))
     failures = []
 
     def judge(ok, text):
@@ -55,9 +78,10 @@ def main():
             failures.append(text)
 
     def judge_frozen(level, width, height):
-        frozen = FROZEN_UM[level]
+        frozen = outlines[level]
         judge(abs(width - frozen[0]) < 1e-6 and abs(height - frozen[1]) < 1e-6,
-              "%s outline is %.3f x %.3f um (frozen at %.3f x %.3f)" % (level, width, height, frozen[0], frozen[1]))
+              "%s outline is %.3f x %.3f um (%s %.3f x %.3f)"
+              % (level, width, height, "frozen at" if frozen == FROZEN_UM[level] else "set to", frozen[0], frozen[1]))
 
     # OUTLINES
     # Every level's outline is a rectangle.
@@ -67,12 +91,12 @@ def main():
         die_points, units = read_outline(text, path)
         sizes = {}
         for master, level in PARTITIONS.items():
-            level_def = os.path.join(ROOT, "build", "flow", level, "placed.def")
+            level_def = os.path.join(folders[level], "placed.def")
             with open(level_def) as handle:
                 points, _ = read_outline(handle.read(), level_def)
             judge(rectangle(points) is not None, "%s outline is %s" % (master, "a rectangle" if rectangle(points)
                                                                          else "%d corners" % len(points)))
-            sizes[master] = macro_size(os.path.join(ROOT, "build", "flow", level, "views", master + ".lef"), master)
+            sizes[master] = macro_size(os.path.join(folders[level], "views", master + ".lef"), master)
             box = rectangle(points)
             if box is not None:
                 judge_frozen(master, (box[2] - box[0]) / units, (box[3] - box[1]) / units)
