@@ -470,3 +470,97 @@ its wire is now 1,229.1 um with 24 repeaters and a longest net of 87.9 um,
 against 694.7 um, 21 and 69.6 um in 1.0, because the stations' whole input
 cone, scan and reset included, now crosses the die, while each data hop is
 at most 120 um.
+
+Derivative G4
+~~~~~~~~~~~~~
+
+``make g4-flat-timing`` times the derivative's top with its lane in the four
+places and the projection partition, in the router's timer under the same
+rule that every bus must have a path in both modes. It also times the credit
+return's three stations as endpoints of their own, since that bus joins no
+partition pin. The G4 figures come from sign-off runs 38 (``cfr_lane_g4``),
+39 (``cfr_projection_g4``) and 40 (``cfr_top_g4``), each SIGNOFF PASS. The
+1.1 figures are ``make g4-flat-timing-1-1`` on runs 23, 14 and 24, which
+repeats the 1.1 table above exactly and adds the credit return. Both were
+run at commit d0a2392.
+
+.. list-table:: Slack in ps, 1.1 against G4
+   :header-rows: 1
+
+   * - bus
+     - setup ``func``, 1.1
+     - setup ``func``, G4
+     - hold ``func``, 1.1
+     - hold ``func``, G4
+     - hold ``shift``, G4
+   * - beat bus, west column to lanes 0 and 2
+     - 357.7
+     - 320.6
+     - 80.2
+     - 93.1
+     - 93.1
+   * - beat bus, lane to lane
+     - 478.5
+     - 396.4
+     - 77.0
+     - 77.9
+     - 77.9
+   * - antenna chain, lane to lane
+     - 583.2
+     - 557.0
+     - 58.5
+     - 74.1
+     - 74.1
+   * - antenna chain, lanes 1 and 3 to the east column
+     - 209.8
+     - 248.1
+     - 47.6
+     - 59.8
+     - 59.8
+   * - peak
+     - 544.0
+     - 544.2
+     - 67.0
+     - 70.8
+     - 70.8
+   * - coefficient
+     - 403.2
+     - 350.9
+     - 68.6
+     - 79.1
+     - 79.1
+   * - matrix writes
+     - 465.1
+     - 469.9
+     - 68.0
+     - 83.3
+     - 83.3
+   * - credit return, worst of its stations (station 0)
+     - 248.6
+     - 160.2
+     - 34.2
+     - 100.6
+     - 100.6
+   * - whole flat design
+     - 21.4
+     - 23.3
+     - 15.0
+     - 14.4
+     - 14.4
+
+Every bus is met in both modes. Setup in mode ``shift`` is at least 9,248.1
+ps on every bus and 7,530.5 ps over the whole design. The antenna chain into
+the east column is still the closest of the partition buses (setup +248.1 ps,
+hold +59.8 ps). The beat bus between lanes lost 82.1 ps of setup and the
+coefficient bus 52.3 ps. On both worst paths, into lane 3, the derivative
+has one more repeater across the channel and one more hold buffer inside
+the lane, which add 73.8 ps and 44.1 ps to the data path.
+
+The whole design's worst setup, +23.3 ps at SS, is in the projection
+partition's engine (its own run gives +23.9 ps), and its worst hold, +14.4 ps
+at FF, is in the top's west column from the input buffer to the slot issue,
+as in run 40. The credit return has lost setup at station 0 and gained hold
+at every station. Its hops now run through the south channel, where the
+stations' input gates and the release logic were placed. The wire, repeaters
+and slack of each station are in the run record (Flat timing and bus layers
+of the derivative G4).
