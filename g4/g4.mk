@@ -71,7 +71,7 @@ g4-release-checks:
 	  $(MAKE) --no-print-directory g4-model-check g4-cases-check g4-cases-bad-input g4-bench g4-bench-bad-input || status=1; \
 	  $(MAKE) --no-print-directory g4-equiv-lane || status=1; \
 	  $(MAKE) --no-print-directory g4-checks || status=1; \
-	  $(MAKE) --no-print-directory g4-flat-timing g4-flat-timing-bad-input g4-bus-layers || status=1; \
+	  $(MAKE) --no-print-directory g4-flat-timing g4-flat-timing-bad-input g4-bus-layers g4-bus-layers-bad-input || status=1; \
 	  exit $$status
 
 # PICTURES
