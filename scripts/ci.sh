@@ -83,6 +83,7 @@ check g4_signoff_lane signoff run signoff/cfr_lane_g4.toml --only lock,design,be
 check g4_signoff_top signoff run signoff/cfr_top_g4.toml --only lock,design,bench --out build/ci/signoff_g4_top
 check g4_place_lane make g4-place-lane
 check g4_equiv_lane make g4-equiv-lane
+check g4_floorplan_lane make g4-floorplan-check-lane
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
