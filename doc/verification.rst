@@ -558,3 +558,45 @@ starts both projections at once and fails 36 checks, all 16 coefficients of
 the two windows among them. Sign-off's draw runs only the top's bench, so it
 still counts mutant 102 as a survivor. The window-full mutant is not driven
 by this testbench. The figures are from both targets on the RTL of 852cc87.
+
+Derivative G4
+-------------
+
+The derivative's bench is release 1.1's with its case folder moved to
+``tests/cases/g4``, where the patched model at four generators writes every
+1.x run again (``make g4-cases``). Its twelve entries pass, and on the 1.x
+cases exactly the ten entries whose cases drop a coefficient for want of a
+generator fail (``make g4-bench-bad-input``). The ``density`` run plays four
+peak windows per 64 samples with no drop and five with exactly one drop on
+each antenna (``runs/g4_bench.rst``).
+
+Sign-off runs 38 and 40 drew their mutants on the derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught, all
+     - caught, control
+     - survivors
+     - lines, branches covered
+   * - lane (run 38)
+     - 27 of 30
+     - 18 of 20
+     - 11, 17, 29, 99, 105
+     - 434 of 434, 125 of 125
+   * - top (run 40)
+     - 28 of 30
+     - 17 of 20
+     - 6, 8, 96, 100, 102
+     - 744 of 746, 230 of 231
+
+Seven drawn mutants fell in generators 2 and 3, the logic that the
+derivative adds (lane 3, 24, 27, 94 and 107, top 4 and 98), and the bench
+caught all seven, so no survivor lies in the new logic. Lane mutant 29 sets
+a generator's coefficient operand to 2 in place of 0 in a step with no hit;
+the sample operand is 0 in the cycles that follow such a step, so the
+product is unchanged, which is reasoned from the RTL and not proved. Top
+mutant 102 sets a generator's first-cycle flag at reset, the case that the
+1.x draw gave as mutant 98. The other survivors are those of release 1.x,
+with the reasons given above.
