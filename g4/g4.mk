@@ -91,3 +91,10 @@ doc/cfr_top_g4.png: $(G4_FLOW)/top/final.def $(G4_FLOW)/lane/final.def scripts/l
 	@$(call g4_picture,$<,$(kit_lefs) $(G4_FLOW)/lane/views/cfr_lane.lef $(BUILD)/projection/views/cfr_projection.lef \
 	  $(foreach macro,$(macros_lane) $(macros_projection),$(PLATFORM_DIR)/lef/$(macro).lef),$(G4_LANE_PARTS),0.27,$(G4_FLOW)/top/picture.png)
 	@cp $(G4_FLOW)/top/picture.png $@
+
+# REFERENCE PINS
+# The 1.0 lane's abstract from its placement, whose pins are those of its routed views, for
+# the derivative lane's floorplan check where those views are not built (CI).
+$(G4_BUILD)/reference/cfr_lane.lef: $(BUILD)/lane/placed.def scripts/write_abstract.tcl
+	@mkdir -p $(dir $@)
+	@DATABASE=$(call results,lane)/3_place.odb LEF_FILE=$@ $(call run_pnr_script,scripts/write_abstract.tcl,$(G4_BUILD)/reference/lef.log)

@@ -83,7 +83,9 @@ check g4_signoff_lane signoff run signoff/cfr_lane_g4.toml --only lock,design,be
 check g4_signoff_top signoff run signoff/cfr_top_g4.toml --only lock,design,bench --out build/ci/signoff_g4_top
 check g4_place_lane make g4-place-lane
 check g4_equiv_lane make g4-equiv-lane
-check g4_floorplan_lane make g4-floorplan-check-lane
+# The routed 1.0 lane's views are not built here, so its placement gives the reference pins.
+check g4_reference_lef make build/g4/reference/cfr_lane.lef
+check g4_floorplan_lane make g4-floorplan-check-lane g4_reference_lef=build/g4/reference/cfr_lane.lef
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
