@@ -32,6 +32,8 @@ export TOP_REGIONS = \
   station0:u_credit_return.stage?0?*,u_output_merge.rst_n_east*:220.044,180.0,228.042,190.0 \
   east:u_output_merge.*:220.044,60.0,228.042,180.0;220.044,190.0,228.042,256.0;140.0,188.73,220.044,196.56;140.0,119.61,220.044,127.44 \
   station1:u_credit_return.stage?1?*:104.0,188.73,124.0,196.56
+export TOP_REGION_CONES = u_credit_return.* u_slot_issue.credits*
+export TOP_REGION_CONE_DEPTH = 6
 
 # SCAN CHAINS
 # Stitched by column after detailed placement (g4/flow/scripts/regions_release.tcl):
