@@ -794,8 +794,11 @@ the repair and port buffers that stand in a region or over a partition within
      - credit return station 1
      - north channel, x = 104 to 124
 
-The regions hold the placed layout. Later steps add only clock and repair
-buffers and move cells by legalization alone.
+The gates that feed only the credit return's stations or the slot issue's
+credit counter, up to six deep, carry synthesis names that no pattern can
+name, and join their registers' regions. The regions hold the placed layout.
+Later steps add only clock and repair buffers and move cells by legalization
+alone.
 
 Spare cells
 ~~~~~~~~~~~

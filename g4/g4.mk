@@ -69,7 +69,7 @@ g4-build: g4-source
 g4-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory g4-model-check g4-cases-check g4-cases-bad-input g4-bench g4-bench-bad-input || status=1; \
-	  $(MAKE) --no-print-directory g4-equiv-lane || status=1; \
+	  $(MAKE) --no-print-directory g4-equiv-lane g4-peak-loop g4-peak-loop-bad-input || status=1; \
 	  $(MAKE) --no-print-directory g4-checks || status=1; \
 	  $(MAKE) --no-print-directory g4-flat-timing g4-flat-timing-bad-input g4-bus-layers g4-bus-layers-bad-input || status=1; \
 	  exit $$status
@@ -98,3 +98,17 @@ doc/cfr_top_g4.png: $(G4_FLOW)/top/final.def $(G4_FLOW)/lane/final.def scripts/l
 $(G4_BUILD)/reference/cfr_lane.lef: $(BUILD)/lane/placed.def scripts/write_abstract.tcl
 	@mkdir -p $(dir $@)
 	@DATABASE=$(call results,lane)/3_place.odb LEF_FILE=$@ $(call run_pnr_script,scripts/write_abstract.tcl,$(G4_BUILD)/reference/lef.log)
+
+# PEAK LOOP
+# The peak-loop check of release 1.0 on the derivative's bench and cases, run in the copy,
+# with its known bad log.
+.PHONY: g4-peak-loop g4-peak-loop-bad-input
+g4-peak-loop: g4-source
+	@mkdir -p $(G4_SOURCE)/scripts
+	@sed 's|tests/cases/\$$run/|tests/cases/g4/$$run/|' scripts/check_peak_loop.sh > $(G4_SOURCE)/scripts/check_peak_loop.sh
+	@chmod +x $(G4_SOURCE)/scripts/check_peak_loop.sh
+	@grep -q 'tests/cases/g4/' $(G4_SOURCE)/scripts/check_peak_loop.sh || { echo "peak loop: FAIL, the copy's check does not read the derivative's cases"; exit 1; }
+	@$(G4_SOURCE)/scripts/check_peak_loop.sh > $(G4_BUILD)/peak_loop.log 2>&1; status=$$?; grep '^peak loop' $(G4_BUILD)/peak_loop.log | tail -4; exit $$status
+
+g4-peak-loop-bad-input: g4-peak-loop
+	@$(call refuses,$(G4_SOURCE)/scripts/check_peak_loop.sh $(CURDIR)/tests/cases/peak_loop_bad.log > $(G4_BUILD)/peak_loop_bad.log 2>&1,peak loop)
