@@ -854,13 +854,14 @@ every fourth M9 strap of each rail, 43.2 um apart across as in 1.0, and 40 um
 apart up in place of 50 um, in eight rows at y = 18.1 to 298.1 um. At about
 170 mW over the larger die the 1.0 pitch would have given a drop near 1.9% of
 the 2.0% share, and the closer rows cut the area that each bump feeds by a
-fifth. Sign-off run 40 measured 155.0 mW in all and a drop of 1.76% on VDD
+fifth. Sign-off run 41 measured 155.1 mW in all and a drop of 1.76% on VDD
 (at the projection partition) and 1.32% on VSS.
 
 Outline freeze
 ~~~~~~~~~~~~~~
 
 The derivative's outlines are frozen at commit 362b67b, as the whole sign-off
-runs 38 and 40 measured them: the lane 102.06 x 119.61 um (12,207.4 um2) and
+runs 38 and 40 measured them, and run 41 kept them: the lane 102.06 x
+119.61 um (12,207.4 um2) and
 the die 228.042 x 316.17 um (72,100.0 um2). From then on a change to the
 derivative's RTL needs a reason from a report, a review or a failing test.

@@ -570,7 +570,8 @@ generator fail (``make g4-bench-bad-input``). The ``density`` run plays four
 peak windows per 64 samples with no drop and five with exactly one drop on
 each antenna (``runs/g4_bench.rst``).
 
-Sign-off runs 38 and 40 drew their mutants on the derivative's RTL.
+Sign-off runs 38 and 41 drew their mutants on the derivative's RTL (run 40
+read the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +586,7 @@ Sign-off runs 38 and 40 drew their mutants on the derivative's RTL.
      - 18 of 20
      - 11, 17, 29, 99, 105
      - 434 of 434, 125 of 125
-   * - top (run 40)
+   * - top (run 41)
      - 28 of 30
      - 17 of 20
      - 6, 8, 96, 100, 102

@@ -118,11 +118,55 @@ tree recovered them, and the ECO stage read +22.2 ps of setup at SS and
 +15.1 ps of hold at FF. Sign-off run 40 read +70.3 and +14.4 ps, 155.04 mW in
 all and 1.76% of drop on VDD and 1.32% on VSS at the 40 um bump rows.
 
+Second pass of the top
+----------------------
+
+The regions matched cells by name, so the gates ahead of the credit return's
+stations and of the credit counter, which carry synthesis names, were left
+free. The flat timing of run 40 found them in the south channel, between 120
+and 175 um in x, so every hop of the credit return ran through that channel
+(2,080.6 um of wire and 50 repeaters against 1,229.1 um and 24 in 1.1).
+Commit b73c32a lets each gate that feeds only a region's registers, up to six
+deep, join that region, and a gate that also drives other logic, such as the
+reset's, stays free. A first try without that limit took a reset gate to a
+station and read -654.1 ps placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (run 40)
+     - second pass (run 41)
+   * - setup placed at SS
+     - -139.9 ps
+     - -59.0 ps
+   * - setup after the ECO stage (scan_en free)
+     - +22.2 ps
+     - -4.7 ps
+   * - sign-off setup at SS
+     - +70.3 ps
+     - +23.8 ps
+   * - sign-off hold at FF
+     - +14.4 ps
+     - +14.4 ps
+   * - power
+     - 155.04 mW
+     - 155.11 mW
+   * - IR drop (VDD)
+     - 1.76%
+     - 1.76%
+
+The ECO stage times scan paths in mode ``func``, so its -4.7 ps is not a
+sign-off figure. Sign-off's worst path in run 41 is ``rst_n`` into the east
+reset register (+23.8 ps over 11 stages, 312 ps of data), followed by
+``ant_ready`` into station 0 (+27.2 ps) and into the output FIFO's read
+pointer (+29.6 ps), both within the 450 ps port budget.
+
 Not done in this pass
 ---------------------
 
-- The credit adders still stand far from their registers. An incremental
-  global placement after the regions are set would bring them back and was
-  not tried.
+- The east reset register's input runs from the west edge across the die in
+  one repeated wire; a register on the way, as station 1 is for the credits,
+  was not tried.
 - No whole ``make signoff`` of every release has run with the derivative in
   it.

@@ -422,6 +422,16 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,257
+   * - 41
+     - top G4
+     - b73c32a
+     - sign-off, PASS
+     - +23.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,294
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -470,7 +480,10 @@ failed gate simulation and the bench because the derivative's copy of the
 sources was rebuilt with its bench patch while they ran, so part of each ran
 the 1.x cases; their reports were overwritten by runs 38 and 39, which read
 SIGNOFF PASS on the same layouts. Run 40, the top, read SIGNOFF PASS with
-``levels`` reading runs 38 and 39.
+``levels`` reading runs 38 and 39. Run 41 is the top's second pass, at commit
+b73c32a, with the credit return's and the credit counter's input gates held
+to their registers' regions; it read SIGNOFF PASS, and its setup margin fell
+from +70.3 to +23.8 ps on ``rst_n`` into the east reset register.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
