@@ -479,10 +479,11 @@ places and the projection partition, in the router's timer under the same
 rule that every bus must have a path in both modes. It also times the credit
 return's three stations as endpoints of their own, since that bus joins no
 partition pin. The G4 figures come from sign-off runs 38 (``cfr_lane_g4``),
-39 (``cfr_projection_g4``) and 40 (``cfr_top_g4``), each SIGNOFF PASS. The
-1.1 figures are ``make g4-flat-timing-1-1`` on runs 23, 14 and 24, which
-repeats the 1.1 table above exactly and adds the credit return. Both were
-run at commit d0a2392.
+39 (``cfr_projection_g4``) and 41 (``cfr_top_g4``, the top's second pass at
+commit b73c32a), each SIGNOFF PASS, and were made at commit 50a23ae. The 1.1
+figures are ``make g4-flat-timing-1-1`` on runs 23, 14 and 24 at commit
+d0a2392, which repeats the 1.1 table above exactly and adds the credit
+return.
 
 .. list-table:: Slack in ps, 1.1 against G4
    :header-rows: 1
@@ -495,72 +496,76 @@ run at commit d0a2392.
      - hold ``shift``, G4
    * - beat bus, west column to lanes 0 and 2
      - 357.7
-     - 320.6
+     - 263.8
      - 80.2
-     - 93.1
-     - 93.1
+     - 91.8
+     - 91.8
    * - beat bus, lane to lane
      - 478.5
-     - 396.4
+     - 397.4
      - 77.0
-     - 77.9
-     - 77.9
+     - 71.1
+     - 71.1
    * - antenna chain, lane to lane
      - 583.2
-     - 557.0
+     - 553.8
      - 58.5
-     - 74.1
-     - 74.1
+     - 67.3
+     - 67.3
    * - antenna chain, lanes 1 and 3 to the east column
      - 209.8
-     - 248.1
+     - 191.4
      - 47.6
-     - 59.8
-     - 59.8
+     - 62.5
+     - 62.5
    * - peak
      - 544.0
-     - 544.2
+     - 531.0
      - 67.0
-     - 70.8
-     - 70.8
+     - 66.1
+     - 66.1
    * - coefficient
      - 403.2
-     - 350.9
+     - 347.3
      - 68.6
-     - 79.1
-     - 79.1
+     - 78.7
+     - 78.7
    * - matrix writes
      - 465.1
-     - 469.9
+     - 474.1
      - 68.0
-     - 83.3
-     - 83.3
-   * - credit return, worst of its stations (station 0)
+     - 86.3
+     - 86.3
+   * - credit return, worst of its stations
      - 248.6
-     - 160.2
+     - 54.4
      - 34.2
-     - 100.6
-     - 100.6
+     - 95.3
+     - 95.3
    * - whole flat design
      - 21.4
-     - 23.3
+     - 23.2
      - 15.0
      - 14.4
      - 14.4
 
-Every bus is met in both modes. Setup in mode ``shift`` is at least 9,248.1
-ps on every bus and 7,530.5 ps over the whole design. The antenna chain into
-the east column is still the closest of the partition buses (setup +248.1 ps,
-hold +59.8 ps). The beat bus between lanes lost 82.1 ps of setup and the
-coefficient bus 52.3 ps. On both worst paths, into lane 3, the derivative
-has one more repeater across the channel and one more hold buffer inside
-the lane, which add 73.8 ps and 44.1 ps to the data path.
+Every bus is met in both modes. Setup in mode ``shift`` is at least 9,191.4
+ps on every partition bus and 7,504.4 ps over the whole design, the latter on
+``ant_ready`` into the credit return's station 0. The antenna chain into the
+east column is the closest partition bus (setup +191.4 ps, hold +62.5 ps).
+Against the first pass (run 40) it and the beat bus from the west column each
+lost about 57 ps of setup, on valid and token paths into the east column's
+and lane 0's input clock gates. The other buses moved by at most 13.2 ps. The
+beat bus between lanes and the coefficient bus stay 81.1 and 55.9 ps below
+1.1. In the first pass each worst path, into lane 3, had one more repeater
+across the channel and one more hold buffer inside the lane than in 1.1.
 
-The whole design's worst setup, +23.3 ps at SS, is in the projection
-partition's engine (its own run gives +23.9 ps), and its worst hold, +14.4 ps
-at FF, is in the top's west column from the input buffer to the slot issue,
-as in run 40. The credit return has lost setup at station 0 and gained hold
-at every station. Its hops now run through the south channel, where the
-stations' input gates and the release logic were placed. The wire, repeaters
-and slack of each station are in the run record (Flat timing and bus layers
-of the derivative G4).
+The whole design's worst setup, +23.2 ps at SS, is in the projection
+partition's engine, and its worst hold, +14.4 ps at FF, is in the top's input
+buffer. The credit return's worst setup is station 0's, and fell from +160.2
+ps in the first pass to +54.4 ps, on ``ant_ready``, which now meets the
+release logic beside station 0 through eight hold buffers. Its worst hold is
+station 1's, +95.3 ps, against +100.6 ps at station 0 in the first pass.
+Station 1 again takes its bits from station 0 over about 113 um. The wire,
+repeaters and slack of each station in both passes are in the run record
+(Flat timing and bus layers of the derivative G4).

@@ -3,17 +3,19 @@ Flat timing and bus layers of the derivative G4
 
 We timed the derivative's top flat with its lane in the four places and the
 projection partition, from sign-off runs 38 (``cfr_lane_g4``), 39
-(``cfr_projection_g4``) and 40 (``cfr_top_g4``), all SIGNOFF PASS. The job
-is that of release 1.1, in the router's timer, with every bus required to
-have a path in both modes. It now also times the credit return's three
-stations as endpoints, so ``make g4-flat-timing-1-1`` runs the same job on
-the 1.1 runs 23, 14 and 24 for the comparison. The bus layers were measured
-on the derivative's routed top (``build/g4/flow/top``), the database that
-run 40 signed off.
+(``cfr_projection_g4``) and 41 (``cfr_top_g4``), all SIGNOFF PASS. Run 41 is
+the top's second pass, at commit b73c32a, and replaced run 40 (the first
+pass, commit 362b67b) in the top's sign-off folder. The job is that of
+release 1.1, in the router's timer, with every bus required to have a path in
+both modes. It also times the credit return's three stations as endpoints,
+so ``make g4-flat-timing-1-1`` runs the same job on the 1.1 runs 23, 14 and 24
+for the comparison. The bus layers were measured on the derivative's routed
+top (``build/g4/flow/top``), the database that run 41 signed off.
 
-The bus layers ran while run 40 was still at work, and the flat timing
-after its report was written. Every figure below was made again at commit
-d0a2392 and came out the same.
+Every second-pass figure was made at commit 50a23ae after run 41's report was
+written. The 1.1 figures are unchanged from commit d0a2392, as their runs are,
+so ``g4-flat-timing-1-1`` was not run again. The first pass's figures are kept
+below where they explain the second, in the credit return.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +31,9 @@ d0a2392 and came out the same.
      - 1 s
    * - ``g4-flat-timing``
      - flat timing PASS over 32 rows, credit return PASS over 12 rows
-     - 28 s
+     - 37 s
    * - ``g4-flat-timing-1-1``
-     - both PASS, the bus summary equal to release 1.1's
+     - both PASS, the bus summary equal to release 1.1's (commit d0a2392)
      - 27 s
    * - ``g4-flat-timing-bad-input``
      - all three reports fail, as they must
@@ -42,7 +44,7 @@ antenna chain between lanes in mode ``shift``, the derivative's summary with
 the east antenna chain's hold at FF made negative, and its station table with
 station 1's hold path at FF taken out::
 
-    flat timing: FAIL antenna_east func FF: hold slack -59.8 ps
+    flat timing: FAIL antenna_east func FF: hold slack -62.5 ps
     credit return: FAIL station1 func FF reads none
 
 Least margins
@@ -65,107 +67,147 @@ plan (Flat slack, Derivative G4).
      - +209.8 (antenna chain east)
      - +34.2 (credit return, station 0)
    * - ``func``, G4
-     - +23.3
+     - +23.2
      - +14.4
-     - +160.2 (credit return, station 0)
-     - +59.8 (antenna chain east)
+     - +54.4 (credit return, station 0)
+     - +62.5 (antenna chain east)
    * - ``shift``, 1.1
      - +7,515.8
      - +15.0
      - +7,698.6 (credit return, station 0)
      - +34.2 (credit return, station 0)
    * - ``shift``, G4
-     - +7,530.5
+     - +7,504.4
      - +14.4
-     - +7,610.2 (credit return, station 0)
-     - +59.8 (antenna chain east)
+     - +7,504.4 (credit return, station 0)
+     - +62.5 (antenna chain east)
 
-The design's worst setup in the derivative is in the projection partition::
+In the first pass the derivative read +23.3 and +14.4 ps over the design,
+and its closest bus in mode ``func`` was station 0 for setup (+160.2 ps) and
+the east antenna chain for hold (+59.8 ps). The design's worst setup is
+still in the projection partition::
 
     Startpoint: u_projection/g_ram[1].u_ram.read_data[50]$_DFF_P_
     Endpoint: u_projection/u_engine.partial_low[3][1][23]$_DFF_P_
-             23.3   slack (MET)
+             23.2   slack (MET)
 
-Its worst hold, +14.4 ps, runs from ``u_input_buffer.g_entry[1].value[48]``
-to ``u_slot_issue.slot_data[49]`` in the top's west column, the figure of run
-40.
+Its worst hold, +14.4 ps, runs from ``u_input_buffer.g_entry[1].value[97]``
+to ``u_input_buffer.g_entry[0].value[102]`` in the top's west column, the
+figure of run 41. In mode ``shift`` the design's worst setup is station 0's
+path from ``ant_ready`` (below).
 
 Credit return
 -------------
 
-The derivative's top was placed and routed anew, with its units held to the
-regions of the bus plan. The regions hold the six station registers, whose
-names start with ``u_credit_return.stage``, and they sit where the regions
-put them: station 0 at x = 221.2 um, y = 180.4 um in the east column, station
-1 at x = 121.3 um, y = 189.8 um in the north channel and station 2 at
-x = 6.9 um, y = 124.7 um in the west column. The gate in front of each
-station (the stations' reset NOR2 and, for station 0, the release logic's
-AO33 and AND3) carries a synthesis name, so no region holds it. Global
-placement put these gates beside the stations' shared reset inverter and the
-release registers, in the south channel at x = 120 to 175 um, y = 125 um.
+The regions of the bus plan hold the six station registers, whose names
+start with ``u_credit_return.stage``, and they stand in the same places in
+both passes: station 0 at x = 221.2 um, y = 180.6 um in the east column,
+station 1 at x = 120.4 um, y = 189.8 um in the north channel and station 2 at
+x = 6.9 um, y = 125.3 um in the west column.
 
-Every hop therefore runs through the south channel. From station 0 the wire
-goes down the east column and west along the channel to station 1's gate at
-x = 131 um, then north over the projection partition to station 1. From
-there it comes back south to station 2's gate at x = 130 um and runs west
-along the channel. The longest net (``net6120``, 73.8 um) is station 1's bit
-0 input, from its gate's buffer at y = 126 um up to the north channel. In
-release 1.1 each gate stood within 3 um of its station.
+In the first pass the gate in front of each station (the stations' reset NOR2
+and, for station 0, the release logic) carried a synthesis name, so no region
+held it. Global placement put these gates in the south channel at x = 120 to
+175 um, y = 125 um, and every hop ran through that channel. In the second
+pass a gate that feeds only a region's registers, up to six deep, joins that
+region. Each NOR2 now stands within 3 um of its station, and the release
+logic (AND2, OR3, AO33 and AND3) within 3 um of station 0. The hop from
+station 0 to station 1 is back to 113 um. The hop from station 1 to station 2
+is still 188 to 205 um, because station 2 stands at y = 125 um beside the
+reset register, 178 um from station 1 by its coordinates alone.
 
-.. list-table:: Credit return, 1.1 against G4
+.. list-table:: Credit return, 1.1 against the first and second pass
    :header-rows: 1
 
    * - item
      - 1.1
-     - G4
-   * - wire, repeaters, longest net (``make bus-layers``)
+     - first pass (run 40)
+     - second pass (run 41)
+   * - wire, repeaters, longest net (bus layers)
      - 1,229.1 um, 24, 87.9 um
      - 2,080.6 um, 50, 73.8 um
+     - 1,878.3 um, 67, 65.0 um
    * - M2, M3, M4, M5, M6, M7 (um)
      - 277.2, 99.5, 410.0, 27.0, 364.2, 51.3
      - 442.4, 134.1, 927.5, 137.6, 147.0, 292.0
+     - 446.3, 263.8, 639.5, 187.7, 178.4, 162.6
    * - release logic to station 0, bits 0 and 1
      - 73 and 80 um, no repeater
      - 152 and 155 um, 5 and 3 repeaters
+     - under 1 um, no repeater
+   * - release registers and ``ant_ready`` through the release logic to
+       station 0, bits 0 and 1
+     - 299 and 298 um, 4 repeaters
+     - not measured
+     - 458 and 457 um, 22 repeaters
    * - station 0 to 1, bits 0 and 1
      - 121 and 119 um, one repeater a bit
      - 240 um each, 5 repeaters a bit
+     - 113 and 112 um, 3 repeaters a bit
    * - station 1 to 2, bits 0 and 1
      - 121 um each, one repeater a bit
      - 196 and 224 um, 6 and 5 repeaters
+     - 188 and 205 um, 5 repeaters a bit
    * - slack into station 0, setup / hold (ps)
      - +248.6 / +34.2
      - +160.2 / +100.6
+     - +54.4 / +98.6
    * - slack into station 1 (ps)
      - +607.3 / +84.8
      - +430.1 / +157.2
+     - +507.4 / +95.3
    * - slack into station 2 (ps)
      - +616.3 / +90.0
      - +406.1 / +118.6
+     - +457.7 / +132.9
 
 The slacks are those of ``make g4-flat-timing-1-1`` and ``make
 g4-flat-timing`` in mode ``func``. Mode ``shift`` gives the same hold at every
-station. The derivative's 50 repeaters are 31 from load and slew repair, 18
-from rebuffering and one input buffer. In 1.1 the 24 were 11 from load and
-slew repair, 9 from rebuffering, 3 hold buffers and the ECO's inverter. The
-hop lengths and repeaters per bit were summed by hand over the whole routed
-nets of each hop (a branch to another load counts too), from a query of the
-database that no make target repeats.
+station. The first row is ``make g4-bus-layers`` (``make bus-layers`` for
+1.1), which takes the stations' whole input cone with their reset. The hops
+were summed over the whole routed nets of each hop (a branch to another load
+counts too) and leave the reset out. For the second pass and 1.1 they come
+from a query of the database that no make target repeats. The first pass was
+summed by hand before its database was rebuilt, without the release logic's
+inputs, so that row is not measured there.
 
-Each hop still meets its cycle with at least 160 ps of setup, and hold
-gained 28 to 72 ps from the longer wires. The hops are no longer the single
-wires of at most 120 um that the specification gives for release 1.1
-(Placement of the credit return and east reset). Holding each station's
-input gate in the station's region would bring them back. That is a change
-to the top's flow settings, which this record leaves open.
+The second pass's 67 repeaters are 37 from load and slew repair, 18 from
+rebuffering, 11 hold buffers and one input buffer (the first pass had 31, 18,
+none and one). The stations' data nets take 1,076.8 um of wire and 38 of the
+repeaters, against 783.5 um and 8 in 1.1. The rest, 801.5 um against 445.6 um,
+is mostly the reset, which now runs from the reset register at x = 5 um to the
+gates beside each station.
+
+The release logic beside station 0 is now fed from three output-merge
+registers at x = 167 um, y = 125 um, along the channel and up the east
+column, and from ``ant_ready`` on the east edge at y = 139 um. That port's
+minimum input delay is 0, and its path now carries eight hold buffers. At FF
+they add 98.8 ps to a path whose hold slack is +98.6 ps, so hold needs them,
+and at SS they cost 235.8 ps::
+
+    Startpoint: ant_ready (input port clocked by clk)
+    Endpoint: u_credit_return.stage[0][0]$_DFF_P_
+      450.0  848.7 v input external delay
+       26.5  877.2 v input137/Y (BUFx3_ASAP7_75t_SL)
+       41.8  919.0 v load_slew4986/Y (BUFx2_ASAP7_75t_L)
+       36.2  955.2 v hold1978/Y (BUFx2_ASAP7_75t_L)
+       ...
+       28.7 1154.9 v hold9777/Y (BUFx2_ASAP7_75t_R)
+       34.2 1189.0 v _08912_/Y (AND2x2_ASAP7_75t_R)
+       44.3 1245.2 ^ _08917_/Y (AO33x2_ASAP7_75t_R)
+             54.4   slack (MET)
+
+Every station meets its cycle, with at least 54.4 ps of setup and 95.3 ps of
+hold. Stations 1 and 2 gained 77 and 52 ps of setup over the first pass, and
+station 0 lost 105.8 ps on its port path.
 
 Bus layers
 ----------
 
-``make g4-bus-layers`` on the routed top. No bus has wire on M1, M8 or M9.
-Lengths are in um.
+``make g4-bus-layers`` on the second pass's routed top. No bus has wire on M1,
+M8 or M9. Lengths are in um.
 
-.. list-table:: Wire by layer, derivative G4
+.. list-table:: Wire by layer, derivative G4, second pass
    :header-rows: 1
 
    * - bus
@@ -180,186 +222,209 @@ Lengths are in um.
      - total
    * - beat bus, west column to lanes 0 and 2
      - 314
-     - 585
-     - 590.8
-     - 6,550.8
-     - 1,802.4
-     - 7,795.8
-     - 715.3
-     - 4,855.1
-     - 22,310.3
+     - 589
+     - 645.1
+     - 6,529.3
+     - 1,885.2
+     - 7,844.7
+     - 734.0
+     - 4,811.0
+     - 22,449.4
    * - beat bus, lane to lane
      - 314
      - 557
-     - 1,295.5
-     - 152.9
-     - 1,496.4
-     - 5.1
-     - 78.3
+     - 1,293.4
+     - 152.5
+     - 1,484.7
+     - 8.3
+     - 86.4
      - 0.0
-     - 3,028.2
+     - 3,025.3
    * - antenna chain, lane to lane
      - 128
-     - 111
-     - 327.5
-     - 7.5
-     - 661.4
+     - 117
+     - 344.1
+     - 7.9
+     - 643.8
      - 0.1
      - 4.3
      - 0.0
-     - 1,000.8
+     - 1,000.1
    * - antenna chain, lanes 1 and 3 to the east column
      - 260
-     - 762
-     - 1,452.6
-     - 1,888.0
-     - 1,795.9
-     - 2,020.2
-     - 913.0
-     - 688.3
-     - 8,758.0
+     - 1,259
+     - 1,702.4
+     - 2,094.1
+     - 2,170.1
+     - 2,135.6
+     - 861.3
+     - 730.1
+     - 9,693.6
    * - peak
      - 272
-     - 135
-     - 26.8
-     - 313.7
-     - 46.0
-     - 1,714.7
-     - 4.3
-     - 92.3
-     - 2,197.9
+     - 137
+     - 27.3
+     - 291.9
+     - 48.9
+     - 1,723.7
+     - 5.5
+     - 106.8
+     - 2,204.1
    * - coefficient
      - 204
      - 115
-     - 44.0
-     - 292.1
-     - 55.3
-     - 1,212.7
-     - 18.6
-     - 136.2
-     - 1,758.8
+     - 49.6
+     - 289.5
+     - 65.6
+     - 1,243.2
+     - 16.7
+     - 117.3
+     - 1,782.0
    * - matrix writes
      - 79
-     - 92
-     - 189.2
-     - 1,172.1
-     - 491.0
-     - 1,192.8
-     - 125.7
-     - 858.1
-     - 4,028.9
+     - 97
+     - 189.4
+     - 978.1
+     - 546.8
+     - 1,303.8
+     - 142.2
+     - 1,099.3
+     - 4,259.6
    * - credit return
      - 12
-     - 50
-     - 442.4
-     - 134.1
-     - 927.5
-     - 137.6
-     - 147.0
-     - 292.0
-     - 2,080.6
+     - 67
+     - 446.3
+     - 263.8
+     - 639.5
+     - 187.7
+     - 178.4
+     - 162.6
+     - 1,878.3
    * - beam stream, west ports
      - 138
-     - 587
-     - 319.9
-     - 790.0
-     - 355.1
-     - 676.3
-     - 32.3
-     - 311.2
-     - 2,484.9
+     - 604
+     - 316.3
+     - 772.3
+     - 317.1
+     - 692.1
+     - 26.6
+     - 323.2
+     - 2,447.5
    * - antenna stream, east ports
      - 258
      - 457
-     - 1,250.9
-     - 3,943.6
-     - 2,158.0
-     - 3,879.2
-     - 1,335.0
-     - 3,129.5
-     - 15,696.2
+     - 1,133.9
+     - 3,867.4
+     - 2,374.8
+     - 3,999.7
+     - 1,237.0
+     - 3,075.5
+     - 15,688.4
    * - scan chains
      - 96
-     - 243
-     - 1,082.1
-     - 786.4
-     - 2,405.6
-     - 1,260.5
-     - 1,688.6
-     - 999.9
-     - 8,223.1
+     - 247
+     - 1,310.1
+     - 760.6
+     - 2,289.0
+     - 1,376.3
+     - 1,628.2
+     - 927.2
+     - 8,291.5
    * - ``scan_en``
      - 1
-     - 555
-     - 685.4
-     - 1,273.0
-     - 668.6
-     - 439.7
-     - 549.1
-     - 751.6
-     - 4,367.4
+     - 320
+     - 560.0
+     - 1,172.0
+     - 651.5
+     - 514.6
+     - 612.4
+     - 570.4
+     - 4,081.0
 
-.. list-table:: Total wire (um), repeaters and longest net (um), 1.1 against G4
+.. list-table:: Total wire (um), repeaters and longest net (um), 1.1 and both passes
    :header-rows: 1
 
    * - bus
      - 1.1
-     - G4
+     - first pass
+     - second pass
    * - beat bus, west column to lanes 0 and 2
      - 22,041.9, 607, 84.8
      - 22,310.3, 585, 81.3
+     - 22,449.4, 589, 84.5
    * - beat bus, lane to lane
      - 2,605.4, 415, 8.1
      - 3,028.2, 557, 8.1
+     - 3,025.3, 557, 8.1
    * - antenna chain, lane to lane
      - 1,009.9, 65, 8.2
      - 1,000.8, 111, 8.1
+     - 1,000.1, 117, 8.1
    * - antenna chain, lanes 1 and 3 to the east column
      - 8,949.2, 527, 71.8
      - 8,758.0, 762, 63.4
+     - 9,693.6, 1,259, 90.5
    * - peak
      - 2,185.4, 137, 8.2
      - 2,197.9, 135, 8.4
+     - 2,204.1, 137, 8.3
    * - coefficient
      - 1,667.4, 46, 8.3
      - 1,758.8, 115, 10.4
+     - 1,782.0, 115, 10.2
    * - matrix writes
      - 4,541.4, 100, 72.7
      - 4,028.9, 92, 56.6
+     - 4,259.6, 97, 57.1
    * - credit return
      - 1,229.1, 24, 87.9
      - 2,080.6, 50, 73.8
+     - 1,878.3, 67, 65.0
    * - beam stream, west ports
      - 3,499.5, 758, 40.5
      - 2,484.9, 587, 24.2
+     - 2,447.5, 604, 23.9
    * - antenna stream, east ports
      - 17,353.4, 435, 122.0
      - 15,696.2, 457, 99.7
+     - 15,688.4, 457, 93.8
    * - scan chains
      - 8,069.7, 240, 78.0
      - 8,223.1, 243, 79.5
+     - 8,291.5, 247, 74.3
    * - ``scan_en``
      - 3,886.6, 349, 71.7
      - 4,367.4, 555, 78.1
+     - 4,081.0, 320, 84.5
 
 The buses between neighbouring partitions still cross their channels straight
 (7.8 to 9.6 um a pin) and mostly on the pins' own layers. The beat bus between
-lanes took 364 wire repeaters against 166 and grew by 1.3 um a pin. On its
-worst path, into lane 3, that is one more repeater across the channel and one
-more hold buffer inside the lane, 73.8 ps more data path, and most of the
-82.1 ps of setup that it lost. The antenna chain into the east column has 612
-hold buffers against 324, and gained 12.2 ps of hold. The 1.1 figures are
-release 1.1's own ``make eco-bus-layers`` report, on its routed top.
+lanes took 364 wire repeaters against 166 and grew by 1.3 um a pin. In the
+first pass its worst path, into lane 3, had one more repeater across the
+channel and one more hold buffer inside the lane, 73.8 ps more data path,
+and most of the setup that it lost (81.1 ps in the second pass). The antenna
+chain into the east column has 1,112 hold buffers, against 612 in the first
+pass and 324 in 1.1, and 935.6 um more wire than in the first pass. It gained
+14.9 ps of hold over 1.1 and lost 56.7 ps of setup over the first pass. The
+1.1 figures are release 1.1's own ``make eco-bus-layers`` report, on its
+routed top.
 
 What stays open
 ---------------
 
-- The credit return's hops run through the south channel, about 200 to
-  240 um each, because no region holds the stations' input gates (above).
-- Station 0's 1.1 slack in the flat job, +248.6 / +34.2 ps, differs from the
-  +235.1 / +45.0 ps that sign-off's slack check gave on the same layout
-  (release 1.1's ECO record). Stations 1 and 2 agree within 0.1 ps. The
-  difference was not examined.
+- The hop from station 1 to station 2 is 188 to 205 um, above the 120 um
+  that the specification gives for release 1.1 (Placement of the credit
+  return and east reset), because station 2 stands beside the reset register
+  at y = 125 um. A station 2 near y = 190 um would shorten it, and was not
+  tried.
+- Station 0's setup fell to +54.4 ps on ``ant_ready`` through eight hold
+  buffers. Sign-off's slack check on run 41 reads that path at +27.2 ps and
+  ``rst_n`` into the east reset register at +23.8 ps, where the flat job reads
+  +54.4 and +51.7 ps. In 1.1 station 0 differed too (+248.6 / +34.2 ps flat
+  against +235.1 / +45.0 ps in sign-off). The difference was not examined.
+- Why the second pass's repair put 500 more hold buffers on the antenna chain
+  into the east column, and took 57 ps of setup from it and from the beat bus
+  out of the west column, was not examined.
 - The second and third bad inputs of ``g4-flat-timing-bad-input`` change the
   derivative's own reports, so they need ``make g4-flat-timing`` first, and
   fail if it has not run.
