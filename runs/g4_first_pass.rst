@@ -168,5 +168,61 @@ Not done in this pass
 - The east reset register's input runs from the west edge across the die in
   one repeated wire; a register on the way, as station 1 is for the credits,
   was not tried.
-- No whole ``make signoff`` of every release has run with the derivative in
-  it.
+
+Whole make signoff (runs 42 to 49)
+----------------------------------
+
+``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit 9213e66 with an empty build folder and the reference copy
+of the locked limits beside it. It built every level of release 1.0, ran the
+1.1 ECO stages and built the derivative (``g4-build``), then ran the sign-off
+command in two streams of seven cores side by side, and then the own checks
+of both releases (``g4-release-checks`` among them).
+
+.. list-table:: Runs of the whole make signoff at commit 9213e66
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - checks passed
+     - time
+   * - 42
+     - ``cfr_lane``
+     - 28
+     - 7.7 min
+   * - 43
+     - ``cfr_projection``
+     - 28
+     - 7.6 min
+   * - 44
+     - ``cfr_top``
+     - 29
+     - 24.9 min
+   * - 45
+     - ``cfr_lane_1_1``
+     - 29
+     - 8.8 min
+   * - 46
+     - ``cfr_top_1_1``
+     - 30
+     - 25.3 min
+   * - 47
+     - ``cfr_lane_g4``
+     - 27
+     - 9.0 min
+   * - 48
+     - ``cfr_projection_g4``
+     - 28
+     - 7.9 min
+   * - 49
+     - ``cfr_top_g4``
+     - 29
+     - 29.2 min
+
+Each read SIGNOFF PASS, and ``lock`` passed in each. The times are when each
+run's last check ended, as the run printed it. The runs' ``--record`` wrote
+``runs/signoff.csv`` byte for byte as committed, so the derivative's rebuilt
+lane and top equal runs 38 and 41 in every recorded figure (setup, hold,
+power, cell area, wire length, endpoints), and release 1.x equals runs 25 to
+29. Every own check of both releases passed and each bad input failed as it
+must. The make ended with exit status 0 after 115 minutes.

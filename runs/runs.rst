@@ -432,6 +432,86 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,294
+   * - 42
+     - lane
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 43
+     - projection
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 44
+     - top
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 45
+     - lane 1.1
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 46
+     - top 1.1
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 47
+     - lane G4
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 48
+     - projection G4
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 49
+     - top G4
+     - 9213e66
+     - sign-off with ``--record``, PASS
+     - +23.8
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 2,294
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -485,6 +565,18 @@ b73c32a, with the credit return's and the credit counter's input gates held
 to their registers' regions; it read SIGNOFF PASS, and its setup margin fell
 from +70.3 to +23.8 ps on ``rst_n`` into the east reset register.
 
+Runs 42 to 49 are the whole runs of ``make signoff`` from a clean checkout
+of commit 9213e66 with an empty build folder, with ``SIGNOFF_CORES=7`` and
+``--record``: it rebuilt the 1.0 databases, ran the 1.1 ECO stages and built
+the derivative, then signed off release 1.x (runs 42 to 46: ``cfr_lane``,
+``cfr_projection``, ``cfr_top``, ``cfr_lane_1_1``, ``cfr_top_1_1``) and the
+derivative (runs 47 to 49: ``cfr_lane_g4``, ``cfr_projection_g4``,
+``cfr_top_g4``) in two streams side by side. Each read SIGNOFF PASS, with
+the reference copy of the locked limits beside the checkout, so ``lock`` was
+compared in every run. Their records left ``runs/signoff.csv`` byte for byte
+as committed: the figures equal those of runs 25 to 29 for release 1.x and
+of runs 38, 39 and 41 for the derivative.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
-to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 on).
+to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49).
