@@ -107,12 +107,14 @@ FLAT_RUNS := build/signoff
 FLAT_OUT := $(CHECKS_BUILD)/flat
 FLAT_TIMER := sta -no_splash -threads 4
 FLAT_CHECK_FLAGS :=
+# project: the top's SDC; signoff: the constraints that the top's sign-off run wrote.
+FLAT_CONSTRAINTS := project
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@for mode in func shift; do for corner in SS FF; do \
 	  CORNER=$$corner MODE=$$mode LIBS='$(call flat_libs,'$$corner')' SIGNOFF_DIR=$(FLAT_RUNS) \
-	    REPORT_FILE=$(FLAT_OUT)/$$mode\_$$corner.txt $(FLAT_TIMER) -exit scripts/flat_timing.tcl \
+	    FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) REPORT_FILE=$(FLAT_OUT)/$$mode\_$$corner.txt $(FLAT_TIMER) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$$mode\_$$corner.log 2>&1 || { echo "flat timing: $$mode $$corner did not run"; exit 1; }; \
 	  grep -v '^#' $(FLAT_OUT)/$$mode\_$$corner.txt; \
 	done; done > $(FLAT_OUT)/summary.txt; status=$$?; cat $(FLAT_OUT)/summary.txt; \

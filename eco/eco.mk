@@ -332,7 +332,8 @@ eco-gds-top: $(ECO_TOP)/final.def
 # FLAT TIMING AT RELEASE 1.1
 # The 1.1 lane and top runs with the projection partition's run, read flat as for 1.0, in the
 # router's timer, which keeps the clock gates' rising arc in mode shift where OpenSTA drops
-# it. Every bus must then have a path in both modes.
+# it. Every bus must then have a path in both modes. The top's constraints are those that its
+# sign-off run wrote, so that the port budgets start at sign-off's clock pin.
 ECO_RUNS := $(ECO_BUILD)/signoff_runs
 
 .PHONY: eco-flat-timing
@@ -342,7 +343,7 @@ eco-flat-timing:
 	@ln -s $(CURDIR)/build/signoff/cfr_projection $(ECO_RUNS)/cfr_projection
 	@ln -s $(CURDIR)/build/signoff/cfr_top_1_1 $(ECO_RUNS)/cfr_top
 	@$(MAKE) --no-print-directory flat-timing FLAT_RUNS=$(ECO_RUNS) FLAT_OUT=$(CHECKS_BUILD)/eco_flat \
-	  FLAT_TIMER='$(PNR_EXE) -threads $(PNR_THREADS)' FLAT_CHECK_FLAGS=--every-path
+	  FLAT_TIMER='$(PNR_EXE) -threads $(PNR_THREADS)' FLAT_CHECK_FLAGS=--every-path FLAT_CONSTRAINTS=signoff
 
 # BUS LAYERS AT RELEASE 1.1
 .PHONY: eco-bus-layers

@@ -21,7 +21,7 @@ g4_flat_timing = rm -rf $(1) $(3) && mkdir -p $(1) && \
     echo "flat timing: $$(basename $$run) sign-off run, verdict $${verdict:-not yet written}"; \
   done && \
   FLAT_ENDPOINTS='$(g4_credit_stations)' $(MAKE) --no-print-directory flat-timing FLAT_RUNS=$(1) FLAT_OUT=$(3) \
-    FLAT_TIMER='$(PNR_EXE) -threads $(PNR_THREADS)' FLAT_CHECK_FLAGS=--every-path; status=$$?; \
+    FLAT_TIMER='$(PNR_EXE) -threads $(PNR_THREADS)' FLAT_CHECK_FLAGS=--every-path FLAT_CONSTRAINTS=signoff; status=$$?; \
   $(call g4_stations,$(foreach mode,func shift,$(foreach corner,SS FF,$(3)/$(mode)_$(corner).txt.endpoints)),$(3)/stations.txt) || status=1; \
   exit $$status
 

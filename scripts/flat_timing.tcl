@@ -14,9 +14,29 @@ foreach level {cfr_lane cfr_projection cfr_top} {
   read_verilog $runs/$level/layout/final.v
 }
 link_design cfr_top
-# The tree is built, so the port budgets count from the mean clock arrival, as in sign-off.
-set ::clock_tree_built 1
-read_sdc constraints/cfr_top.$mode.sdc
+# CONSTRAINTS
+# The top's SDC places each port budget at the clock pin of the top register nearest the
+# mean clock arrival. Read here, flat and before the parasitics, that mean takes in the
+# partitions' registers too: in the derivative's top it picked a pin 27.9 ps earlier than
+# sign-off's, so every input path read 27.9 ps better and every output path worse
+# (runs/g4_flat.rst, Port budgets). With FLAT_CONSTRAINTS=signoff the job reads instead the
+# constraints that the top's sign-off run wrote for this mode and corner, which name
+# sign-off's pin, in ns and fF. Release 1.0's job in OpenSTA keeps the top's SDC: in mode
+# shift OpenSTA gives sign-off's pin, behind a clock gate, no rising clock, and every port
+# path would drop out.
+if {[info exists ::env(FLAT_CONSTRAINTS)] && $::env(FLAT_CONSTRAINTS) eq "signoff"} {
+  set constraints $runs/cfr_top/timing/$mode/$corner/effective.sdc
+  if {![file readable $constraints]} {
+    puts "flat timing: FAIL, the top's run wrote no $constraints"
+    exit 1
+  }
+  set_cmd_units -time ns -capacitance fF
+  read_sdc $constraints
+  set_cmd_units -time ps -capacitance fF
+} else {
+  set ::clock_tree_built 1
+  read_sdc constraints/cfr_top.$mode.sdc
+}
 
 # PARASITICS
 # Each partition's own nets come from its own extraction, read under every instance path.
