@@ -394,6 +394,14 @@ column (setup +213.2 ps, hold +47.5 ps). The whole design's worst setup is
 FF, a scan hop in ``u_lane0``. The partitions' own runs give +23.9 ps and
 +14.7 ps.
 
+This job reads the top's SDC, whose port budgets OpenSTA places on the flat
+netlist at an SRAM's clock pin in lane 1, 13.9 ps before sign-off's register
+at SS, so paths from the top's input ports read 13.9 ps better here than in
+sign-off (``ant_ready`` into the output FIFO's clock gate +66.4 against +52.6
+ps; run record Flat timing and bus layers of the derivative G4, Port
+budgets). With sign-off's written constraints OpenSTA would lose every port
+path in mode ``shift``, so 1.0 keeps this job.
+
 Release 1.1
 ~~~~~~~~~~~
 
@@ -401,7 +409,10 @@ Release 1.1
 places and the projection partition of 1.0, in the router's timer, and fails
 on a bus without a path in either mode. The figures come from the working
 build's sign-off runs 23 (``cfr_lane_1_1``), 14 (``cfr_projection``) and 24
-(``cfr_top_1_1``). The 1.0 columns are those of the table above.
+(``cfr_top_1_1``). The 1.0 columns are those of the table above. Since
+commit 1fa8ccc the job reads the constraints that the top's sign-off run
+wrote; on the clean checkout's runs 45, 43 and 46 every figure of this table
+read the same.
 
 .. list-table:: Slack in ps, 1.0 against 1.1
    :header-rows: 1
@@ -483,7 +494,14 @@ partition pin. The G4 figures come from sign-off runs 38 (``cfr_lane_g4``),
 commit b73c32a), each SIGNOFF PASS, and were made at commit 50a23ae. The 1.1
 figures are ``make g4-flat-timing-1-1`` on runs 23, 14 and 24 at commit
 d0a2392, which repeats the 1.1 table above exactly and adds the credit
-return.
+return. Station 0's figures, a path from the ``ant_ready`` port, are those of
+the job of commit 1fa8ccc, which reads the constraints that the top's sign-off
+run wrote, so that the port budgets start at sign-off's clock pin; it ran on
+the runs of the clean ``make signoff`` at commit 9213e66 (45 to 49), whose
+recorded figures equal those above, and read every partition bus the same.
+The earlier job had started the budgets 27.9 ps too early in the derivative
+(run record, Flat timing and bus layers of the derivative G4, Port
+budgets).
 
 .. list-table:: Slack in ps, 1.1 against G4
    :header-rows: 1
@@ -537,9 +555,9 @@ return.
      - 86.3
      - 86.3
    * - credit return, worst of its stations
-     - 248.6
-     - 54.4
-     - 34.2
+     - 234.5
+     - 26.5
+     - 45.0
      - 95.3
      - 95.3
    * - whole flat design
@@ -550,7 +568,7 @@ return.
      - 14.4
 
 Every bus is met in both modes. Setup in mode ``shift`` is at least 9,191.4
-ps on every partition bus and 7,504.4 ps over the whole design, the latter on
+ps on every partition bus and 7,476.5 ps over the whole design, the latter on
 ``ant_ready`` into the credit return's station 0. The antenna chain into the
 east column is the closest partition bus (setup +191.4 ps, hold +62.5 ps).
 Against the first pass (run 40) it and the beat bus from the west column each
@@ -562,9 +580,10 @@ across the channel and one more hold buffer inside the lane than in 1.1.
 
 The whole design's worst setup, +23.2 ps at SS, is in the projection
 partition's engine, and its worst hold, +14.4 ps at FF, is in the top's input
-buffer. The credit return's worst setup is station 0's, and fell from +160.2
-ps in the first pass to +54.4 ps, on ``ant_ready``, which now meets the
-release logic beside station 0 through eight hold buffers. Its worst hold is
+buffer. The credit return's worst setup is station 0's, +26.5 ps, on
+``ant_ready``, which now meets the release logic beside station 0 through
+eight hold buffers; the earlier job read it at +54.4 ps, against +160.2 ps
+in the first pass. Its worst hold is
 station 1's, +95.3 ps, against +100.6 ps at station 0 in the first pass.
 Station 1 again takes its bits from station 0 over about 113 um. The wire,
 repeaters and slack of each station in both passes are in the run record

@@ -14,8 +14,18 @@ top (``build/g4/flow/top``), the database that run 41 signed off.
 
 Every second-pass figure was made at commit 50a23ae after run 41's report was
 written. The 1.1 figures are unchanged from commit d0a2392, as their runs are,
-so ``g4-flat-timing-1-1`` was not run again. The first pass's figures are kept
-below where they explain the second, in the credit return.
+so ``g4-flat-timing-1-1`` was not run again then. The first pass's figures are
+kept below where they explain the second, in the credit return.
+
+The job then placed the top's port budgets at another clock pin than sign-off
+does (Port budgets, below). The figures of paths from or to a top port, the
+credit return's station 0 and the whole design's worst in some modes, were
+made again with the corrected job of commit 1fa8ccc, on the runs of the clean
+checkout of the whole ``make signoff`` at commit 9213e66: runs 47 to 49 for
+the derivative and 45, 43 and 46 for 1.1, whose recorded figures equal those
+of runs 38, 39 and 41 and of runs 28, 26 and 29. Every partition bus read the
+same as before, to 0.1 ps. The first pass's port-path figures were read by
+the earlier job and are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -65,26 +75,26 @@ plan (Flat slack, Derivative G4).
      - +21.4
      - +15.0
      - +209.8 (antenna chain east)
-     - +34.2 (credit return, station 0)
+     - +45.0 (credit return, station 0)
    * - ``func``, G4
      - +23.2
      - +14.4
-     - +54.4 (credit return, station 0)
+     - +26.5 (credit return, station 0)
      - +62.5 (antenna chain east)
    * - ``shift``, 1.1
-     - +7,515.8
+     - +7,501.7
      - +15.0
-     - +7,698.6 (credit return, station 0)
-     - +34.2 (credit return, station 0)
+     - +7,684.5 (credit return, station 0)
+     - +45.0 (credit return, station 0)
    * - ``shift``, G4
-     - +7,504.4
+     - +7,476.5
      - +14.4
-     - +7,504.4 (credit return, station 0)
+     - +7,476.5 (credit return, station 0)
      - +62.5 (antenna chain east)
 
 In the first pass the derivative read +23.3 and +14.4 ps over the design,
-and its closest bus in mode ``func`` was station 0 for setup (+160.2 ps) and
-the east antenna chain for hold (+59.8 ps). The design's worst setup is
+and its closest bus in mode ``func`` was station 0 for setup (+160.2 ps,
+earlier job) and the east antenna chain for hold (+59.8 ps). The design's worst setup is
 still in the projection partition::
 
     Startpoint: u_projection/g_ram[1].u_ram.read_data[50]$_DFF_P_
@@ -149,9 +159,9 @@ reset register, 178 um from station 1 by its coordinates alone.
      - 196 and 224 um, 6 and 5 repeaters
      - 188 and 205 um, 5 repeaters a bit
    * - slack into station 0, setup / hold (ps)
-     - +248.6 / +34.2
-     - +160.2 / +100.6
-     - +54.4 / +98.6
+     - +234.5 / +45.0
+     - +160.2 / +100.6 (earlier job)
+     - +26.5 / +115.6
    * - slack into station 1 (ps)
      - +607.3 / +84.8
      - +430.1 / +157.2
@@ -162,7 +172,9 @@ reset register, 178 um from station 1 by its coordinates alone.
      - +457.7 / +132.9
 
 The slacks are those of ``make g4-flat-timing-1-1`` and ``make
-g4-flat-timing`` in mode ``func``. Mode ``shift`` gives the same hold at every
+g4-flat-timing`` in mode ``func``; station 0's of 1.1 and the second pass are
+those of the corrected job, and the earlier job read them at +248.6 / +34.2
+and +54.4 / +98.6 ps. Mode ``shift`` gives the same hold at every
 station. The first row is ``make g4-bus-layers`` (``make bus-layers`` for
 1.1), which takes the stations' whole input cone with their reset. The hops
 were summed over the whole routed nets of each hop (a branch to another load
@@ -182,24 +194,29 @@ The release logic beside station 0 is now fed from three output-merge
 registers at x = 167 um, y = 125 um, along the channel and up the east
 column, and from ``ant_ready`` on the east edge at y = 139 um. That port's
 minimum input delay is 0, and its path now carries eight hold buffers. At FF
-they add 98.8 ps to a path whose hold slack is +98.6 ps, so hold needs them,
-and at SS they cost 235.8 ps::
+they add 98.8 ps to a path whose hold slack is +115.6 ps, so without them
+about 17 ps would be left, near the flow's 15 ps hold margin, and at SS they
+cost 235.8 ps. The corrected job reads it as sign-off does (+27.2 ps in run
+41's slack check)::
 
     Startpoint: ant_ready (input port clocked by clk)
     Endpoint: u_credit_return.stage[0][0]$_DFF_P_
-      450.0  848.7 v input external delay
-       26.5  877.2 v input137/Y (BUFx3_ASAP7_75t_SL)
-       41.8  919.0 v load_slew4986/Y (BUFx2_ASAP7_75t_L)
-       36.2  955.2 v hold1978/Y (BUFx2_ASAP7_75t_L)
+      426.6  426.6   clock network delay (propagated)
+      450.0  876.6 v input external delay
+       26.5  905.1 v input137/Y (BUFx3_ASAP7_75t_SL)
+       41.8  946.9 v load_slew4986/Y (BUFx2_ASAP7_75t_L)
+       36.2  983.1 v hold1978/Y (BUFx2_ASAP7_75t_L)
        ...
-       28.7 1154.9 v hold9777/Y (BUFx2_ASAP7_75t_R)
-       34.2 1189.0 v _08912_/Y (AND2x2_ASAP7_75t_R)
-       44.3 1245.2 ^ _08917_/Y (AO33x2_ASAP7_75t_R)
-             54.4   slack (MET)
+       28.7 1182.8 v hold9777/Y (BUFx2_ASAP7_75t_R)
+       34.2 1216.9 v _08912_/Y (AND2x2_ASAP7_75t_R)
+       11.8 1228.8 ^ _08913_/Y (INVx1_ASAP7_75t_L)
+       44.3 1273.1 ^ _08917_/Y (AO33x2_ASAP7_75t_R)
+             26.5   slack (MET)
 
-Every station meets its cycle, with at least 54.4 ps of setup and 95.3 ps of
+Every station meets its cycle, with at least 26.5 ps of setup and 95.3 ps of
 hold. Stations 1 and 2 gained 77 and 52 ps of setup over the first pass, and
-station 0 lost 105.8 ps on its port path.
+station 0 lost 105.8 ps on its port path, both passes read by the earlier
+job.
 
 Bus layers
 ----------
@@ -409,6 +426,84 @@ pass and 324 in 1.1, and 935.6 um more wire than in the first pass. It gained
 1.1 figures are release 1.1's own ``make eco-bus-layers`` report, on its
 routed top.
 
+Port budgets
+------------
+
+Sign-off's slack check on run 41 read ``ant_ready`` into station 0 at +27.2
+ps and ``rst_n`` into the east reset register at +23.8 ps, where the flat job
+read +54.4 and +51.7 ps; in 1.1 station 0 read +235.1 / +45.0 ps in sign-off's slack check
+against +248.6 / +34.2 ps flat. The top's SDC places each port budget at
+``at_mean_arrival clk``: the clock pin of the register nearest the layout's
+mean clock arrival. Sign-off evaluates it on the top with its partitions as
+blocks, over the top's own 2,981 registers (mean 399.7 ps at SS in the flat
+probe below), and picked ``u_output_merge.g_ring[2].value[252]$_DFF_P_/CLK``
+at SS, which the clock reaches at 426.6 ps late. The flat job read the same SDC on the flat netlist
+before its parasitics: the mean then took in the partitions' 31,343
+registers, whose clocks arrive earlier (mean 360.7 ps), and the pin that it
+chose, ``u_reset_pipe.lane_rst_n[0]$_DFF_P_/CLK``, arrives at 398.7 ps late
+once the parasitics are read. Every input budget therefore started 27.9 ps
+earlier than in sign-off, and every output budget ended 27.9 ps earlier: the
+flat job read port inputs 27.9 ps too well and port outputs too badly. A
+probe of the clean checkout's runs 47 to 49 with sign-off's own written
+constraints (``timing/func/SS/effective.sdc`` of the top's run) read
+``rst_n`` into the east reset register at +23.8 ps, sign-off's figure, where
+the job read +51.7 ps.
+
+With ``FLAT_CONSTRAINTS=signoff``, which ``make g4-flat-timing``,
+``g4-flat-timing-1-1`` and ``eco-flat-timing`` now set (commit 1fa8ccc),
+``scripts/flat_timing.tcl`` reads the constraints that the top's sign-off run
+wrote for each mode and corner, and fails where the run wrote none (seen
+once, on a top's run folder without its timing reports, in the router's
+timer and in OpenSTA). With it, on the runs of the clean checkout:
+
+.. list-table:: Port-path figures, earlier job against the corrected one (ps)
+   :header-rows: 1
+
+   * - figure
+     - earlier
+     - corrected
+     - sign-off
+   * - G4, ``ant_ready`` into station 0, setup SS / hold FF
+     - +54.4 / +98.6
+     - +26.5 / +115.6
+     - +27.2 setup (run 41)
+   * - G4, ``rst_n`` into the east reset register, setup SS
+     - +51.7
+     - +23.8
+     - +23.8 (run 41)
+   * - 1.1, ``ant_ready`` into station 0, setup SS / hold FF
+     - +248.6 / +34.2
+     - +234.5 / +45.0
+     - +235.1 / +45.0 (slack check after the station ECO, ``eco_1_1.rst``)
+   * - whole design, setup at FF in ``func``: 1.1, G4
+     - 239.3, 230.5
+     - 227.2, 209.4
+     -
+   * - whole design, setup at SS in ``shift``: 1.1, G4
+     - 7,515.8, 7,504.4
+     - 7,501.7, 7,476.5
+     -
+
+Every partition bus in both modes and corners, the whole design's setup at
+SS in ``func`` and its hold everywhere read the same in both jobs, as their
+worst paths run from register to register.
+
+Release 1.0's job (``make flat-timing``, in OpenSTA) keeps the top's SDC and
+its figures. With sign-off's written constraints, OpenSTA in mode ``shift``
+gives sign-off's pin (``u_output_merge.east_data[37]``, behind a clock gate)
+no rising clock, as it drops the kit clock gates' rising arc with ``scan_en``
+at 1, and a probe on runs 42 to 44 of the clean checkout found no path from
+``ant_ready`` or ``beam_valid`` or to a scan output there. The top's SDC,
+evaluated by OpenSTA on the same flat netlist,
+takes an SRAM's clock pin in lane 1 (``u_lane1/u_canceller.antenna[0].u_table.u_ram.u_macro/clk``,
+415.8 ps at SS) where sign-off takes that register (429.7 ps), so the 1.0
+job reads input paths 13.9 ps better than sign-off in mode ``func`` at SS:
+``ant_ready`` into the output FIFO's clock gate at +66.4 ps, against +52.6 ps
+with sign-off's constraints and in run 19.
+
+The partitions' own SRAM derates are not applied in the flat job, which reads
+only the top's constraints.
+
 What stays open
 ---------------
 
@@ -417,11 +512,8 @@ What stays open
   return and east reset), because station 2 stands beside the reset register
   at y = 125 um. A station 2 near y = 190 um would shorten it, and was not
   tried.
-- Station 0's setup fell to +54.4 ps on ``ant_ready`` through eight hold
-  buffers. Sign-off's slack check on run 41 reads that path at +27.2 ps and
-  ``rst_n`` into the east reset register at +23.8 ps, where the flat job reads
-  +54.4 and +51.7 ps. In 1.1 station 0 differed too (+248.6 / +34.2 ps flat
-  against +235.1 / +45.0 ps in sign-off). The difference was not examined.
+- Station 0's setup fell to +26.5 ps on ``ant_ready`` through eight hold
+  buffers (corrected job; sign-off's slack check reads +27.2 ps).
 - Why the second pass's repair put 500 more hold buffers on the antenna chain
   into the east column, and took 57 ps of setup from it and from the beat bus
   out of the west column, was not examined.
