@@ -226,3 +226,10 @@ lane and top equal runs 38 and 41 in every recorded figure (setup, hold,
 power, cell area, wire length, endpoints), and release 1.x equals runs 25 to
 29. Every own check of both releases passed and each bad input failed as it
 must. The make ended with exit status 0 after 115 minutes.
+
+Commit 1fa8ccc then changed the 1.1 and derivative flat jobs to read the
+constraints that the top's sign-off run wrote (``runs/g4_flat.rst``, Port
+budgets); it changes no build input. ``make signoff-checks`` at commit
+ea2e775 on the same checkout and build ran every own check of both releases
+again and ended with exit status 0 after 33.5 minutes, each bad input failing
+as it must.
