@@ -761,7 +761,7 @@ die keeps its 228.042 um width and grows by twice the lanes' extra height.
      - 13,000.3
    * - die
      - 228.042 x 316.17
-     - 72,099.1
+     - 72,100.04
 
 The columns and the channels keep their 1.0 widths (at most 8 um). The lanes
 stand at y = 0 and 196.56 um, the projection partition at y = 127.44 um, and
@@ -863,5 +863,12 @@ Outline freeze
 The derivative's outlines are frozen at commit 362b67b, as the whole sign-off
 runs 38 and 40 measured them, and run 41 kept them: the lane 102.06 x
 119.61 um (12,207.4 um2) and
-the die 228.042 x 316.17 um (72,100.0 um2). From then on a change to the
+the die 228.042 x 316.17 um (72,100.04 um2). From then on a change to the
 derivative's RTL needs a reason from a report, a review or a failing test.
+
+Sign-off's placement check measures the die at 72,100.04 um2, the product of
+the two sides. The freeze first gave it rounded to 72,100.0 um2, and the
+Floorplan table gave 72,099.1 um2, a slip in the product, not another
+outline. The locked goal on the die (at most 72,100.0 um2) took the rounded
+figure, so it reads 0.04 um2 over its bound on the frozen outline and stays
+an open item of sign-off until the goal is corrected.
