@@ -201,16 +201,17 @@ route-$(1): $(BUILD)/$(1)/routed.def
 # ECO
 # Timing repair on extracted parasitics at both corners, with the changed nets routed
 # again. The report holds the slack before and after.
+# ECO_SETUP_MARGIN_<level> raises the setup margin, 0 by default.
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/routed.def
 	$$(call stamp,$$@,$(call results,$(1))/5_route.odb $(call route_settings,$(1)) flow/scripts/eco.tcl $(PNR_ECO_REPAIR), \
-	  $(PNR_VERSION) $(DONT_USE) $(PNR_THREADS))
+	  $(PNR_VERSION) $(DONT_USE) $(PNR_THREADS)$(if $(ECO_SETUP_MARGIN_$(1)), setup margin $(ECO_SETUP_MARGIN_$(1))))
 
 $(call final_results,$(1))/5_route.odb: $(BUILD)/$(1)/eco.stamp
 	@echo "ECO of $(top_$(1))"
 	@mkdir -p $(call final_results,$(1)) $(BUILD)/$(1)/reports
 	@DATABASE=$(call results,$(1))/5_route.odb ECO_DATABASE=$$@ MODE_SDC=constraints/$(top_$(1)).func.sdc SCAN_EN_FREE=1 \
 	  SLOW_LIBS='$(call slow_libs,$(1))' FAST_LIBS='$(call fast_libs,$(1))' DONT_USE_CELLS='$(DONT_USE)' \
-	  FILL_CELLS='$(fill_cells)' HOLD_SLACK_MARGIN=15 SETUP_SLACK_MARGIN=0 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
+	  FILL_CELLS='$(fill_cells)' HOLD_SLACK_MARGIN=15 SETUP_SLACK_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),0) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
 	  MAX_ROUTING_LAYER=$(max_layer_$(1)) ECO_REPAIR_SCRIPT=$(PNR_ECO_REPAIR) REPORT_FILE=$(BUILD)/$(1)/reports/eco.txt \
 	  $$(call run_pnr_script,flow/scripts/eco.tcl,$(BUILD)/$(1)/eco.log)
 	@cp $(call results,$(1))/5_route.sdc $(call final_results,$(1))/5_route.sdc

@@ -13,6 +13,12 @@ export DIE_AREA = 0 0 228.042 316.17
 export CORE_AREA = 0 0 228.042 316.17
 export PDN_TCL = $(SCRIPTS_HOOKS)/pdn_top.tcl
 
+# ESTIMATES
+# Wire estimates from the kit's extraction rules at every step before routing, so that the
+# repairs after the tree and after global routing time the clock branches as extraction will.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/tools/estimate_rules.tcl
+export PRE_CTS_TCL = $(G4_HOOKS)/cts_pre_top.tcl
+
 # PLACEMENT REGIONS
 # The units of the top by region of the bus plan. The west region is the west column
 # (x < 7.968 um) from y = 60 to 256 um, about the lanes' pin corridors: the input, the
