@@ -1,0 +1,182 @@
+Derivative G4: closure of the top
+=================================
+
+The second pass of the derivative's top (run 41, rebuilt as run 49) signed
+off with +23.8 ps of setup, against +51.6 ps in release 1.1, and left four
+items: 1,112 hold buffers on the antenna chain into the east column, eight
+hold buffers on ``ant_ready`` into station 0, ``rst_n`` into the east reset
+register at +23.8 ps, and a hop of about 180 um from station 1 to station 2.
+The outlines, the lane's pins, the port budgets and the regions stayed as
+they were. Each idea was judged on the routed top with sign-off's slack check
+alone (``signoff run --only slack``, about 35 s), and the layout that closed
+was then signed off whole. Figures in ps at SS for setup and at FF for hold.
+
+Hold buffers on the antenna chain into the east column
+------------------------------------------------------
+
+We read the clock at both ends of the chain on run 49's layout. The lanes'
+clock pins hang on leaves of the main tree at 102 to 116 ps at FF, and each
+lane reaches its registers 92 ps later (``min_clock_tree_path`` of its fast
+view). The capture registers of the output merge (``east_data``, ``ant_data``
+and the FIFO's rings) sit behind clock gates at 250 to 270 ps. Without a hold
+buffer a lane-to-east path meets hold by about 0 ps at FF, so one or two
+buffers give the flow's 15 ps margin. The paths carried three to eight::
+
+    101.8 ^ u_lane3/clk (cfr_lane)
+    257.9 v u_lane3/ant_out_data[65] (cfr_lane)
+     17.3 hold7770 ... 16.1 hold9253          (six hold buffers, 79.4 ps)
+    251.7 ^ u_output_merge.east_data[193]$_DFF_P_/CLK
+     79.4   slack (MET)                       (FF, extracted)
+
+The surplus came from the repair after global routing. Timed on run 49's
+global-routing database, the branch from ``clkbuf_2_1__f_clk`` at x = 173 um
+to ``clkbuf_3_1__f_clk`` in the east column (82 um of clock wire into a
+``BUFx4``) took 79.1 ps at FF, against 50.3 ps extracted, so the capture clock
+of the east column stood at 310.3 ps in place of 250. Hold repair at that
+step found 1,079 ends under its margin and inserted 2,580 hold buffers, most
+of them on the chain, for a skew that routing then gave back. The platform's
+layer values price every wire that the router estimates; the kit's
+extraction rules, read for the estimates, give 49.8 ps for the same branch
+and put the capture clock at 242.7 ps. Station 0 stands in the east column on
+the same branch, which is also why ``ant_ready`` into station 0 took eight
+hold buffers. The regions hold the FIFO's registers in the east column and
+the channels' east ends, all behind that branch, and were kept.
+
+The fix reads the extraction rules for every estimate of the top before
+routing (``g4/flow/cfr_top/config.mk``, Estimates, and the router hook in
+tools/). Release 1.0's clock-tree hook sets the clock wires' values by hand,
+so the top's own hook reads the rules again after it. The lane and release
+1.x keep their settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (run 29)
+     - second pass (run 41)
+     - estimates from the rules
+   * - hold buffers, antenna chain into the east column
+     - 324
+     - 1,112
+     - 268
+   * - wire of that bus (um)
+     - 8,949.2
+     - 9,693.6
+     - 7,959.1
+   * - hold buffers inserted after global routing (whole top)
+     - n/a
+     - 2,580
+     - 1,107
+   * - capture clock of ``east_data[193]`` at FF, global routes / extracted
+     - n/a
+     - 310.3 / 250.4
+     - 242.7 / 250.4
+   * - least hold slack at FF, sign-off
+     - +15.5
+     - +14.4
+     - +14.1
+
+The wire and buffer figures are ``make g4-bus-layers`` on each routed top.
+The beam stream's input hold buffers (466 in run 41, 420 now) come from the
+input ports' minimum delay of 0 at the repair after the tree, not from the
+estimates, and were not changed.
+
+``ant_ready`` into station 0
+----------------------------
+
+The port's budget starts at a register clocked 426.6 ps late at SS (389.8 ps
+on the new tree), and its minimum input delay is 0, so hold at FF compares
+the port's data with station 0's clock. At global routing that clock came
+through the east branch 60 ps late, and repair padded the path with eight
+buffers, 235.8 ps at SS. With the estimates from the rules the path takes no
+hold buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ant_ready`` into ``u_credit_return.stage[0][0]``
+     - run 41
+     - closed layout (slack check)
+   * - hold buffers on the path
+     - 8
+     - 0
+   * - setup at SS
+     - +27.2
+     - +155.3
+   * - hold at FF
+     - +115.6 (flat job)
+     - +74.3
+
+``rst_n`` into the east reset register
+--------------------------------------
+
+Run 41's path crossed the die from the west edge in one repeated wire of 11
+stages and 312 ps, against a budget that starts at a clock pin 426.6 ps late,
+and met by +23.8 ps. The east reset register sits on the main tree, clocked
+about 50 ps before the gated registers that set the budget's reference pin,
+and sign-off times the reference late and the capture early by its 5%
+derates. The same holds for ``ant_ready`` into the output FIFO's count and
+clock gates, and for the scan inputs into the lanes, which became the least
+paths once the hold padding was gone (+37.2 ps, ``ant_ready`` into
+``ring_count[2]``).
+
+The flow's ECO had a setup margin of 0, so it repaired nothing above 0 in its
+own timer. The top's ECO now repairs setup up to 80 ps (``ECO_SETUP_MARGIN_top``
+in ``g4/g4.mk``), which sizes and rebuffers these port paths and routes late
+long nets again on faster layers. Neither an RTL change nor a layer
+assignment by hand was needed, so the reset distribution and the
+specification's reset section are unchanged. A margin of 60 ps gave +54.6 ps
+at sign-off. A clock tree allowed 60 ps of skew with 30 ps of useful skew was
+tried first. Its registers lay 100.7 ps apart by the tree builder's timer and
+sign-off read +31.7 ps, on ``ant_ready`` into a FIFO clock gate's enable, so
+it was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off slack check
+     - run 41
+     - rules, ECO margin 0
+     - rules, ECO margin 80
+   * - ``rst_n`` into ``rst_n_east``
+     - +23.8
+     - +44.7
+     - +85.1
+   * - ``ant_ready``, least path into the output FIFO
+     - +29.6
+     - +37.2
+     - +63.5
+   * - least setup, and its path
+     - +23.8, ``rst_n``
+     - +37.2, ``ant_ready``
+     - +62.3, ``scan_in[3]`` into lane 0
+
+Credit return, station 1 to station 2
+-------------------------------------
+
+Station 2 stands with the slot issue's credit counter in the west column at
+y = 125 um, and station 1 in the middle of the north channel at y = 190 um,
+so the hop between their registers is 180 um (115 um in x and 65 um in y).
+The three hops of the return must cover 272 um from station 0 to the credit
+counter, so with station 1 where it is only a station 2 at the north
+channel's west end keeps every hop under 120 um. We tried it as a region of
+its own (x below 7.968 um, y = 188.73 to 196.56 um): the hops became 108,
+116 and 67 um between registers, but the whole top placed differently. Its
+clock latency rose from 380 to 416 ps in the flow's timer, the scan
+enable's tree read -78 ps in mode ``func`` with ``scan_en`` free, every ECO
+round was undone, and sign-off missed setup by 26.3 ps on ``ant_ready`` into
+a FIFO clock gate's enable. The layout keeps station 2 beside the credit
+counter, and the specification (Derivative G4, Floorplan) now gives the hop
+of about 180 um with this reason. The credit return's station table
+(``make g4-flat-timing``) is part of ``g4-release-checks``; no check bounds
+the hop's length.
+
+What stays open
+---------------
+
+- The top's least setup is +62.3 ps, above release 1.1's +51.6 ps. It is
+  limited by the port paths into registers on the main tree (scan inputs into
+  lane 0, ``ant_ready`` into the FIFO's count), whose capture clock arrives
+  about 50 ps before the budget's reference pin.
+- Hold buffers on the beam stream's inputs (420) were not examined.
+- The hop from station 1 to station 2 stays above the 120 um of release 1.1.
