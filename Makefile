@@ -352,9 +352,11 @@ signoff-build:
 
 # Release 1.x and the derivative run side by side, each release's runs one after another,
 # with SIGNOFF_CORES each: a top's run takes much of the machine's memory. Each stream's
-# output is kept in its own log and shown when both have ended.
+# output is kept in its own log and shown when both have ended. A run fails the make unless it
+# reads SIGNOFF PASS, since an open item also ends with exit status 0.
 signoff_stream = status=0; for design in $(1); do \
   signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$design || status=1; \
+  grep -q '"verdict": *"PASS"' build/signoff/$$design/report.json || { echo "make signoff: $$design is not SIGNOFF PASS"; status=1; }; \
   done; exit $$status
 
 signoff-runs:
