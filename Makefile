@@ -158,6 +158,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 fill_cells := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 final_results = $(BUILD)/$(1)/orfs/results/asap7/$(top_$(1))/final
 route_settings = flow/common.mk tools/flow.mk $(FLOW_DIR)/$(top_$(1))/config.mk $(FLOW_EXTRA) $(FLOW_EXTRA_$(1)) constraints/$(top_$(1)).func.sdc $(call view_inputs,$(1))
+eco_repair = $(or $(PNR_ECO_REPAIR_$(1)),$(PNR_ECO_REPAIR))
 slow_libs = $(call kit_libs,SS) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,slow))
 fast_libs = $(call kit_libs,FF) $(call macro_libs,$(1)) $(if $(filter top,$(1)),$(call view_libs_top,fast))
 
@@ -201,9 +202,10 @@ route-$(1): $(BUILD)/$(1)/routed.def
 # ECO
 # Timing repair on extracted parasitics at both corners, with the changed nets routed
 # again. The report holds the slack before and after.
-# ECO_SETUP_MARGIN_<level> raises the setup margin, 0 by default.
+# ECO_SETUP_MARGIN_<level> raises the setup margin, 0 by default, and PNR_ECO_REPAIR_<level>
+# names another repair script.
 $(BUILD)/$(1)/eco.stamp: FORCE $(BUILD)/$(1)/routed.def
-	$$(call stamp,$$@,$(call results,$(1))/5_route.odb $(call route_settings,$(1)) flow/scripts/eco.tcl $(PNR_ECO_REPAIR), \
+	$$(call stamp,$$@,$(call results,$(1))/5_route.odb $(call route_settings,$(1)) flow/scripts/eco.tcl $(call eco_repair,$(1)), \
 	  $(PNR_VERSION) $(DONT_USE) $(PNR_THREADS)$(if $(ECO_SETUP_MARGIN_$(1)), setup margin $(ECO_SETUP_MARGIN_$(1))))
 
 $(call final_results,$(1))/5_route.odb: $(BUILD)/$(1)/eco.stamp
@@ -212,7 +214,7 @@ $(call final_results,$(1))/5_route.odb: $(BUILD)/$(1)/eco.stamp
 	@DATABASE=$(call results,$(1))/5_route.odb ECO_DATABASE=$$@ MODE_SDC=constraints/$(top_$(1)).func.sdc SCAN_EN_FREE=1 \
 	  SLOW_LIBS='$(call slow_libs,$(1))' FAST_LIBS='$(call fast_libs,$(1))' DONT_USE_CELLS='$(DONT_USE)' \
 	  FILL_CELLS='$(fill_cells)' HOLD_SLACK_MARGIN=15 SETUP_SLACK_MARGIN=$(or $(ECO_SETUP_MARGIN_$(1)),0) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
-	  MAX_ROUTING_LAYER=$(max_layer_$(1)) ECO_REPAIR_SCRIPT=$(PNR_ECO_REPAIR) REPORT_FILE=$(BUILD)/$(1)/reports/eco.txt \
+	  MAX_ROUTING_LAYER=$(max_layer_$(1)) ECO_REPAIR_SCRIPT=$(call eco_repair,$(1)) REPORT_FILE=$(BUILD)/$(1)/reports/eco.txt \
 	  $$(call run_pnr_script,flow/scripts/eco.tcl,$(BUILD)/$(1)/eco.log)
 	@cp $(call results,$(1))/5_route.sdc $(call final_results,$(1))/5_route.sdc
 	@cat $(BUILD)/$(1)/reports/eco.txt

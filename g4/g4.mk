@@ -35,14 +35,15 @@ g4-source: $(G4_SOURCE)/rtl/cfr_lane.sv
 
 # LEVELS
 # The project's flow rules, run on the copy's RTL with the derivative's settings. The top
-# places release 1.0's projection partition from build/flow. Its ECO repairs setup up to 80 ps,
-# so that the port paths keep a margin under sign-off's derated budgets (runs/g4_closure.rst).
+# places release 1.0's projection partition from build/flow. Its ECO repairs setup up to 80 ps
+# with scan_en at 0, so that the port paths keep a margin under sign-off's derated budgets
+# (runs/g4_closure.rst).
 g4_flow = $(MAKE) --no-print-directory BUILD=$(G4_FLOW) FLOW_DIR=g4/flow \
   FLOW_EXTRA='g4/flow/common.mk g4/flow/scripts/spare_cells.tcl g4/flow/scripts/cts_post.tcl' \
   FLOW_EXTRA_top='tools/estimate_rules.tcl g4/flow/scripts/cts_pre_top.tcl g4/flow/scripts/top_regions.tcl g4/flow/scripts/scan_stitch_top.tcl g4/flow/scripts/place_top.tcl g4/flow/scripts/regions_adopt.tcl g4/flow/scripts/regions_release.tcl' \
   FILES_lane='$(addprefix $(G4_SOURCE)/,$(call files_of,$(design_lane)))' \
   FILES_top='$(addprefix $(G4_SOURCE)/,$(call files_of,$(design_top)))' \
-  PROJECTION_BUILD=$(BUILD) TOP_VIEW_DEPS=views-lane ECO_SETUP_MARGIN_top=80
+  PROJECTION_BUILD=$(BUILD) TOP_VIEW_DEPS=views-lane ECO_SETUP_MARGIN_top=80 PNR_ECO_REPAIR_top=tools/eco_repair_func.tcl
 G4_STEPS := synth place equiv cts grt route eco gds floorplan-check
 
 define g4_step_rule
