@@ -35,12 +35,19 @@ while read -r name expect top context patch files; do
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
     continue
   fi
+  read -ra rtl <<< "${files//,/ }"
+  # The derivative's rows read the copy that make g4-source patches.
+  missing=$(for file in "${rtl[@]}"; do [ -f "$file" ] || echo "$file"; done)
+  if [ -n "$missing" ]; then
+    printf '%-16s FAIL  expected %s, missing %s\n' "$name" "$expect" "$(echo $missing)"
+    failed=$((failed + 1))
+    continue
+  fi
   dir=$out/$name
   rm -rf "$dir" && mkdir -p "$dir/original" "$dir/mutant/synth" "$dir/job/in"
 
   # SOURCES
   # The package first, then the RTL and the context that drives it.
-  read -ra rtl <<< "${files//,/ }"
   for side in original mutant; do
     cp "${rtl[@]}" "tests/mutants/$context" "$dir/$side/"
   done
