@@ -594,10 +594,69 @@ read the same figures).
 
 Seven drawn mutants fell in generators 2 and 3, the logic that the
 derivative adds (lane 3, 24, 27, 94 and 107, top 4 and 98), and the bench
-caught all seven, so no survivor lies in the new logic. Lane mutant 29 sets
-a generator's coefficient operand to 2 in place of 0 in a step with no hit;
-the sample operand is 0 in the cycles that follow such a step, so the
-product is unchanged, which is reasoned from the RTL and not proved. Top
-mutant 102 sets a generator's first-cycle flag at reset, the case that the
-1.x draw gave as mutant 98. The other survivors are those of release 1.x,
-with the reasons given above.
+caught all seven, so no survivor lies in the new logic. The derivative does
+not change the pulse generator. Lane mutant 29 sets a generator's
+coefficient operand to 2 in place of 0 in a step with no hit, as the lane's
+mutant 23 of release 1.x does. Top mutant 102 sets a generator's
+first-cycle flag at reset, the case that the 1.x draw gave as mutant 98.
+The other survivors are those of release 1.x, with the reasons given above.
+
+Both mutants have jobs in ``tools/mutant_proof.sh`` that read the copy made
+by ``make g4-source``, and ``make g4-mutant-proofs`` runs them. Mutant 29 is
+proved in ``generator_context``, as mutant 23 was. Mutant 102 needs a
+context of its own, because the mutated generator shows products in the
+first cycles after every reset:
+
+- ``product_context``: the generator and step spacing of
+  ``generator_context``, with the first step no earlier than three cycles
+  after reset. The products are outputs only in the cycles in which a valid
+  sample takes them, three cycles after the step for the I part and four for
+  the Q part. In the lane the reset token and strobe registers keep the
+  first step at least five cycles after reset.
+
+Its bad input lets the first step come in the first cycle after reset. The
+run of ``make g4-mutant-proofs`` at the RTL of commit b2f978e took 23
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - time
+     - result
+   * - ``g4_lane_29``
+     - 360 s
+     - equivalent (exit 0), from eight cycles of reset
+   * - ``g4_lane_29_bad``
+     - 5 s
+     - different at ``product_high[1]`` (exit 1)
+   * - ``g4_top_102``
+     - 1,024 s
+     - no answer (exit 2), 338 compare points undecided when the budget ran
+       out
+   * - ``g4_top_102_bad``
+     - 4 s
+     - different at ``taken_high[11]`` (exit 1)
+
+An earlier run of the same jobs took 147 s for ``g4_lane_29`` and ended
+``g4_top_102`` the same way after 970 s. Two trials of the mutant 102 job by
+hand, one with the registers that no reset sets chosen after the reset and
+one in mode reset, had no answer either (exit 2, after 758 and 977 s). The
+mutated flag and multiplier registers differ from the golden's in the first
+cycles after each reset, and the coefficient register until the first
+step, so the search would need an invariant over those cycles. ``g4_top_102``
+stays listed as a failing job.
+
+Mutant 102 is killed instead by a testbench of one generator
+(``tests/mutants/generator_reset_tb.sv``), which CI runs on the copy with
+``make g4-generator-reset-check``. A table model returns every requested
+word three cycles after the request. The testbench arms one pulse and takes
+six steps with a hit, four cycles apart, checking every product against the
+coefficient and the table word. It then resets the generator in the cycle
+after a seventh step, and the products must be zero from the fourth cycle
+of the reset through twelve more steps without a pulse. The original RTL
+passes all 82 checked cycles. ``make g4-generator-reset-bad-input`` runs the
+same testbench on the copy with the mutation, which fails six checks, three
+in the reset and three after it. Sign-off's draw runs only the top's bench,
+so it still counts mutant 102 as a survivor. The generator is release 1.x's,
+and the testbench fails in the same way on the 1.x RTL with its mutant 98.

@@ -65,16 +65,52 @@ g4-build: g4-source
 
 # CHECKS OF THE DERIVATIVE
 # Every own check of the derivative, after the sign-off runs of every release: model, cases
-# and bench, the equivalence of the placed lane, the floorplan, scan and reset checks, flat
-# timing and the bus layers, each with its bad input.
+# and bench, the equivalence of the placed lane, the generator reset, the floorplan, scan and
+# reset checks, flat timing and the bus layers, each with its bad input.
 .PHONY: g4-release-checks
 g4-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory g4-model-check g4-cases-check g4-cases-bad-input g4-bench g4-bench-bad-input || status=1; \
-	  $(MAKE) --no-print-directory g4-equiv-lane g4-peak-loop g4-peak-loop-bad-input || status=1; \
+	  $(MAKE) --no-print-directory g4-equiv-lane g4-peak-loop g4-peak-loop-bad-input \
+	    g4-generator-reset-check g4-generator-reset-bad-input || status=1; \
 	  $(MAKE) --no-print-directory g4-checks || status=1; \
 	  $(MAKE) --no-print-directory g4-flat-timing g4-flat-timing-bad-input g4-bus-layers g4-bus-layers-bad-input || status=1; \
 	  exit $$status
+
+# MUTANT PROOFS
+# The proofs of sign-off's two unproved survivors on the derivative (lane 29 and top 102),
+# run on the copy, each with its bad input. They take up to 20 minutes each, so CI runs none.
+.PHONY: g4-mutant-proofs
+g4-mutant-proofs: g4-source
+	@tools/mutant_proof.sh g4_lane_29 g4_lane_29_bad g4_top_102 g4_top_102_bad
+
+# GENERATOR RESET
+# One pulse generator of the copy, reset while its pulse plays, whose products must be zero
+# from the fourth cycle of the reset on. The bad input is the copy with the first-cycle flag
+# set by reset (the top's mutant 102), which leaves products after the reset.
+G4_GENERATOR_RESET := $(CHECKS_BUILD)/g4_generator_reset
+G4_GENERATOR_RESET_BAD := $(CHECKS_BUILD)/g4_generator_reset_bad
+
+# $(1) the generator's RTL, $(2) the build folder
+g4_generator_reset = mkdir -p $(2) && \
+  { verilator --binary --timing --assert +define+CFR_CHECKS -Wno-fatal --timescale 1ns/1ps \
+      --top-module generator_reset_tb -Mdir $(2)/obj -j 4 $(1) tests/mutants/generator_reset_tb.sv \
+      > $(2)/build.log 2>&1 || { tail -5 $(2)/build.log; echo "generator reset: build failed"; false; }; } && \
+  { $(2)/obj/Vgenerator_reset_tb > $(2)/simulation.log 2>&1; \
+    grep -E '^(generator reset|%Error)' $(2)/simulation.log | head -6; \
+    [ "$$(grep -v '^- ' $(2)/simulation.log | tail -1)" = "BENCH PASS" ] && ! grep -qE '^%Error|Assertion failed' $(2)/simulation.log; }
+
+.PHONY: g4-generator-reset-check g4-generator-reset-bad-input
+g4-generator-reset-check: g4-source
+	@$(call g4_generator_reset,$(G4_SOURCE)/rtl/cfr_pulse_generator.sv,$(G4_GENERATOR_RESET))
+
+g4-generator-reset-bad-input: g4-source
+	@rm -rf $(G4_GENERATOR_RESET_BAD) && mkdir -p $(G4_GENERATOR_RESET_BAD)/source/rtl
+	@cp $(G4_SOURCE)/rtl/cfr_pulse_generator.sv $(G4_GENERATOR_RESET_BAD)/source/rtl/
+	@patch -s -p1 -d $(G4_GENERATOR_RESET_BAD)/source < tests/mutants/g4_top_102.patch
+	@$(call refuses,$(call g4_generator_reset,$(G4_GENERATOR_RESET_BAD)/source/rtl/cfr_pulse_generator.sv,$(G4_GENERATOR_RESET_BAD)),generator reset)
+	@grep -q '^generator reset: FAIL, cycle .*products' $(G4_GENERATOR_RESET_BAD)/simulation.log || \
+	  { echo "generator reset: FAIL, the bad input failed, but not on its products"; exit 1; }
 
 # PICTURES
 # The derivative's routed lane and top for the documents, drawn as release 1.0's are.

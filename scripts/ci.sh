@@ -81,6 +81,8 @@ check g4_bench make g4-bench
 check g4_bench_bad_input make g4-bench-bad-input
 check g4_peak_loop make g4-peak-loop
 check g4_peak_loop_bad_input make g4-peak-loop-bad-input
+check g4_generator_reset make g4-generator-reset-check
+check g4_generator_reset_bad_input make g4-generator-reset-bad-input
 check g4_signoff_lane signoff run signoff/cfr_lane_g4.toml --only lock,design,bench --out build/ci/signoff_g4_lane
 check g4_signoff_top signoff run signoff/cfr_top_g4.toml --only lock,design,bench --out build/ci/signoff_g4_top
 check g4_place_lane make g4-place-lane
