@@ -805,10 +805,12 @@ the west column, near y = 125 um, so the hop from station 1 is about 180 um
 between the registers (115 um in x and 65 um in y), not the 120 um of release
 1.1. The taller die puts station 1's channel 65 um above the credit counter.
 A station 2 at the north channel's west end gives hops of 108, 116 and 67 um,
-but on that layout sign-off missed setup by 26 ps on ``ant_ready`` into the
-output FIFO's clock gates (runs/g4_closure.rst), so it is not used. The
-return still takes ``CREDIT_RETURN_CYCLES`` = 3 cycles, and each station is
-timed by the derivative's flat job.
+but on that layout the top's clock tree came out 30 ps later at the port
+budgets' reference pin, and sign-off read +48.3 ps of setup against +67.1 ps,
+with more hold buffers on the antenna chain, while every path into station 2
+meets setup by +435 ps or more with the long hop. The return still takes
+``CREDIT_RETURN_CYCLES`` = 3 cycles, and each station is timed by the
+derivative's flat job.
 
 Spare cells
 ~~~~~~~~~~~

@@ -58,11 +58,11 @@ so the top's own hook reads the rules again after it. The lane and release
    * - hold buffers, antenna chain into the east column
      - 324
      - 1,112
-     - 268
+     - 269
    * - wire of that bus (um)
      - 8,949.2
      - 9,693.6
-     - 7,959.1
+     - 8,078.5
    * - hold buffers inserted after global routing (whole top)
      - n/a
      - 2,580
@@ -74,7 +74,7 @@ so the top's own hook reads the rules again after it. The lane and release
    * - least hold slack at FF, sign-off
      - +15.5
      - +14.4
-     - +14.1
+     - +14.0
 
 The wire and buffer figures are ``make g4-bus-layers`` on each routed top.
 The beam stream's input hold buffers (466 in run 41, 420 now) come from the
@@ -102,10 +102,10 @@ hold buffer.
      - 0
    * - setup at SS
      - +27.2
-     - +155.3
+     - +141.6
    * - hold at FF
      - +115.6 (flat job)
-     - +74.3
+     - +78.2
 
 ``rst_n`` into the east reset register
 --------------------------------------
@@ -123,13 +123,19 @@ paths once the hold padding was gone (+37.2 ps, ``ant_ready`` into
 The flow's ECO had a setup margin of 0, so it repaired nothing above 0 in its
 own timer. The top's ECO now repairs setup up to 80 ps (``ECO_SETUP_MARGIN_top``
 in ``g4/g4.mk``), which sizes and rebuffers these port paths and routes late
-long nets again on faster layers. Neither an RTL change nor a layer
-assignment by hand was needed, so the reset distribution and the
-specification's reset section are unchanged. A margin of 60 ps gave +54.6 ps
-at sign-off. A clock tree allowed 60 ps of skew with 30 ps of useful skew was
-tried first. Its registers lay 100.7 ps apart by the tree builder's timer and
-sign-off read +31.7 ps, on ``ant_ready`` into a FIFO clock gate's enable, so
-it was dropped.
+long nets again on faster layers. It also holds ``scan_en`` at 0 while it
+repairs (``PNR_ECO_REPAIR_top``), as sign-off does in mode ``func``: with
+``scan_en`` free, the flow times the scan enable's tree into every scan
+flip-flop at 1 GHz, and on one placement those paths alone, at -78 ps in the
+flow's timer, had every round undone. Hold of the shift paths is repaired
+after the tree and after global routing, and sign-off checks it in mode
+``shift`` (+14.0 ps at FF). Neither an RTL change nor a layer assignment by
+hand was needed, so the reset distribution and the specification's reset
+section are unchanged. A margin of 60 ps gave +54.6 ps at sign-off, and on
+the trial placement below one of 100 ps read 3.2 ps less than 80. A clock tree allowed 60 ps of skew with 30 ps of
+useful skew was tried first. Its registers lay 100.7 ps apart by the tree
+builder's timer and sign-off read +31.7 ps, on ``ant_ready`` into a FIFO
+clock gate's enable, so it was dropped.
 
 .. list-table::
    :header-rows: 1
@@ -137,19 +143,28 @@ it was dropped.
    * - sign-off slack check
      - run 41
      - rules, ECO margin 0
-     - rules, ECO margin 80
+     - margin 80
+     - margin 80, ``scan_en`` at 0
    * - ``rst_n`` into ``rst_n_east``
      - +23.8
      - +44.7
      - +85.1
+     - +86.2
    * - ``ant_ready``, least path into the output FIFO
      - +29.6
      - +37.2
      - +63.5
+     - +67.1
    * - least setup, and its path
      - +23.8, ``rst_n``
      - +37.2, ``ant_ready``
      - +62.3, ``scan_in[3]`` into lane 0
+     - +67.1, ``ant_ready`` into a FIFO clock gate
+
+The least paths now end at the output FIFO's clock gates. Their enables come
+from ``ant_ready`` through seven gates (213 ps at SS), and a gate's clock pin
+stands before its own subtree, about 195 ps ahead of the budget's reference
+pin, which sits behind another gate.
 
 Credit return, station 1 to station 2
 -------------------------------------
@@ -160,23 +175,25 @@ so the hop between their registers is 180 um (115 um in x and 65 um in y).
 The three hops of the return must cover 272 um from station 0 to the credit
 counter, so with station 1 where it is only a station 2 at the north
 channel's west end keeps every hop under 120 um. We tried it as a region of
-its own (x below 7.968 um, y = 188.73 to 196.56 um): the hops became 108,
-116 and 67 um between registers, but the whole top placed differently. Its
-clock latency rose from 380 to 416 ps in the flow's timer, the scan
-enable's tree read -78 ps in mode ``func`` with ``scan_en`` free, every ECO
-round was undone, and sign-off missed setup by 26.3 ps on ``ant_ready`` into
-a FIFO clock gate's enable. The layout keeps station 2 beside the credit
-counter, and the specification (Derivative G4, Floorplan) now gives the hop
-of about 180 um with this reason. The credit return's station table
-(``make g4-flat-timing``) is part of ``g4-release-checks``; no check bounds
-the hop's length.
+its own (x below 7.968 um, y = 188.73 to 196.56 um), with the closure's other
+settings. The hops became 108, 116 and 67 um between registers, but the tree
+builder then made another tree: the budget's reference pin moved from 390
+to 420 ps at SS, and sign-off read +48.3 ps (``ant_ready`` into a FIFO clock
+gate's enable) against +67.1 ps, with 336 hold buffers on the antenna chain
+into the east column against 269, above release 1.1's 324. Without the
+``scan_en`` hold in the ECO, the same placement missed setup by 26.3 ps. The
+station paths themselves have margin either way (every path into station 2
+meets setup by +435 ps or more at SS with the long hop), so the layout keeps station 2
+beside the credit counter, and the specification (Derivative G4, Floorplan)
+gives the hop of about 180 um with this reason. The credit return's station
+table (``make g4-flat-timing``) is part of ``g4-release-checks``; no check
+bounds the hop's length.
 
 What stays open
 ---------------
 
-- The top's least setup is +62.3 ps, above release 1.1's +51.6 ps. It is
-  limited by the port paths into registers on the main tree (scan inputs into
-  lane 0, ``ant_ready`` into the FIFO's count), whose capture clock arrives
-  about 50 ps before the budget's reference pin.
+- The top's least setup is +67.1 ps in the slack check, above release 1.1's
+  +51.6 ps. It is limited by ``ant_ready`` into the output FIFO's clock gates,
+  whose clock pins stand about 195 ps ahead of the budget's reference pin.
 - Hold buffers on the beam stream's inputs (420) were not examined.
 - The hop from station 1 to station 2 stays above the 120 um of release 1.1.
