@@ -489,19 +489,14 @@ Derivative G4
 places and the projection partition, in the router's timer under the same
 rule that every bus must have a path in both modes. It also times the credit
 return's three stations as endpoints of their own, since that bus joins no
-partition pin. The G4 figures come from sign-off runs 38 (``cfr_lane_g4``),
-39 (``cfr_projection_g4``) and 41 (``cfr_top_g4``, the top's second pass at
-commit b73c32a), each SIGNOFF PASS, and were made at commit 50a23ae. The 1.1
+partition pin. It reads the constraints that each top's sign-off run wrote,
+so that the port budgets start at sign-off's clock pin. The G4 figures come
+from sign-off runs 38 (``cfr_lane_g4``) and 39 (``cfr_projection_g4``), each
+SIGNOFF PASS, and run 50 (``cfr_top_g4``, the closed top of commit c813a1a,
+SIGNOFF OPEN on its locked die goal alone), made at commit 0ddafc5. The 1.1
 figures are ``make g4-flat-timing-1-1`` on runs 23, 14 and 24 at commit
 d0a2392, which repeats the 1.1 table above exactly and adds the credit
-return. Station 0's figures, a path from the ``ant_ready`` port, are those of
-the job of commit 1fa8ccc, which reads the constraints that the top's sign-off
-run wrote, so that the port budgets start at sign-off's clock pin; it ran on
-the runs of the clean ``make signoff`` at commit 9213e66 (45 to 49), whose
-recorded figures equal those above, and read every partition bus the same.
-The earlier job had started the budgets 27.9 ps too early in the derivative
-(run record, Flat timing and bus layers of the derivative G4, Port
-budgets).
+return, with station 0's from the job that reads sign-off's constraints.
 
 .. list-table:: Slack in ps, 1.1 against G4
    :header-rows: 1
@@ -514,77 +509,74 @@ budgets).
      - hold ``shift``, G4
    * - beat bus, west column to lanes 0 and 2
      - 357.7
-     - 263.8
+     - 331.5
      - 80.2
-     - 91.8
-     - 91.8
+     - 89.2
+     - 89.2
    * - beat bus, lane to lane
      - 478.5
-     - 397.4
+     - 395.1
      - 77.0
-     - 71.1
-     - 71.1
+     - 71.6
+     - 71.6
    * - antenna chain, lane to lane
      - 583.2
-     - 553.8
+     - 555.9
      - 58.5
-     - 67.3
-     - 67.3
+     - 67.8
+     - 67.8
    * - antenna chain, lanes 1 and 3 to the east column
      - 209.8
-     - 191.4
+     - 209.7
      - 47.6
-     - 62.5
-     - 62.5
+     - 23.7
+     - 23.7
    * - peak
      - 544.0
-     - 531.0
+     - 540.8
      - 67.0
-     - 66.1
-     - 66.1
+     - 71.0
+     - 71.0
    * - coefficient
      - 403.2
-     - 347.3
+     - 353.9
      - 68.6
-     - 78.7
-     - 78.7
+     - 78.6
+     - 78.6
    * - matrix writes
      - 465.1
-     - 474.1
+     - 470.8
      - 68.0
-     - 86.3
-     - 86.3
+     - 87.7
+     - 87.7
    * - credit return, worst of its stations
      - 234.5
-     - 26.5
+     - 140.7
      - 45.0
-     - 95.3
-     - 95.3
+     - 72.5
+     - 72.5
    * - whole flat design
      - 21.4
-     - 23.2
+     - 23.3
      - 15.0
-     - 14.4
-     - 14.4
+     - 14.0
+     - 14.0
 
-Every bus is met in both modes. Setup in mode ``shift`` is at least 9,191.4
-ps on every partition bus and 7,476.5 ps over the whole design, the latter on
-``ant_ready`` into the credit return's station 0. The antenna chain into the
-east column is the closest partition bus (setup +191.4 ps, hold +62.5 ps).
-Against the first pass (run 40) it and the beat bus from the west column each
-lost about 57 ps of setup, on valid and token paths into the east column's
-and lane 0's input clock gates. The other buses moved by at most 13.2 ps. The
-beat bus between lanes and the coefficient bus stay 81.1 and 55.9 ps below
-1.1. In the first pass each worst path, into lane 3, had one more repeater
-across the channel and one more hold buffer inside the lane than in 1.1.
+Every bus is met in both modes. Setup in mode ``shift`` is at least 9,209.7
+ps on every partition bus and 7,516.7 ps over the whole design. The antenna
+chain into the east column is still the closest partition bus in setup
+(+209.7 ps) and is now the closest in hold (+23.7 ps at FF), since the hold
+repair no longer pads it for a clock branch that global routing priced
+60 ps late: it carries 269 hold buffers against 1,112 in the second pass
+(run 41) and 324 in 1.1 (run record, Closure of the derivative's top). The
+second pass read +191.4 and +62.5 ps there, and the beat bus from the west
+column +263.8 ps of setup against +331.5 ps now; the other buses moved by at
+most 9.8 ps.
 
-The whole design's worst setup, +23.2 ps at SS, is in the projection
-partition's engine, and its worst hold, +14.4 ps at FF, is in the top's input
-buffer. The credit return's worst setup is station 0's, +26.5 ps, on
-``ant_ready``, which now meets the release logic beside station 0 through
-eight hold buffers; the earlier job read it at +54.4 ps, against +160.2 ps
-in the first pass. Its worst hold is
-station 1's, +95.3 ps, against +100.6 ps at station 0 in the first pass.
-Station 1 again takes its bits from station 0 over about 113 um. The wire,
-repeaters and slack of each station in both passes are in the run record
-(Flat timing and bus layers of the derivative G4).
+The whole design's worst setup, +23.3 ps at SS, is in the projection
+partition's engine, and its worst hold, +14.0 ps at FF, in the top. The
+credit return's worst setup is station 0's, +140.7 ps on ``ant_ready``,
+which no longer passes through hold buffers (+26.5 ps in the second pass),
+and its worst hold is station 0's too, +72.5 ps at FF. The hop from station 1
+to station 2 is about 180 um between their registers; the specification
+(Derivative G4, Floorplan) gives the reason.

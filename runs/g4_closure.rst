@@ -189,6 +189,46 @@ gives the hop of about 180 um with this reason. The credit return's station
 table (``make g4-flat-timing``) is part of ``g4-release-checks``; no check
 bounds the hop's length.
 
+Whole run and flat timing
+-------------------------
+
+Run 50 signed off the closed top of commit c813a1a in the working build,
+with ``levels`` reading runs 38 and 39: every check passed but ``goals``,
+whose die bound is on the pending list (specification, Outline freeze), so
+it reads SIGNOFF OPEN. It read +67.1 ps of setup and +14.0 ps of hold,
+154.98 mW and 1.76% of drop, with 14,542 placed cells against 16,288.
+``make g4-flat-timing`` at commit 0ddafc5 on runs 38, 39 and 50 met every
+bus in both modes, and the credit return's twelve station rows (bus plan,
+Derivative G4).
+
+.. list-table:: ``make g4-bus-layers``: wire (um), repeaters, hold buffers
+   :header-rows: 1
+
+   * - bus
+     - second pass (run 41)
+     - closed (run 50)
+   * - beat bus, west column to lanes 0 and 2
+     - 22,449.4, 589, 0
+     - 22,285.9, 568, 0
+   * - beat bus, lane to lane
+     - 3,025.3, 557, 0
+     - 2,968.5, 548, 0
+   * - antenna chain, lanes 1 and 3 to the east column
+     - 9,693.6, 1,259, 1,112
+     - 8,078.5, 399, 269
+   * - credit return
+     - 1,878.3, 67, 11
+     - 1,944.2, 50, 0
+   * - beam stream, west ports
+     - 2,447.5, 604, 466
+     - 2,486.7, 558, 420
+   * - antenna stream, east ports
+     - 15,688.4, 457, 8
+     - 16,714.5, 433, 0
+   * - ``scan_en``
+     - 4,081.0, 320, 56
+     - 4,263.6, 278, 0
+
 What stays open
 ---------------
 

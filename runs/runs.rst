@@ -512,6 +512,16 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,294
+   * - 50
+     - top G4
+     - c813a1a
+     - sign-off with ``--record``, OPEN (die goal)
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -577,6 +587,17 @@ compared in every run. Their records left ``runs/signoff.csv`` byte for byte
 as committed: the figures equal those of runs 25 to 29 for release 1.x and
 of runs 38, 39 and 41 for the derivative.
 
+Run 50 is the whole sign-off run of the derivative's closed top in the
+working build, at commit c813a1a, with ``levels`` reading runs 38 and 39.
+Every check passed but ``goals``: the locked die bound of 72,100.0 um2 is
+below the frozen outline's 72,100.04 um2 and is on the pending list, so the
+run reads SIGNOFF OPEN. Its ``--record`` changed the top's setup, hold,
+power, cell area and wire length in ``runs/signoff.csv``. An earlier whole
+run on the layout of commit fea0a54 (the ECO without ``scan_en`` held) read
+SIGNOFF OPEN on the same item alone, at +62.3 ps; run 50 replaced its
+folder and record.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
-to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49).
+to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
+``g4_closure.rst`` (run 50).

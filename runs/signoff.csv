@@ -114,15 +114,15 @@ cfr_top_g4,bench_latency_cycles,269
 cfr_top_g4,bench_null_leak_clear_db,-64.49
 cfr_top_g4,bench_null_leak_db,-15.13
 cfr_top_g4,bench_null_leak_worst_db,-4.78
-cfr_top_g4,cell_area_um2,2294.13
+cfr_top_g4,cell_area_um2,2161.51
 cfr_top_g4,core_area_um2,72100
 cfr_top_g4,die_area_um2,72100
 cfr_top_g4,excepted_endpoints,0
 cfr_top_g4,exceptions,2
-cfr_top_g4,hold_slack_ns,0.014433
+cfr_top_g4,hold_slack_ns,0.013953
 cfr_top_g4,period_ns,1
-cfr_top_g4,power_mw,155.107
-cfr_top_g4,setup_slack_ns,0.023797
+cfr_top_g4,power_mw,154.982
+cfr_top_g4,setup_slack_ns,0.067102
 cfr_top_g4,synth_cells,5259
 cfr_top_g4,timed_endpoints,15170
-cfr_top_g4,wire_length_um,129787
+cfr_top_g4,wire_length_um,122113
