@@ -579,3 +579,42 @@ what integration sees is unchanged but for the points below.
   the beams' space with antenna 5 bypassed (worst antenna beat -4.78 dB),
   against -62.94 dB with no antenna bypassed (run ``bypass_traffic``). The
   radio unit should allow for this leak while it trains predistortion.
+
+Release 2.0
+-----------
+
+Release 2.0 is the derivative G4: release 1.1's function with four pulse
+generators per antenna, for four peak windows in any 64 samples
+(specification, Derivative G4). Ports, registers, the stream, the latency,
+the reset and the scan protocol are those of 1.1. The figures below are
+those of sign-off runs 38 (lane), 39 (projection partition) and 50 (top,
+commit c813a1a). The top reads SIGNOFF OPEN on its locked die goal alone
+(specification, Outline freeze), so release 2.0 is not yet handed over.
+
+- The block is 228.042 x 316.17 um, 35.1 um taller than 1.x. Each lane is
+  102.06 x 119.61 um and keeps every pin of its south, west and east edges
+  where the 1.0 lane has it. The projection partition is 1.0's, unchanged.
+- The top's pins keep their edges, order and pitch, and every one stands
+  17.568 um higher than in 1.x, the lanes' extra height: ``clk`` at y =
+  146.796 um and ``beam_data`` from 150.972 to 169.260 um on the west edge,
+  ``ant_valid`` at 139.500 um and ``ant_data`` from 139.788 to 176.508 um on
+  the east edge. VDD and VSS stay 21 M9 straps each.
+- The bumps stand on every fourth M9 strap of each rail, 43.2 um apart
+  across as in 1.x, and 40 um apart up in eight rows at y = 18.1 to 298.1 um
+  (50 um in 1.x).
+- The block draws 154.98 mW at the workload (145.99 mW in 1.1), each lane
+  32.23 mW. The drop is 1.76% of VDD at the top, within its 2.0% share, and
+  0.83% inside a lane.
+- The least port margins in run 50 are ``ant_ready`` into the output FIFO's
+  clock gates (+67.1 ps of setup at SS), the scan inputs into lane 0
+  (+74.9 ps), ``beam_valid`` into the input buffer's clock gates (+81.2 ps)
+  and ``rst_n`` (+86.2 ps); in hold at FF, ``beam_valid`` (+31.9 ps) and
+  ``beam_data`` (+32.8 ps). The budgets are those of the Port budgets section.
+- The lane and the top hold groups of spare cells for a metal-only change:
+  30 groups of ten in the lane and 32 of seven at the top, every input tied
+  low and every output open, named ``spare_gNN_`` (specification, Spare
+  cells).
+- Each lane also holds the scan flip-flops of generators 2 and 3, so every
+  chain is longer than in the table of release 1.1. ``make
+  g4-scan-shift-check`` shifts through every chain of the derivative's
+  placed netlists, the top with its partitions.
