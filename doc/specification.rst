@@ -733,7 +733,7 @@ The first synthesis corrected no estimate.
    * - top
      - 5,500 with its spares
      - 5,264 and 256 spare cells
-     - 6,777
+     - 6,738
 
 The lane's locked ceiling is 60,000 cells. The projection partition is
 release 1.0's layout, unchanged.
@@ -866,8 +866,8 @@ every fourth M9 strap of each rail, 43.2 um apart across as in 1.0, and 40 um
 apart up in place of 50 um, in eight rows at y = 18.1 to 298.1 um. At about
 170 mW over the larger die the 1.0 pitch would have given a drop near 1.9% of
 the 2.0% share, and the closer rows cut the area that each bump feeds by a
-fifth. Sign-off run 41 measured 155.1 mW in all and a drop of 1.76% on VDD
-(at the projection partition) and 1.32% on VSS.
+fifth. Sign-off run 50 measured 155.0 mW in all and a drop of 1.76% on VDD
+(at the projection partition).
 
 Outline freeze
 ~~~~~~~~~~~~~~
