@@ -1,4 +1,5 @@
-.PHONY: handoff handoff-bad-input handoff-1.1 handoff-1.1-bad-input handoff-release-bad-input
+.PHONY: handoff handoff-bad-input handoff-1.1 handoff-1.1-bad-input handoff-release-bad-input \
+  handoff-2.0 handoff-2.0-bad-input handoff-spares-bad-input
 
 # HANDOFF
 # Every view that chip integration takes, for the top and each partition, in build/handoff
@@ -9,13 +10,24 @@
 # RELEASES
 # HANDOFF_RELEASE selects the layouts, sign-off runs and output folder. Release 1.1 (make
 # handoff-1.1) takes the lane and the top from their ECO stages with the runs cfr_lane_1_1
-# and cfr_top_1_1, and the projection partition as in release 1.0.
+# and cfr_top_1_1, and the projection partition as in release 1.0. Release 2.0 (make
+# handoff-2.0) is the derivative G4: its lane and top from build/g4/flow, release 1.0's
+# projection partition, and the runs cfr_lane_g4, cfr_projection_g4 and cfr_top_g4. It
+# also hands over the spare cells of the lane and the top.
 HANDOFF_RELEASE := 1.0
 handoff_eco_levels.1.0 :=
 handoff_eco_levels.1.1 := lane top
+handoff_g4_levels.2.0 := lane top
 handoff_folder.1.0 := build/handoff
 handoff_folder.1.1 := build/handoff_1_1
+handoff_folder.2.0 := build/handoff_2_0
 handoff_previous.1.1 := 1.0
+handoff_previous.2.0 := 1.1
+handoff_run_levels.1.1 := lane top
+handoff_run_levels.2.0 := lane projection top
+handoff_run_suffix.1.1 := _1_1
+handoff_run_suffix.2.0 := _g4
+handoff_spare_levels.2.0 := lane top
 
 HANDOFF := $(handoff_folder.$(HANDOFF_RELEASE))
 HANDOFF_WORK := $(HANDOFF)/work
@@ -31,14 +43,21 @@ below_projection = $(macros_projection)
 below_top = $(macros_lane) $(macros_projection)
 
 # LAYOUTS OF A RELEASE
+# Each level is built by the flow rules (flow), the ECO stages (eco) or the derivative's
+# rules (g4), each in a build folder of its own with the same layout inside.
 # $(1) level, $(2) release if not the selected one
 handoff_eco = $(filter $(1),$(handoff_eco_levels.$(or $(2),$(HANDOFF_RELEASE))))
-handoff_layout = $(if $(call handoff_eco,$(1),$(2)),$(ECO_BUILD)/$(1),$(BUILD)/$(1))
-handoff_database = $(if $(call handoff_eco,$(1),$(2)),$(call eco_results,$(1)),$(call final_results,$(1)))/6_final.odb
-handoff_run = build/signoff/$(top_$(1))$(if $(call handoff_eco,$(1),$(2)),_$(subst .,_,$(or $(2),$(HANDOFF_RELEASE))))
-# $(1) level, $(2) stage of the flow (gds, views)
-handoff_stage = $(if $(call handoff_eco,$(1)),eco:eco-$(2)-$(1),flow:$(2)-$(1))
-handoff_view_libs_top = $(if $(call handoff_eco,lane),$(call eco_view_libs_top,$(1)),$(call view_libs_top,$(1)))
+handoff_variant = $(if $(filter $(1),$(handoff_g4_levels.$(or $(2),$(HANDOFF_RELEASE)))),g4,$(if $(call handoff_eco,$(1),$(2)),eco,flow))
+handoff_build.flow = $(BUILD)
+handoff_build.eco = $(ECO_BUILD)
+handoff_build.g4 = $(G4_FLOW)
+handoff_layout = $(handoff_build.$(call handoff_variant,$(1),$(2)))/$(1)
+handoff_database = $(call handoff_layout,$(1),$(2))/orfs/results/asap7/$(top_$(1))/final/6_final.odb
+handoff_run_release = $(if $(filter $(1),$(handoff_run_levels.$(or $(2),$(HANDOFF_RELEASE)))),$(or $(2),$(HANDOFF_RELEASE)))
+handoff_run = build/signoff/$(top_$(1))$(handoff_run_suffix.$(call handoff_run_release,$(1),$(2)))
+# $(1) level, $(2) stage of the flow (gds, views), as make target gds-lane, eco-gds-lane or g4-gds-lane
+handoff_stage = $(call handoff_variant,$(1)):$(patsubst flow-%,%,$(call handoff_variant,$(1))-$(2)-$(1))
+handoff_view_libs_top = $(foreach level,lane projection,$(call handoff_layout,$(level))/views/$(top_$(level))_$(1).lib)
 
 # VIEWS
 # One row a view: level|kind|corner|mode|source|file|name. The partitions' LEF and Liberty
@@ -57,7 +76,7 @@ handoff_rows = '$(top_$(1))|gds|-|-|$(call handoff_stage,$(1),gds)|$(call handof
   '$(top_$(1))|netlist|-|-|$(call handoff_stage,$(1),gds)+write_netlist.tcl|$(HANDOFF_WORK)/$(1)/$(top_$(1)).v|$(top_$(1)).v' \
   $(foreach corner,$(handoff_corners),'$(top_$(1))|spef|$(corner)|-|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/parasitics/$(corner).spef|$(top_$(1))_$(corner).spef') \
   $(foreach mode,func shift,'$(top_$(1))|sdc|-|$(mode)|repository|constraints/$(top_$(1)).$(mode).sdc|$(top_$(1)).$(mode).sdc') \
-  $(foreach mode,func shift,'$(top_$(1))|sdc-written|-|$(mode)|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/timing/$(mode)/SS/effective.sdc|$(top_$(1)).$(mode).written.sdc')
+  $(foreach mode,func shift,'$(top_$(1))|sdc-written|-|$(mode)|signoff:$(call handoff_run,$(1))|$(call handoff_run,$(1))/timing/$(mode)/SS/effective.sdc|$(top_$(1)).$(mode).written.sdc')$(call handoff_spare_row,$(1))
 all_handoff_rows = $(foreach level,$(LEVELS),$(call handoff_rows,$(level)))
 
 # TOP VIEWS
@@ -76,6 +95,20 @@ handoff_top_lef = DATABASE=$(call handoff_database,top) LEF_FILE=$(HANDOFF_WORK)
 # The routed netlist with its scan chains, without fill, taps and decaps.
 handoff_netlist = DATABASE=$(call handoff_database,$(1)) NETLIST_FILE=$(HANDOFF_WORK)/$(1)/$(top_$(1)).v \
   $(call run_pnr_script,flow/scripts/write_netlist.tcl,$(HANDOFF_WORK)/$(1)/netlist.log)
+
+# SPARE CELLS
+# A table of every spare cell of a level (instance, cell, location and orientation), written
+# from its final database. It fails if the level has no spares, or if a spare is not
+# do-not-touch, not placed or has an input off a tie net. The prefix is the flow's
+# SPARE_PREFIX (g4/flow/common.mk).
+handoff_spare_levels = $(handoff_spare_levels.$(HANDOFF_RELEASE))
+handoff_spare_prefix := spare_
+handoff_spare_table_file = $(HANDOFF_WORK)/$(1)/$(top_$(1)).spares.tsv
+handoff_spare_row = $(if $(filter $(1),$(handoff_spare_levels)), '$(top_$(1))|spares|-|-|$(call handoff_stage,$(1),gds)+write_spare_table.tcl|$(call handoff_spare_table_file,$(1))|$(top_$(1)).spares.tsv')
+handoff_required = $(foreach level,$(handoff_spare_levels),--require $(top_$(level)):spares )
+# $(1) level, $(2) table, $(3) database if not the release's
+handoff_spare_table = DATABASE=$(or $(3),$(call handoff_database,$(1))) SPARE_PREFIX=$(handoff_spare_prefix) TABLE_FILE=$(2) \
+  $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/write_spare_table.tcl
 
 # GDS
 # Every cell below a level must hold shapes, but for the SRAMs that the kit has no layout
@@ -106,13 +139,20 @@ handoff:
 	@$(call handoff_netlist,lane)
 	@$(call handoff_netlist,projection)
 	@$(call handoff_netlist,top)
+	@$(foreach level,$(handoff_spare_levels),$(call handoff_spare_table,$(level),$(call handoff_spare_table_file,$(level))) \
+	  > $(HANDOFF_WORK)/$(level)/spares.log 2>&1; status=$$?; grep -E '^(ok  |FAIL|spare table)' $(HANDOFF_WORK)/$(level)/spares.log; [ $$status = 0 ] || exit 1;)
 	@$(call check_gds,lane,$(call handoff_layout,lane)/final.gds)
 	@$(call check_gds,projection,$(call handoff_layout,projection)/final.gds)
 	@$(call check_gds,top,$(call handoff_layout,top)/final.gds)
-	@printf '%s\n' $(all_handoff_rows) | scripts/handoff.py $(handoff_manifest_release)$(HANDOFF)
+	@printf '%s\n' $(all_handoff_rows) | scripts/handoff.py $(handoff_manifest_release)$(handoff_required)$(HANDOFF)
 
 handoff-1.1:
 	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
+
+# As for 1.x, every run must read PASS. A run that reads SIGNOFF OPEN, as cfr_top_g4 does
+# while its die goal is pending, stops the handoff before anything is copied.
+handoff-2.0:
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=2.0
 
 # BAD INPUTS
 # The top's GDS with the lane's cell emptied, the top's LEF with its M9 supply shapes under
@@ -122,6 +162,9 @@ handoff-1.1:
 # are those of the last make handoff.
 handoff_bad := $(CHECKS_BUILD)/$(notdir $(HANDOFF))_bad
 lane_report = $(call handoff_run,lane)/report.json
+# The top's LEF as handed over, or where the handoff stopped before its manifest (a run that
+# did not pass), the one that its LEF check passed.
+handoff_top_lef_made = $(if $(wildcard $(HANDOFF)/MANIFEST.tsv),$(HANDOFF)/cfr_top/cfr_top.lef,$(HANDOFF_WORK)/top/cfr_top.lef)
 # $(1) command, $(2) log, $(3) name, $(4) the finding it must report
 handoff_refuses = $(call refuses,$(1) > $(2) 2>&1,$(3)); grep '^FAIL' $(2); grep -q '^FAIL.*$(4)' $(2) || \
   { echo "$(3): failed for another reason"; exit 1; }
@@ -132,7 +175,7 @@ handoff-bad-input:
 	@$(HANDOFF_PYTHON) tests/cases/gds_empty_cell.py $(call handoff_layout,top)/final.gds cfr_lane $(handoff_bad)/cfr_top.gds
 	@$(call handoff_refuses,$(call check_gds,top,$(handoff_bad)/cfr_top.gds),$(handoff_bad)/gds.log,handoff GDS (lane emptied),empty where a layout is due (cfr_lane))
 	@for mode in covered bare open; do \
-	  $(HANDOFF_PYTHON) tests/cases/top_lef_bad.py $$mode $(HANDOFF)/cfr_top/cfr_top.lef $(handoff_bad)/cfr_top_$$mode.lef || exit 1; \
+	  $(HANDOFF_PYTHON) tests/cases/top_lef_bad.py $$mode $(handoff_top_lef_made) $(handoff_bad)/cfr_top_$$mode.lef || exit 1; \
 	done
 	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_covered.lef),$(handoff_bad)/lef_covered.log,top LEF (supplies under the obstruction),under the M9 obstruction)
 	@$(call handoff_refuses,$(call check_top_lef,$(handoff_bad)/cfr_top_bare.lef),$(handoff_bad)/lef_bare.log,top LEF (no M9 supply shapes),has 0 pin shapes on M9)
@@ -168,3 +211,25 @@ handoff-release-bad-input:
 
 handoff-1.1-bad-input:
 	@$(MAKE) --no-print-directory handoff-bad-input handoff-release-bad-input HANDOFF_RELEASE=1.1
+
+# SPARE CELLS OF A BAD DATABASE
+# The spare table of the lane from a copy of its final database with a spare flip-flop's
+# clock cut from its tie net, and with a spare inverter no longer do-not-touch, and from the
+# projection partition's database, which has no spares. Each must fail for its own reason.
+handoff_bad_spares = $(handoff_bad)/spares
+handoff_cut_spare := spare_g00_8_dffhqnx1
+handoff_touched_spare := spare_g00_0_invx2
+
+handoff-spares-bad-input:
+	@[ -n "$(handoff_spare_levels)" ] || { echo "handoff: release $(HANDOFF_RELEASE) hands over no spare cells"; exit 1; }
+	@rm -rf $(handoff_bad_spares) && mkdir -p $(handoff_bad_spares)
+	@MODE=cut DATABASE=$(call handoff_database,lane) SPARE=$(handoff_cut_spare) OUT_DATABASE=$(handoff_bad_spares)/cut.odb \
+	  $(call run_pnr_script,tests/cases/spare_bad.tcl,$(handoff_bad_spares)/cut_write.log)
+	@MODE=touch DATABASE=$(call handoff_database,lane) SPARE=$(handoff_touched_spare) OUT_DATABASE=$(handoff_bad_spares)/touch.odb \
+	  $(call run_pnr_script,tests/cases/spare_bad.tcl,$(handoff_bad_spares)/touch_write.log)
+	@$(call handoff_refuses,$(call handoff_spare_table,lane,$(handoff_bad_spares)/cut.tsv,$(handoff_bad_spares)/cut.odb),$(handoff_bad_spares)/cut.log,spare table (input cut from its tie),spare inputs not on a tie net: $(handoff_cut_spare)/CLK)
+	@$(call handoff_refuses,$(call handoff_spare_table,lane,$(handoff_bad_spares)/touch.tsv,$(handoff_bad_spares)/touch.odb),$(handoff_bad_spares)/touch.log,spare table (spare not do-not-touch),spares not do-not-touch: $(handoff_touched_spare))
+	@$(call handoff_refuses,$(call handoff_spare_table,lane,$(handoff_bad_spares)/none.tsv,$(call handoff_database,projection)),$(handoff_bad_spares)/none.log,spare table (no spares),has 0 instances named $(handoff_spare_prefix))
+
+handoff-2.0-bad-input:
+	@$(MAKE) --no-print-directory handoff-bad-input handoff-release-bad-input handoff-spares-bad-input HANDOFF_RELEASE=2.0

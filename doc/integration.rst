@@ -618,3 +618,14 @@ commit c813a1a). The top reads SIGNOFF OPEN on its locked die goal alone
   chain is longer than in the table of release 1.1. ``make
   g4-scan-shift-check`` shifts through every chain of the derivative's
   placed netlists, the top with its partitions.
+
+``make handoff-2.0`` gathers the views of release 2.0 into
+``build/handoff_2_0`` as ``make handoff-1.1`` does for 1.1, from the
+derivative's lane and top, release 1.0's projection partition and the runs
+of ``cfr_lane_g4``, ``cfr_projection_g4`` and ``cfr_top_g4``. It adds a table
+of the spare cells of the lane and of the top (``cfr_lane.spares.tsv``,
+``cfr_top.spares.tsv``): each cell's instance, cell, lower left corner in um
+and DEF orientation in the final layout. A table is written only if the level
+has spares and every spare is placed, do-not-touch and has each input on a
+tie net. As for 1.x, nothing is handed over unless every run reads SIGNOFF
+PASS, so the handoff stops on the top's run while its die goal is open.

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-# Usage: printf '%s\n' ROW ... | scripts/handoff.py [--release NAME] OUT_DIR
-# ROW: level|kind|corner|mode|source|file|name, where source is flow:TARGET[+SCRIPT] or
-# eco:TARGET[+SCRIPT] (+SCRIPT when the view is written here from the target's database),
-# signoff:RUN_FOLDER or repository.
+# Usage: printf '%s\n' ROW ... | scripts/handoff.py [--release NAME] [--require LEVEL:KIND ...] OUT_DIR
+# ROW: level|kind|corner|mode|source|file|name, where source is flow:TARGET[+SCRIPT],
+# eco:TARGET[+SCRIPT] or g4:TARGET[+SCRIPT] (+SCRIPT when the view is written here from the
+# target's database), signoff:RUN_FOLDER or repository.
 
 import argparse
 import functools
@@ -96,7 +96,7 @@ def check_layouts(rows, read, judge):
                         level, run, "read" if was_read(run, row) else "did not read", row["file"]))
 
         taken = [row for row in own if row["kind"] in ("gds", "lef", "liberty") and digest(row) is not None
-                 and row["source"].split(":", 1)[0] in ("flow", "eco") and "+" not in row["source"]]
+                 and row["source"].split(":", 1)[0] in ("flow", "eco", "g4") and "+" not in row["source"]]
         unread = [row["file"] for row in taken if not any(was_read(run, row) for run in read)]
         if unread:
             judge(False, "%s: no sign-off run of this handoff read %s" % (level, " ".join(unread)))
@@ -110,9 +110,11 @@ def git(*args):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage="printf '%%s\\n' ROW ... | %(prog)s [--release NAME] OUT_DIR")
+    parser = argparse.ArgumentParser(usage="printf '%%s\\n' ROW ... | %(prog)s [--release NAME] [--require LEVEL:KIND ...] OUT_DIR")
     parser.add_argument("out")
     parser.add_argument("--release", help="named in the manifest's header, for a release other than the first")
+    parser.add_argument("--require", action="append", default=[], metavar="LEVEL:KIND",
+                        help="a view of one level beyond those that every level hands over")
     args = parser.parse_args()
     out = args.out
     failures = []
@@ -125,9 +127,13 @@ def main():
     rows = read_rows(sys.stdin)
 
     # COMPLETE LIST
-    for level in sorted({row["level"] for row in rows}):
+    extra = [tuple(text.split(":", 1)) for text in args.require]
+    if any(len(view) != 2 for view in extra):
+        parser.error("--require takes LEVEL:KIND")
+    for level in sorted({row["level"] for row in rows} | {level for level, _ in extra}):
         have = [(row["kind"], row["corner"], row["mode"]) for row in rows if row["level"] == level]
-        missing = [" ".join(view) for view in REQUIRED if view not in have]
+        required = REQUIRED + [(kind, "-", "-") for name, kind in extra if name == level]
+        missing = [" ".join(view) for view in required if view not in have]
         judge(not missing, "%s lists every view%s" % (level, "" if not missing else ", not %s" % ", ".join(missing)))
     if not rows:
         judge(False, "no views listed")
