@@ -235,5 +235,11 @@ What stays open
 - The top's least setup is +67.1 ps in the slack check, above release 1.1's
   +51.6 ps. It is limited by ``ant_ready`` into the output FIFO's clock gates,
   whose clock pins stand about 195 ps ahead of the budget's reference pin.
-- Hold buffers on the beam stream's inputs (420) were not examined.
+- The beam stream's inputs carry 420 hold buffers, about three a bit. Their
+  minimum input delay is 0 at the budget's reference pin, and at FF the
+  input buffer's registers, behind their own clock gates, are clocked 16.6 ps
+  after that pin with the derates, so with 10 ps of uncertainty and the
+  flow's 15 ps margin each bit needs about 45 ps (``beam_data[47]``: three
+  hold buffers, +32.8 ps in run 50). The budget is the specification's and
+  was kept.
 - The hop from station 1 to station 2 stays above the 120 um of release 1.1.
