@@ -229,6 +229,64 @@ Derivative G4).
      - 4,081.0, 320, 56
      - 4,263.6, 278, 0
 
+Whole make signoff (runs 51 to 58)
+----------------------------------
+
+``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit aabbf11 with an empty build folder and the reference copy
+of the locked limits beside it. It rebuilt every level of 1.0, ran the 1.1
+ECO stages and built the derivative, then signed off both releases in two
+streams and ran every own check.
+
+.. list-table:: Runs of the whole make signoff at commit aabbf11
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict, checks passed
+     - time
+   * - 51
+     - ``cfr_lane``
+     - PASS, 28
+     - 8.5 min
+   * - 52
+     - ``cfr_projection``
+     - PASS, 28
+     - 9.2 min
+   * - 53
+     - ``cfr_top``
+     - PASS, 29
+     - 28.9 min
+   * - 54
+     - ``cfr_lane_1_1``
+     - PASS, 29
+     - 8.8 min
+   * - 55
+     - ``cfr_top_1_1``
+     - PASS, 30
+     - 27.9 min
+   * - 56
+     - ``cfr_lane_g4``
+     - PASS, 28
+     - 10.3 min
+   * - 57
+     - ``cfr_projection_g4``
+     - PASS, 28
+     - 8.5 min
+   * - 58
+     - ``cfr_top_g4``
+     - OPEN, 28 (``goals`` open)
+     - 32.5 min
+
+``lock`` passed in every run, and the lane's die goal passed in run 56. The
+records left ``runs/signoff.csv`` byte for byte as committed: release 1.x
+equals runs 42 to 46, and the derivative equals runs 47, 48 and 50. Every own
+check of both releases passed and each bad input failed as it must, the
+generator reset bench and the credit return's station table among them. The
+make ended with exit status 2 after 127 minutes, because run 58 is not
+SIGNOFF PASS (``make signoff: cfr_top_g4 is not SIGNOFF PASS``), which is the
+stream's verdict check seen to fail on a real open item.
+
 What stays open
 ---------------
 

@@ -522,6 +522,86 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 51
+     - lane
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 52
+     - projection
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 53
+     - top
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 54
+     - lane 1.1
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 55
+     - top 1.1
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 56
+     - lane G4
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 57
+     - projection G4
+     - aabbf11
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 58
+     - top G4
+     - aabbf11
+     - sign-off with ``--record``, OPEN (die goal)
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -597,7 +677,17 @@ run on the layout of commit fea0a54 (the ECO without ``scan_en`` held) read
 SIGNOFF OPEN on the same item alone, at +62.3 ps; run 50 replaced its
 folder and record.
 
+Runs 51 to 58 are the whole runs of ``make signoff`` from a clean checkout
+of commit aabbf11 with an empty build folder, ``SIGNOFF_CORES=7`` and
+``--record``, with the reference copy of the locked limits beside it, so
+``lock`` was compared in every run. Release 1.x (runs 51 to 55) and the
+derivative's lane and projection partition (56, 57) read SIGNOFF PASS; the
+derivative's top (58) read SIGNOFF OPEN on its die goal alone, and the make
+failed on it, as it must since commit c806742. Their records left
+``runs/signoff.csv`` byte for byte as committed, so runs 51 to 57 equal runs
+42 to 48 and run 58 equals run 50 in every recorded figure.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (run 50).
+``g4_closure.rst`` (runs 50 to 58).
