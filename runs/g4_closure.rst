@@ -287,6 +287,45 @@ make ended with exit status 2 after 127 minutes, because run 58 is not
 SIGNOFF PASS (``make signoff: cfr_top_g4 is not SIGNOFF PASS``), which is the
 stream's verdict check seen to fail on a real open item.
 
+Release runs (runs 59 to 61)
+----------------------------
+
+In the same checkout and build, updated to commit a591742, ``signoff run
+--release`` ran on ``cfr_lane_g4`` and ``cfr_projection_g4`` side by side and
+then on ``cfr_top_g4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+     - time
+   * - 59
+     - ``cfr_lane_g4``
+     - SIGNOFF PASS, 29 checks, ``record`` 19 of 19
+     - 9.9 min
+   * - 60
+     - ``cfr_projection_g4``
+     - SIGNOFF PASS, 29 checks, ``record`` 19 of 19
+     - 9.7 min
+   * - 61
+     - ``cfr_top_g4``
+     - SIGNOFF FAIL on ``goals`` alone, 29 checks passed
+     - 18.8 min
+
+Run 61's only failure is the die goal::
+
+    fail die_area_um2: 72100 (at most 72100) [open: the locked goal bounds the
+    die at 72,100.0 um2, ...]
+
+``make handoff-2.0`` in that checkout wrote every view and both spare-cell
+tables (330 spares in the lane, 256 at the top), passed the top LEF and GDS
+checks, and then stopped, as it must, on ``FAIL sign-off run
+build/signoff/cfr_top_g4: verdict FAIL``, with nothing copied. ``make
+handoff-2.0-bad-input`` passed, every bad input failing for its own reason.
+Release 2.0 is therefore not handed over.
+
 What stays open
 ---------------
 
@@ -301,3 +340,7 @@ What stays open
   hold buffers, +32.8 ps in run 50). The budget is the specification's and
   was kept.
 - The hop from station 1 to station 2 stays above the 120 um of release 1.1.
+- The top's locked die goal (at most 72,100.0 um2) is below the frozen
+  outline's 72,100.04 um2 and is on the pending list, so the top reads
+  SIGNOFF OPEN, its release run fails and release 2.0 is not handed over
+  until the goal is corrected.

@@ -602,6 +602,36 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 59
+     - lane G4
+     - a591742
+     - release, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 60
+     - projection G4
+     - a591742
+     - release, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 61
+     - top G4
+     - a591742
+     - release, FAIL (die goal)
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -687,7 +717,14 @@ failed on it, as it must since commit c806742. Their records left
 ``runs/signoff.csv`` byte for byte as committed, so runs 51 to 57 equal runs
 42 to 48 and run 58 equals run 50 in every recorded figure.
 
+Runs 59 to 61 are the release runs of the derivative in the same checkout
+and build, at commit a591742 (documents and the handoff rules added since
+aabbf11). ``cfr_lane_g4`` and ``cfr_projection_g4`` read SIGNOFF PASS with
+29 checks each, ``record`` comparing 19 figures. ``cfr_top_g4`` passed 29
+checks, ``record`` among them, and read SIGNOFF FAIL on ``goals`` alone, as
+the release bars allow no open item.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (runs 50 to 58).
+``g4_closure.rst`` (runs 50 to 61).
