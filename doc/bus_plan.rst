@@ -493,7 +493,8 @@ partition pin. It reads the constraints that each top's sign-off run wrote,
 so that the port budgets start at sign-off's clock pin. The G4 figures come
 from sign-off runs 38 (``cfr_lane_g4``) and 39 (``cfr_projection_g4``), each
 SIGNOFF PASS, and run 50 (``cfr_top_g4``, the closed top of commit c813a1a,
-SIGNOFF OPEN on its locked die goal alone), made at commit 0ddafc5. The 1.1
+SIGNOFF OPEN then on the die goal's earlier bound of 72,100.0 um2 alone),
+made at commit 0ddafc5. The 1.1
 figures are ``make g4-flat-timing-1-1`` on runs 23, 14 and 24 at commit
 d0a2392, which repeats the 1.1 table above exactly and adds the credit
 return, with station 0's from the job that reads sign-off's constraints.

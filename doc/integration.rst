@@ -588,8 +588,10 @@ generators per antenna, for four peak windows in any 64 samples
 (specification, Derivative G4). Ports, registers, the stream, the latency,
 the reset and the scan protocol are those of 1.1. The figures below are
 those of sign-off runs 38 (lane), 39 (projection partition) and 50 (top,
-commit c813a1a). The top reads SIGNOFF OPEN on its locked die goal alone
-(specification, Outline freeze), so release 2.0 is not yet handed over.
+commit c813a1a). Run 50 passed every check but the die goal, whose bound
+was then 72,100.0 um2, the frozen area rounded down. The locked limits now
+bound the die at 72,100.1 um2, which the frozen outline meets
+(specification, Outline freeze).
 
 - The block is 228.042 x 316.17 um, 35.1 um taller than 1.x. Each lane is
   102.06 x 119.61 um and keeps every pin of its south, west and east edges
@@ -628,4 +630,4 @@ of the spare cells of the lane and of the top (``cfr_lane.spares.tsv``,
 and DEF orientation in the final layout. A table is written only if the level
 has spares and every spare is placed, do-not-touch and has each input on a
 tie net. As for 1.x, nothing is handed over unless every run reads SIGNOFF
-PASS, so the handoff stops on the top's run while its die goal is open.
+PASS: the handoff stops on any other verdict before anything is copied.

@@ -879,8 +879,7 @@ the die 228.042 x 316.17 um (72,100.04 um2). From then on a change to the
 derivative's RTL needs a reason from a report, a review or a failing test.
 
 Sign-off's placement check measures the die at 72,100.04 um2, the product of
-the two sides. The freeze first gave it rounded to 72,100.0 um2, and the
-Floorplan table gave 72,099.1 um2, a slip in the product, not another
-outline. The locked goal on the die (at most 72,100.0 um2) took the rounded
-figure, so it reads 0.04 um2 over its bound on the frozen outline and stays
-an open item of sign-off until the goal is corrected.
+the two sides. The Floorplan table once gave 72,099.1 um2, a slip in the
+product, not another outline. The locked goal bounds the die at 72,100.1
+um2, the frozen area rounded up to one decimal as at every other level, so
+the frozen outline meets it.

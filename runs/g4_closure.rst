@@ -324,7 +324,22 @@ tables (330 spares in the lane, 256 at the top), passed the top LEF and GDS
 checks, and then stopped, as it must, on ``FAIL sign-off run
 build/signoff/cfr_top_g4: verdict FAIL``, with nothing copied. ``make
 handoff-2.0-bad-input`` passed, every bad input failing for its own reason.
-Release 2.0 is therefore not handed over.
+Release 2.0 was therefore not handed over at commit a591742.
+
+The bound that runs 58 and 61 judged, 72,100.0 um2, was the frozen area
+rounded down. The locked limits now bound the die at 72,100.1 um2, the area
+rounded up to one decimal as at every other level, and the pending row is
+removed. On the routed top of the working build, ``signoff run
+signoff/cfr_top_g4.toml --only lock,placement,bench,goals`` then read::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+            pass bench_cycles_per_sample: 3.997 (at most 4)
+            pass bench_latency_cycles: 269 (at most 400)
+            pass die_area_um2: 72100 (at most 72100)
+
+The report rounds both sides for display; its figure is 72,100.03914 um2
+against the locked bound of 72,100.1 um2.
 
 What stays open
 ---------------
@@ -340,7 +355,5 @@ What stays open
   hold buffers, +32.8 ps in run 50). The budget is the specification's and
   was kept.
 - The hop from station 1 to station 2 stays above the 120 um of release 1.1.
-- The top's locked die goal (at most 72,100.0 um2) is below the frozen
-  outline's 72,100.04 um2 and is on the pending list, so the top reads
-  SIGNOFF OPEN, its release run fails and release 2.0 is not handed over
-  until the goal is corrected.
+- The whole ``make signoff``, the top's release run and ``make handoff-2.0``
+  at the corrected die bound of 72,100.1 um2 have not yet run.

@@ -699,9 +699,10 @@ of runs 38, 39 and 41 for the derivative.
 
 Run 50 is the whole sign-off run of the derivative's closed top in the
 working build, at commit c813a1a, with ``levels`` reading runs 38 and 39.
-Every check passed but ``goals``: the locked die bound of 72,100.0 um2 is
-below the frozen outline's 72,100.04 um2 and is on the pending list, so the
-run reads SIGNOFF OPEN. Its ``--record`` changed the top's setup, hold,
+Every check passed but ``goals``: the locked die bound then in force,
+72,100.0 um2 (the frozen area rounded down), was below the frozen outline's
+72,100.04 um2 and was on the pending list, so the run reads SIGNOFF OPEN. The
+locked limits now bound the die at 72,100.1 um2. Its ``--record`` changed the top's setup, hold,
 power, cell area and wire length in ``runs/signoff.csv``. An earlier whole
 run on the layout of commit fea0a54 (the ECO without ``scan_en`` held) read
 SIGNOFF OPEN on the same item alone, at +62.3 ps; run 50 replaced its
