@@ -149,8 +149,8 @@ handoff:
 handoff-1.1:
 	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.1
 
-# As for 1.x, every run must read PASS. A run that reads SIGNOFF OPEN, as cfr_top_g4 does
-# while its die goal is pending, stops the handoff before anything is copied.
+# As for 1.x, every run must read PASS. A run that reads SIGNOFF OPEN or FAIL stops the
+# handoff before anything is copied.
 handoff-2.0:
 	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=2.0
 
