@@ -586,12 +586,13 @@ Release 2.0
 Release 2.0 is the derivative G4: release 1.1's function with four pulse
 generators per antenna, for four peak windows in any 64 samples
 (specification, Derivative G4). Ports, registers, the stream, the latency,
-the reset and the scan protocol are those of 1.1. The figures below are
-those of sign-off runs 38 (lane), 39 (projection partition) and 50 (top,
-commit c813a1a). Run 50 passed every check but the die goal, whose bound
-was then 72,100.0 um2, the frozen area rounded down. The locked limits now
-bound the die at 72,100.1 um2, which the frozen outline meets
-(specification, Outline freeze).
+the reset and the scan protocol are those of 1.1. Release 2.0 is commit
+06020be. It is signed off in release runs 70 (``cfr_lane_g4``), 71
+(``cfr_projection_g4``) and 72 (``cfr_top_g4``), each SIGNOFF PASS with the
+locked limits compared and the frozen outlines met as goals, after a whole
+``make signoff`` of that commit from a clean checkout passed every level of
+1.0, 1.1 and 2.0 (runs 62 to 69). The figures below are those of the
+release runs, which equal runs 38, 39 and 50 in every one of them.
 
 - The block is 228.042 x 316.17 um, 35.1 um taller than 1.x. Each lane is
   102.06 x 119.61 um and keeps every pin of its south, west and east edges
@@ -624,7 +625,8 @@ bound the die at 72,100.1 um2, which the frozen outline meets
 ``make handoff-2.0`` gathers the views of release 2.0 into
 ``build/handoff_2_0`` as ``make handoff-1.1`` does for 1.1, from the
 derivative's lane and top, release 1.0's projection partition and the runs
-of ``cfr_lane_g4``, ``cfr_projection_g4`` and ``cfr_top_g4``. It adds a table
+of ``cfr_lane_g4``, ``cfr_projection_g4`` and ``cfr_top_g4``; the handed-over
+views come from release runs 70, 71 and 72 at commit 06020be. It adds a table
 of the spare cells of the lane and of the top (``cfr_lane.spares.tsv``,
 ``cfr_top.spares.tsv``): each cell's instance, cell, lower left corner in um
 and DEF orientation in the final layout. A table is written only if the level

@@ -341,6 +341,105 @@ signoff/cfr_top_g4.toml --only lock,placement,bench,goals`` then read::
 The report rounds both sides for display; its figure is 72,100.03914 um2
 against the locked bound of 72,100.1 um2.
 
+Release 2.0 (runs 62 to 72)
+---------------------------
+
+Commit 06020be copies the locked limits with the die bound of 72,100.1 um2,
+empties ``signoff/pending`` and corrects the documents; no other build input
+changed against commit 3e6dbf5. ``make signoff SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record`` ran from a clean checkout of it with an empty build
+folder and the reference copy of the locked limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict, checks passed
+     - minutes
+   * - 62
+     - ``cfr_lane``
+     - PASS, 28
+     - 8.7
+   * - 63
+     - ``cfr_projection``
+     - PASS, 28
+     - 7.7
+   * - 64
+     - ``cfr_top``
+     - PASS, 29
+     - 29.9
+   * - 65
+     - ``cfr_lane_1_1``
+     - PASS, 29
+     - 8.2
+   * - 66
+     - ``cfr_top_1_1``
+     - PASS, 30
+     - 28.0
+   * - 67, 68
+     - ``cfr_lane_g4``, ``cfr_projection_g4``
+     - PASS, 28 each
+     - 18.8 for both
+   * - 69
+     - ``cfr_top_g4``
+     - PASS, 29
+     - 33.2
+
+The minutes run from each run's first written file to its report; the lane
+and projection partition of the derivative are given together, since their
+folders were emptied by the release runs. ``lock`` was compared in every
+run. Every own check of both releases ran and each bad input failed as it
+must. The make ended with exit 0 after 126 minutes (125 min 40 s), and the
+records left ``runs/signoff.csv`` byte for byte as committed. Against runs
+50 and 58, run 69 reads the same figures: +67.1 ps of setup at SS, +14.0 ps
+of hold at FF, 154.98 mW, 1.76% of drop, 14,542 placed cells, the die at
+72,100.04 um2; the only change is the ``goals`` verdict. The flat timing,
+station and bus-layer tables of that make are byte for byte those of the
+make at aabbf11 (runs 51 to 58).
+
+In the same checkout and build, ``signoff run --release`` then ran on
+``cfr_lane_g4`` (run 70, 9.9 min) and ``cfr_projection_g4`` (run 71,
+8.6 min) side by side, and on ``cfr_top_g4`` (run 72, 18.7 min, 14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+     - ``lock``, ``levels``, ``goals``, ``record``
+   * - 70
+     - ``cfr_lane_g4``
+     - SIGNOFF PASS, 29 checks
+     - pass, not applicable (no hardened block), 1 of 1, 19 of 19
+   * - 71
+     - ``cfr_projection_g4``
+     - SIGNOFF PASS, 29 checks
+     - pass, not applicable (no hardened block), 1 of 1, 19 of 19
+   * - 72
+     - ``cfr_top_g4``
+     - SIGNOFF PASS, 30 checks
+     - pass, 2 of 2 (runs 70 and 71), 3 of 3, 19 of 19
+
+Run 72's verdict and goals::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cfr_top_g4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff-2.0`` in that checkout after run 72 wrote 41 files (552.1 MB)
+into ``build/handoff_2_0``, its manifest tied to commit 06020be with a clean
+tree: for each level GDS, LEF, Liberty at SS, TT and FF, the routed netlist,
+SPEF at each corner and the SDC of both modes as committed and as sign-off
+wrote it, and the spare-cell tables of the lane (330 spares) and the top
+(256). The top LEF carries 21 M9 straps each of VDD and VSS and passed in a
+trial parent, and every run it names read SIGNOFF PASS and the files handed
+over. ``make handoff-2.0-bad-input`` passed, each of its 18 bad inputs
+failing for its own reason.
+
 What stays open
 ---------------
 
@@ -355,5 +454,5 @@ What stays open
   hold buffers, +32.8 ps in run 50). The budget is the specification's and
   was kept.
 - The hop from station 1 to station 2 stays above the 120 um of release 1.1.
-- The whole ``make signoff``, the top's release run and ``make handoff-2.0``
-  at the corrected die bound of 72,100.1 um2 have not yet run.
+- Top mutant 102 has no proof; the one-generator bench kills it.
+- The top's regions are released before the clock tree.

@@ -632,6 +632,116 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 62
+     - lane
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 63
+     - projection
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 64
+     - top
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 65
+     - lane 1.1
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 66
+     - top 1.1
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 67
+     - lane G4
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 68
+     - projection G4
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 69
+     - top G4
+     - 06020be
+     - sign-off with ``--record``, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
+   * - 70
+     - lane G4
+     - 06020be
+     - release, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 71
+     - projection G4
+     - 06020be
+     - release, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 72
+     - top G4
+     - 06020be
+     - release, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -725,7 +835,22 @@ aabbf11). ``cfr_lane_g4`` and ``cfr_projection_g4`` read SIGNOFF PASS with
 checks, ``record`` among them, and read SIGNOFF FAIL on ``goals`` alone, as
 the release bars allow no open item.
 
+Runs 62 to 69 are the whole runs of ``make signoff`` from a clean checkout
+of commit 06020be (release 2.0: the locked die goal at its corrected bound
+of 72,100.1 um2, the pending list empty) with an empty build folder,
+``SIGNOFF_CORES=7`` and ``--record``, with the reference copy of the locked
+limits beside it. All eight read SIGNOFF PASS with ``lock`` compared, every
+own check and bad input behaved as it must, and the make ended with exit 0
+after 126 minutes. The records left ``runs/signoff.csv`` byte for byte as
+committed, so runs 62 to 68 equal runs 51 to 57 and run 69 equals run 58 in
+every recorded figure. Runs 70 to 72 are the release runs of
+``cfr_lane_g4``, ``cfr_projection_g4`` and then ``cfr_top_g4`` in the same
+checkout and build at the same commit: SIGNOFF PASS with 29, 29 and 30
+checks passed, ``lock`` and ``record`` (19 of 19) in each, ``levels`` in
+the top's (2 of 2, reading runs 70 and 71) and not applicable in the
+partitions', which hold no hardened block, and the top's die goal met.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (runs 50 to 61).
+``g4_closure.rst`` (runs 50 to 72).
