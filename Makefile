@@ -25,6 +25,7 @@ include checks.mk
 include handoff.mk
 include eco/eco.mk
 include g4/g4.mk
+include pulse_select/pulse_select.mk
 
 # LEVELS
 top_lane := cfr_lane

@@ -239,6 +239,93 @@ later.
      - 8, 8
      - the lane's share of the eight chains
 
+Lane registers
+--------------
+
+Each lane holds the registers below. They are written with target 2, by the
+lane that the header names or by every lane with broadcast, and a write
+replaces the whole register with the low bits of its data word. They cannot
+be read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - width
+     - reset
+     - meaning
+   * - 0
+     - threshold of antenna 2k
+     - 16
+     - 65535
+     - peak threshold T, unsigned
+   * - 1
+     - threshold of antenna 2k+1
+     - 16
+     - 65535
+     - peak threshold T, unsigned
+   * - 2
+     - pulse select
+     - 3
+     - 0
+     - pulse that armed coefficients play
+   * - 3
+     - bypass (release 1.1)
+     - 2
+     - 0
+     - cancellation off, bit 0 for antenna 2k, bit 1 for antenna 2k+1
+
+A write to an address above 3 is ignored (above 2 in release 1.0).
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 gives each antenna of the lane a pulse select of its own. It adds
+register 4, and register 2 now sets the select of both antennas.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - width
+     - reset
+     - meaning
+   * - 2
+     - pulse select
+     - 3
+     - 0
+     - pulse of antennas 2k and 2k+1
+   * - 4
+     - pulse select of antenna 2k+1
+     - 3
+     - 0
+     - pulse of antenna 2k+1 alone
+
+The generators of antenna 2k take antenna 2k's select when a coefficient is
+armed, and those of antenna 2k+1 take antenna 2k+1's. Pulses that are active
+or pending when a select is written play on with the pulse they were armed
+with.
+
+- Lane writes are taken one in each slot, in packet order, and the later word
+  wins. Register 2 after register 4 puts both antennas on register 2's pulse.
+  Register 4 after register 2 leaves antenna 2k on register 2's pulse and
+  moves antenna 2k+1 to register 4's. A packet from address 2 with the words
+  1, 0 and 2 thus clears the bypass bits and leaves antenna 2k on pulse 1 and
+  antenna 2k+1 on pulse 2.
+- A write to register 2 or 4 counts for coefficients armed from the next
+  token on. The arming of window w at token 8w+28 reads both selects as they
+  stood before that slot, so a write in the arming slot 8w+28 counts from
+  window w+1's arming, and a write in slot 8w+27 counts for window w.
+- A write to an address above 4 is ignored. A source that writes only
+  addresses 0 to 3 sees exactly the behaviour of release 2.0, in which
+  antenna 2k+1 follows register 2. One that wrote address 4, which release
+  2.0 ignored, does not.
+- Reset sets both selects to 0.
+- The source rewrites only a pulse that neither antenna of the lane
+  selects, and then selects it.
+
 Projection partition ports (``cfr_projection``)
 -----------------------------------------------
 
