@@ -325,15 +325,16 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 pictures: $(foreach level,$(LEVELS),doc/$(top_$(level)).png)
 
 # SIGN-OFF
-# Every level from the RTL to GDS, release 1.0, the ECO stages of release 1.1 and the
-# derivative G4, then the sign-off command at each level of every release, the partitions
-# first, and the project's own checks. A failed build stops it. After that every run and
+# Every level from the RTL to GDS, release 1.0, the ECO stages of release 1.1, the
+# derivative G4 (release 2.0) and the lane ECO of release 2.1, then the sign-off command at
+# each level of every release, the partitions first, and the project's own checks. A failed build stops it. After that every run and
 # check goes ahead, and the target fails if any of them failed.
 SIGNOFF_CORES := 8
 # --release applies the release bars, --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
 signoff_levels := cfr_lane cfr_projection cfr_top cfr_lane_1_1 cfr_top_1_1
 g4_signoff_levels := cfr_lane_g4 cfr_projection_g4 cfr_top_g4
+pulse_signoff_levels := cfr_lane_2_1 cfr_top_2_1
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 signoff:
@@ -352,8 +353,10 @@ signoff-build:
 	$(MAKE) --no-print-directory eco-source eco-synth-lane eco-views-lane
 	$(MAKE) --no-print-directory eco-gds-top
 	$(MAKE) --no-print-directory g4-build
+	$(MAKE) --no-print-directory pulse-select-build
 
 # Release 1.x and the derivative run side by side, each release's runs one after another,
+# release 2.1 after the derivative, whose projection run its top reads,
 # with SIGNOFF_CORES each: a top's run takes much of the machine's memory. Each stream's
 # output is kept in its own log and shown when both have ended. A run fails the make unless it
 # reads SIGNOFF PASS, since an open item also ends with exit status 0.
@@ -365,7 +368,7 @@ signoff_stream = status=0; for design in $(1); do \
 signoff-runs:
 	@mkdir -p build/signoff
 	@( $(call signoff_stream,$(signoff_levels)) ) > build/signoff/runs_1_x.log 2>&1 & first=$$!; \
-	  ( $(call signoff_stream,$(g4_signoff_levels)) ) > build/signoff/runs_g4.log 2>&1 & second=$$!; \
+	  ( $(call signoff_stream,$(g4_signoff_levels) $(pulse_signoff_levels)) ) > build/signoff/runs_g4.log 2>&1 & second=$$!; \
 	  status=0; wait $$first || status=1; wait $$second || status=1; \
 	  cat build/signoff/runs_1_x.log build/signoff/runs_g4.log; \
 	  grep -h '^SIGNOFF' build/signoff/runs_1_x.log build/signoff/runs_g4.log; exit $$status
@@ -382,6 +385,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory bus-layers bus-layers-bad-input worst-paths || status=1; \
 	  $(MAKE) --no-print-directory eco-release-checks || status=1; \
 	  $(MAKE) --no-print-directory g4-release-checks || status=1; \
+	  $(MAKE) --no-print-directory pulse-select-release-checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -91,5 +91,18 @@ check g4_equiv_lane make g4-equiv-lane
 check g4_reference_lef make build/g4/reference/cfr_lane.lef
 check g4_floorplan_lane make g4-floorplan-check-lane g4_reference_lef=build/g4/reference/cfr_lane.lef
 
+# RELEASE 2.1
+check pulse_select_source make pulse-select-source
+check pulse_select_model make pulse-select-model-check
+check pulse_select_model_bad_input make pulse-select-model-bad-input
+check pulse_select_cases make pulse-select-cases-check
+check pulse_select_cases_bad_input make pulse-select-cases-bad-input
+check pulse_select_bench make pulse-select-bench
+check pulse_select_bench_bad_input make pulse-select-bench-bad-input
+check pulse_select_mutants make pulse-select-mutants
+check pulse_select_mutants_bad_input make pulse-select-mutants-bad-input
+check pulse_select_signoff_lane signoff run signoff/cfr_lane_2_1.toml --only lock,design,bench --out build/ci/signoff_2_1_lane
+check pulse_select_signoff_top signoff run signoff/cfr_top_2_1.toml --only lock,design,bench --out build/ci/signoff_2_1_top
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
