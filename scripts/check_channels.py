@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIMIT_UM = 8.0
 PARTITIONS = {"cfr_lane": "lane", "cfr_projection": "projection"}
-# The outlines frozen with the RTL (README, RTL freeze), width by height in um.
+# The outlines frozen with the RTL (specification, RTL freeze), width by height in um.
 FROZEN_UM = {"cfr_lane": (102.06, 102.06), "cfr_projection": (212.112, 61.29), "cfr_top": (228.042, 281.07)}
 
 

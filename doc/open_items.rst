@@ -1,0 +1,117 @@
+Open items
+==========
+
+Releases 1.0, 1.1 and 2.0 of Teruel-CFR are signed off (Release notes). The
+items below stay open or are known weaknesses of those releases. Each gives
+its figure and the run that made it, or the reason it stands. ``signoff/pending``
+is empty, so no sign-off run depends on any of them.
+
+Timing
+------
+
+- Release 2.0's least setup at the top, +67.1 ps (runs 50 and 72), is
+  ``ant_ready`` into the output FIFO's clock gates, whose clock pins stand
+  about 195 ps ahead of the port budget's reference pin.
+- Release 2.0's beam stream inputs carry 420 hold buffers, about three a bit
+  (runs 50 and 72). Their cause is the specification's input budget, a
+  minimum input delay of 0 at the budget's reference pin. At FF the input
+  buffer's registers, behind their own clock gates, are clocked 16.6 ps after
+  that pin, so with 10 ps of uncertainty and the flow's 15 ps margin each bit
+  needs about 45 ps of added delay. The budget was kept (Port budgets).
+- In mode ``shift`` OpenSTA drops the kit clock gates' only rising arc. The
+  1.0 flat timing, which runs in OpenSTA, therefore leaves the antenna chain
+  between lanes untimed in that mode and reads other shift hold figures too
+  high (Flat timing in mode shift). Release 1.1's flat timing runs in the
+  router's timer and fails on any bus without a path.
+- Release 1.0's flat timing (``make flat-timing``, OpenSTA) reads the top's
+  SDC on the flat netlist. That SDC places the port budgets at an SRAM's
+  clock pin in lane 1, 13.9 ps before sign-off's register at SS, so its port
+  input paths read 13.9 ps better than sign-off's (``ant_ready`` +66.4
+  against +52.6 ps in run 19). With sign-off's written constraints, as the
+  1.1 and derivative jobs now read them, OpenSTA loses every port path in
+  mode ``shift`` (Flat timing and bus layers of the derivative G4, Port
+  budgets).
+- No flat job applies the partitions' own SRAM derates.
+- The SRAMs have typical timing views only, so sign-off's slack through them
+  at SS and FF is an estimate. The kit's extraction rules have one RC model,
+  so the SPEF of the slow and fast corners are the same.
+
+Layout
+------
+
+- Release 2.0's credit return hop from station 1 to station 2 is about
+  180 um between their registers, against the 120 um of the specification's
+  release 1.1 floorplan. Station 2 stays beside the credit counter. At the
+  north channel's west end the hops fit in 120 um, but on that layout the top
+  read +48.3 ps of setup and 336 hold buffers on the antenna chain, while
+  every path into station 2 keeps at least +435 ps of setup where it is
+  (specification, Derivative G4, and Derivative G4: closure of the top). No
+  check bounds the hop's length.
+- Release 2.0's top regions hold its placed layout, but they are released
+  before the clock tree, so later repair and legalization may move a unit's
+  cell a site or two.
+- In release 1.1 the release logic and the FIFO's reset loads stand near
+  x = 156 um in the north channel, so station 0 and ``rst_n_east`` are about
+  70 um from them. ``rst_n`` into that register went from +149.8 to
+  +135.1 ps, and the unchanged scan order now crosses the die twice (Release
+  1.1 ECO).
+
+Verification
+------------
+
+- Five proofs of surviving mutants found no answer and stay listed as
+  failing jobs of ``tools/mutant_proof.sh``. They are 1.x's top 6 and 96,
+  lane 11 and projection partition 22, and the derivative top's 102.
+- Surviving mutants of release 1.x that no stream at the top's ports
+  reaches: the lane's draw leaves five (11, 17 and 23 over all modules, 99
+  and 105 in control logic), the projection partition's two (22, 102) and
+  the top's six (4, 6, 8, 96, 98, 100). Mutants 23 and 105 of the lane and 4
+  of the top are proved equivalent by ``tools/mutant_proof.sh``, and mutant
+  102 of the projection partition is killed by the partition's own wait
+  bench. The proofs of 6, 96, 11 and 22 found no answer, and the rest are
+  reasoned from the RTL only (verification plan, Surviving mutants). CI runs
+  none of the proofs.
+- Surviving mutants of the derivative in runs 38 and 41: lane 11, 17, 29, 99
+  and 105, and top 6, 8, 96, 100 and 102. Lane mutant 29 (a coefficient of 2
+  in place of 0 when a generator has no hit) is proved equivalent (``make
+  g4-mutant-proofs``). The proof of top mutant 102, the generator
+  first-cycle reset mutant that 1.x drew as 98, found no answer. Only a
+  testbench of one generator kills it (``make g4-generator-reset-check``,
+  verification plan, Derivative G4).
+- The drawn mutants of the 1.1 lane and top fall on no line of the bypass
+  logic. ``make eco-mutants`` breaks each of its eleven decisions by hand,
+  and the 1.1 bench kills all eleven (verification plan, Release 1.1). A lost
+  reset of the held copy shows at no port, so only the bench's held-copy
+  check kills it. That check reads the lane's register and is compiled with
+  the RTL's own checks alone, and sign-off's runs do not have it. The 1.0
+  reset bench sees no bypass bit at its outputs either, so the 1.1 reset
+  check judges the four added registers directly.
+- The projection partition's wait for queued matrix writes is reached only
+  from the partition's own ports, never from the top (specification, Matrix
+  writes). Its mutant's equivalence proof under the top's timing did not
+  finish.
+- The RTL's invariants are immediate assertions compiled only under
+  ``CFR_CHECKS``. Our bench runs check them, but sign-off's gate simulation
+  does not (verification plan, Assertions).
+
+Physical checks
+---------------
+
+- DRC covers a draw of windows, not the whole die. Over three draws the
+  top's DRC covers 263 of its 667 windows, the lane's 67 of 121 and the
+  projection partition's 74 of 154 (Closure of the frozen design, DRC beyond
+  the first draw).
+- ASAP7 has no LVS deck, so no device was extracted.
+
+Own checks and handoff
+----------------------
+
+- The floorplan check reports utilization but does not judge it on a routed,
+  filled layout such as the 1.1 lane's (57.6% in run 65).
+- ``make handoff-1.1`` ties the GDS, LEF and Liberty to the sign-off runs
+  that read them, but not the netlists or the top's LEF, which no run reads.
+- The SDC sources the sign-off command's port-budget procedures, so ``make
+  handoff`` also gives each mode's SDC as sign-off wrote it out.
+- ``make handoff`` gives the top's VDD and VSS as their 21 M9 straps each,
+  cut out of the obstruction, and checks them in a trial parent. Via and bump
+  cut layers and placements other than R0 are not checked.
