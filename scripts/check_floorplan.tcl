@@ -97,6 +97,80 @@ proc kind_of {inst} {
   return $kind
 }
 
+# USED SPARES
+# USED_SPARES names the list of the spares that an ECO put to use, one line a cell after a
+# header, with tab-separated cell, master, group, role, kind, category and, for a flip-flop,
+# the cell whose QN is its scan input. A used spare is judged as logic: its inputs leave the
+# tie net, and a used flip-flop joins its chain through a scan multiplexer of spare gates.
+# Every other spare is judged as above.
+set used [dict create]
+set used_file [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+if {$used_file ne "" && ![file readable $used_file]} {
+  fail "the list of used spares $used_file is missing"
+} elseif {$used_file ne ""} {
+  set file [open $used_file]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set unparsed 0
+  if {![string match "cell\tmaster\tgroup\trole\tkind\tcategory*" [lindex $lines 0]]} {
+    fail "the list of used spares $used_file has no header line"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    lassign $fields cell master group role kind category scan_input
+    if {[llength $fields] < 6 || $cell eq "" || $master eq "" || $kind eq ""} {
+      incr unparsed
+      puts "     unparsed line of the list of used spares: $line"
+      continue
+    }
+    dict set used $cell [dict create master $master role $role kind $kind scan_input $scan_input]
+  }
+  if {$unparsed} {
+    fail "$unparsed lines of the list of used spares are not cell, master, group, role, kind, category and scan input"
+  } elseif {[dict size $used] == 0} {
+    fail "the list of used spares $used_file names no cell"
+  }
+  if {$spare_prefix eq ""} {
+    fail "a list of used spares is given, but SPARE_PREFIX is not set"
+  }
+
+  # Cells and masters of the list
+  set wrong 0
+  set listed_flops 0
+  set listed_ties 0
+  dict for {cell entry} $used {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      set problem "is missing"
+    } elseif {[[$inst getMaster] getName] ne [dict get $entry master]} {
+      set problem "is [[$inst getMaster] getName], the list gives [dict get $entry master]"
+    } else {
+      incr listed_flops [expr {[dict get $entry kind] eq "DFF"}]
+      incr listed_ties [expr {[dict get $entry kind] eq "TIE"}]
+      continue
+    }
+    incr wrong
+    if {$wrong <= 3} {
+      puts "     $cell $problem"
+    }
+  }
+  if {$wrong} {
+    fail "$wrong of [dict size $used] cells of the list of used spares are missing or of another master"
+  } elseif {[dict size $used]} {
+    pass "[dict size $used] cells of the list of used spares with their listed masters, $listed_flops of them flip-flops and $listed_ties tie cells"
+  }
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 if {$spare_prefix ne ""} {
   set group_pattern "^[regsub -all {[][{}()*+?.\\^$|]} $spare_prefix {\\&}]g(\[0-9\]+)_"
   set groups [dict create]
@@ -164,6 +238,7 @@ if {$spare_prefix ne ""} {
 
   # Ties and open outputs
   set loose 0
+  set unlisted {}
   dict for {group members} $groups {
     set tie [$block findInst "${spare_prefix}g${group}_tie"]
     set tie_net NULL
@@ -189,6 +264,15 @@ if {$spare_prefix ne ""} {
     }
     foreach inst $members {
       if {$inst eq $tie} continue
+      # With a list, a spare that drives a net is in use, so it must be listed.
+      if {$used_file ne ""} {
+        if {[dict exists $used [$inst getName]]} continue
+        set driven [driven_net $inst]
+        if {$driven ne ""} {
+          lappend unlisted [list [$inst getName] $driven]
+          continue
+        }
+      }
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
@@ -206,10 +290,21 @@ if {$spare_prefix ne ""} {
       }
     }
   }
+  set unused [expr {$used_file ne "" ? "unused " : ""}]
   if {$loose} {
-    fail "$loose spare pins are off their tie net or not open"
+    fail "$loose ${unused}spare pins are off their tie net or not open"
   } elseif {[dict size $groups]} {
-    pass "every spare input on its group's tie net, every spare output open"
+    pass "every ${unused}spare input on its group's tie net, every ${unused}spare output open"
+  }
+  if {$used_file ne ""} {
+    foreach entry [lrange $unlisted 0 2] {
+      puts "     [lindex $entry 0] drives [lindex $entry 1]"
+    }
+    if {[llength $unlisted]} {
+      fail "[llength $unlisted] spares drive a net but are missing from the list of used spares"
+    } else {
+      pass "every spare that drives a net is in the list of used spares"
+    }
   }
 
   # Spacing between neighbouring groups
@@ -688,12 +783,19 @@ if {$level ne "top"} {
 # SCAN CHAINS
 # Eight chains from scan_in[k] to scan_out[k], through every flip-flop once. At the top
 # each chain ends at the first partition's scan_in[k]. Spare flip-flops are tied off and
-# stay out of the chains, so the spare cells are left out here.
+# stay out of the chains, so the spare cells are left out here. A used spare flip-flop is a
+# register, so it must be on a chain.
 set flops 0
 set plain 0
+set used_flops 0
 foreach inst $cells {
-  if {[is_spare $inst]} continue
   set master [[$inst getMaster] getName]
+  if {[is_spare $inst]} {
+    if {[dict exists $used [$inst getName]] && [string match DFF* $master]} {
+      incr used_flops
+    }
+    continue
+  }
   if {[string match SDFH* $master]} {
     incr flops
   } elseif {[string match DFF* $master]} {
@@ -703,12 +805,132 @@ foreach inst $cells {
 if {$plain} {
   fail "$plain flip-flops are not scan flip-flops"
 }
+
+# Scan multiplexers of used spares
+# A used spare flip-flop (DFFHQNx1) takes D = ~(write & data | keep & q | scan_en & scan_in)
+# from a scan NAND of scan_en and the scan input, a next NAND of the hold and scan terms, and
+# an AOI21 whose B is the next NAND. A NAND may be an OAI21 with A2 on the tie-low net or an
+# AOI21 with B on it. Each NAND master is given with its live inputs and its tied one.
+set nand_pins {NAND2x1 {{A B} {}} OAI21x1 {{A1 B} A2} AOI21x1 {{A1 A2} B}}
+set scan_enables [dict create]
+if {$used_file ne ""} {
+  foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [$inst findITerm SE] ne "NULL" && [[$inst findITerm SE] getNet] ne "NULL"} {
+      dict set scan_enables [[[$inst findITerm SE] getNet] getName] 1
+    }
+  }
+}
+
+proc pin_net_name {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [[$iterm getNet] getName]
+}
+
+proc tied_low {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The used spare of a kind that a net drives on one of the given pins; NAND takes the live
+# inputs of the load's master.
+proc used_load {net kind pins} {
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $::used [$inst getName]] || [dict get $::used [$inst getName] kind] ne $kind} continue
+    set allowed $pins
+    if {$kind eq "NAND" && [dict exists $::nand_pins [kind_of $inst]]} {
+      set allowed [lindex [dict get $::nand_pins [kind_of $inst]] 0]
+    }
+    if {[[$iterm getMTerm] getName] in $allowed} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# From an input of a used NAND: the flip-flop behind it, a problem, or nothing where the NAND
+# is no scan NAND (no live input on scan_en).
+proc scan_stage {iterm} {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[dict get $::used $name kind] ne "NAND" || ![dict exists $::nand_pins [kind_of $inst]]} {
+    return {NULL {}}
+  }
+  lassign [dict get $::nand_pins [kind_of $inst]] live tied
+  set enables {}
+  foreach input $live {
+    if {[dict exists $::scan_enables [pin_net_name $inst $input]]} {
+      lappend enables $input
+    }
+  }
+  if {[llength $enables] == 0} {
+    return {NULL {}}
+  }
+  if {$pin ni $live} {
+    return [list NULL "$name, which takes the chain on $pin, where it must be tied low"]
+  }
+  if {$pin in $enables} {
+    return [list NULL "$name, which takes the chain on its scan_en input $pin"]
+  }
+  foreach input $tied {
+    if {![tied_low $inst $input]} {
+      return [list NULL "$name, whose $input is off the tie-low net"]
+    }
+  }
+  set next [used_load [output_net $inst] NAND {}]
+  if {$next eq "NULL"} {
+    return [list NULL "$name, which drives no next NAND"]
+  }
+  foreach input [lindex [dict get $::nand_pins [kind_of $next]] 1] {
+    if {![tied_low $next $input]} {
+      return [list NULL "[$next getName], whose $input is off the tie-low net"]
+    }
+  }
+  set gate [used_load [output_net $next] AOI B]
+  if {$gate eq "NULL"} {
+    return [list NULL "[$next getName], which drives no AOI21 on B"]
+  }
+  set flop [used_load [output_net $gate] DFF D]
+  if {$flop eq "NULL"} {
+    return [list NULL "[$gate getName], which drives no used flip-flop on D"]
+  }
+  return [list $flop {}]
+}
+
 # The next flip-flop of a chain, through the buffers and inverters that placement and
-# repair put on the way.
+# repair put on the way. With a list of used spares, an SI comes before a scan NAND at the
+# same depth, and a scan NAND that the chain cannot pass is kept in stage_problem.
 proc next_flop {net} {
+  set ::stage_problem ""
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set further {}
+    set entries {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -717,6 +939,9 @@ proc next_flop {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
+        if {[dict exists $::used [$inst getName]]} {
+          lappend entries $iterm
+        }
         if {[regexp {^(BUF|INV|HB)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -724,6 +949,15 @@ proc next_flop {net} {
             }
           }
         }
+      }
+    }
+    foreach iterm $entries {
+      lassign [scan_stage $iterm] flop problem
+      if {$flop ne "NULL"} {
+        return $flop
+      }
+      if {$problem ne ""} {
+        set ::stage_problem $problem
       }
     }
     set nets $further
@@ -762,8 +996,12 @@ proc reaches {net name} {
   return 0
 }
 
+set chained [expr {$flops + $used_flops}]
+set what [expr {$used_flops ? "scan and used spare flip-flops" : "scan flip-flops"}]
 set stitched 0
 set chains 0
+set behind [dict create]
+set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -772,14 +1010,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   set net [$port getNet]
   set length 0
-  while {$length <= $flops} {
+  set previous ""
+  while {$length <= $chained} {
     set next [next_flop $net]
     if {$next eq "NULL"} break
     incr length
+    dict set behind [$next getName] $previous
+    set previous [$next getName]
     set net [[$next findITerm QN] getNet]
   }
+  lappend lengths $length
   set end [expr {$level eq "top" ? "scan_in\[$chain\]" : "scan_out\[$chain\]"}]
-  if {$length == 0} {
+  if {$stage_problem ne ""} {
+    fail "chain $chain stops at the scan multiplexer of $stage_problem"
+  } elseif {$length == 0} {
     fail "chain $chain has no flip-flop"
   } elseif {![reaches $net $end]} {
     fail "chain $chain does not end at $end"
@@ -788,10 +1032,37 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set stitched [expr {$stitched + $length}]
   }
 }
-if {$chains == 8 && $stitched == $flops && $flops > 0} {
-  pass "8 chains through $flops scan flip-flops"
+if {$chains == 8 && $stitched == $chained && $flops > 0} {
+  pass "8 chains through $chained $what"
 } else {
-  fail "$chains chains through $stitched of $flops scan flip-flops"
+  fail "$chains chains through $stitched of $chained $what"
+}
+
+# Each used flip-flop must follow the scan input that the list gives.
+if {$used_file ne ""} {
+  set astray 0
+  set listed 0
+  dict for {cell entry} $used {
+    if {[dict get $entry kind] ne "DFF"} continue
+    incr listed
+    if {![dict exists $behind $cell]} {
+      set problem "is on no chain"
+    } elseif {[dict get $behind $cell] ne [dict get $entry scan_input]} {
+      set problem "follows [dict get $behind $cell], the list gives [dict get $entry scan_input]"
+    } else {
+      continue
+    }
+    incr astray
+    if {$astray <= 3} {
+      puts "     $cell $problem"
+    }
+  }
+  puts "     chains of [join $lengths {, }] flip-flops"
+  if {$astray} {
+    fail "$astray of $listed used spare flip-flops are not on a chain behind their listed scan input"
+  } else {
+    pass "$listed used spare flip-flops on their chains, each behind its listed scan input"
+  }
 }
 
 if {$failures} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Usage: scripts/check_scan_shift.py [LEVEL ...] [--netlist MODULE=FILE ...] [--layout LEVEL=DEF ...] [--out FOLDER]
+# Usage: scripts/check_scan_shift.py [LEVEL ...] [--netlist MODULE=FILE ...] [--layout LEVEL=DEF ...]
+#                                    [--used-spares LEVEL=LIST ...] [--out FOLDER]
 
 import argparse
 import concurrent.futures
@@ -26,6 +27,8 @@ MODELS = {
 CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
+# Live and tied inputs of the masters that serve a NAND in a used spare's scan multiplexer.
+NAND_PINS = {"NAND2x1": (("A", "B"), ()), "OAI21x1": (("A1", "B"), ("A2",)), "AOI21x1": (("A1", "A2"), ("B",))}
 
 
 class ScanError(Exception):
@@ -107,14 +110,93 @@ def read_netlist(path, module):
     return masters, nets, pin_net
 
 
-def trace_level(path, partition_masters, module=None):
+# USED SPARES
+# A list of the spares that an ECO used, one line a cell after a header: cell, master, group,
+# role, kind, category and, for a flip-flop, the cell whose QN is its scan input.
+
+def read_used_spares(path):
+    if not os.path.isfile(path):
+        raise ScanError("the list of used spares %s is missing" % path)
+    with open(path) as handle:
+        lines = handle.read().rstrip("\n").split("\n")
+    if not lines[0].startswith("cell\tmaster\tgroup\trole\tkind\tcategory"):
+        raise ScanError("%s has no header line" % path)
+    used = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) < 6 or not fields[0] or not fields[4]:
+            raise ScanError("%s: unparsed line %r" % (path, line))
+        used[unescape(fields[0])] = {"master": fields[1], "role": fields[3], "kind": fields[4],
+                                     "scan_input": unescape(fields[6]) if len(fields) > 6 else ""}
+    if not used:
+        raise ScanError("%s names no cell" % path)
+    return used
+
+
+def base_master(master):
+    return re.sub(r"_ASAP7_75t_[A-Z]+$", "", master)
+
+
+def scan_stage(inst, pin, masters, nets, pin_net, used, enables):
+    """The used flip-flop behind a pin of a used NAND, as (flop, problem). A scan NAND has
+    scan_en on its other live input and its tied input on a tie-low net; it drives a next NAND,
+    that an AOI21 on B, and that the flop's D. Both are None where the NAND is no scan NAND."""
+    live, tied = NAND_PINS.get(base_master(masters.get(inst, "")), ((), ()))
+    if used[inst]["kind"] != "NAND" or not any(pin_net.get((inst, other)) in enables for other in live):
+        return None, None
+
+    def tied_low(cell, input_pin):
+        return any(masters.get(driver, "").startswith("TIELO") and driver_pin == "L"
+                   for driver, driver_pin in nets.get(pin_net.get((cell, input_pin)), []))
+
+    def load(cell, kind, pins):
+        for other, other_pin in nets.get(pin_net.get((cell, "Y")), []):
+            if other in used and used[other]["kind"] == kind:
+                allowed = NAND_PINS.get(base_master(masters[other]), ((), ()))[0] if kind == "NAND" else pins
+                if other_pin in allowed:
+                    return other
+        return None
+
+    if pin not in live:
+        return None, "%s, which takes the chain on %s, where it must be tied low" % (inst, pin)
+    if pin_net.get((inst, pin)) in enables:
+        return None, "%s, which takes the chain on its scan_en input %s" % (inst, pin)
+    for other in tied:
+        if not tied_low(inst, other):
+            return None, "%s, whose %s is off the tie-low net" % (inst, other)
+    following = load(inst, "NAND", ())
+    if following is None:
+        return None, "%s, which drives no next NAND" % inst
+    for other in NAND_PINS.get(base_master(masters[following]), ((), ()))[1]:
+        if not tied_low(following, other):
+            return None, "%s, whose %s is off the tie-low net" % (following, other)
+    gate = load(following, "AOI", ("B",))
+    if gate is None:
+        return None, "%s, which drives no AOI21 on B" % following
+    flop = load(gate, "DFF", ("D",))
+    if flop is None:
+        return None, "%s, which drives no used flip-flop on D" % gate
+    return flop, None
+
+
+def trace_level(path, partition_masters, module=None, used=None):
     """Chains of one level, each a list of steps in order from scan_in[k].
 
-    A step is ("flop", instance, inversions) or ("partition", instance, inversions), where
-    inversions counts the inverters from the previous step to this one."""
+    A step is ("flop", instance, inversions, inverting) or ("partition", instance, inversions),
+    where inversions counts the inverters from the previous step to this one. A scan
+    flip-flop inverts (QN = ~SI); a used spare flip-flop behind its scan multiplexer does not."""
     masters, nets, pin_net = read_netlist(path, module) if module else read_def(path)
     partitions = {inst: master for inst, master in masters.items() if master in partition_masters}
     flops = sorted(name for name, master in masters.items() if master.startswith("SDFH"))
+    used = used or {}
+    enables = set()
+    if used:
+        for cell, entry in sorted(used.items()):
+            if entry["kind"] == "DFF" and not masters.get(cell, "").startswith("DFF"):
+                raise ScanError("%s: the used flip-flop %s is not a DFF here" % (os.path.basename(path), cell))
+        flops = sorted(flops + [cell for cell, entry in used.items() if entry["kind"] == "DFF"])
+        enables = {pin_net[(inst, "SE")] for inst, master in masters.items()
+                   if master.startswith("SDFH") and (inst, "SE") in pin_net}
     chains = []
     for chain in range(CHAINS):
         steps = []
@@ -124,6 +206,7 @@ def trace_level(path, partition_masters, module=None):
         seen = set()
         while True:
             found = []
+            problems = []
             frontier = [(net, 0)]
             for _ in range(16):
                 further = []
@@ -134,6 +217,13 @@ def trace_level(path, partition_masters, module=None):
                                 found.append(("end", pin, inversions))
                             continue
                         master = masters.get(inst, "")
+                        if inst in used:
+                            flop, problem = scan_stage(inst, pin, masters, nets, pin_net, used, enables)
+                            if flop is not None:
+                                found.append(("stage", flop, inversions))
+                                continue
+                            if problem is not None:
+                                problems.append(problem)
                         if master.startswith("SDFH") and pin == "SI":
                             found.append(("flop", inst, inversions))
                         elif master in partition_masters and pin.startswith("scan_in["):
@@ -152,6 +242,9 @@ def trace_level(path, partition_masters, module=None):
                     break
             if len(found) != 1:
                 where = steps[-1][1] if steps else "scan_in[%d]" % chain
+                if not found and problems:
+                    raise ScanError("%s: chain %d after %s stops at the scan multiplexer of %s"
+                                    % (os.path.basename(path), chain, where, problems[0]))
                 what = "nothing" if not found else ", ".join(item[1] for item in found)
                 raise ScanError("%s: chain %d after %s reaches %s" % (os.path.basename(path), chain, where, what))
             step = found[0]
@@ -163,8 +256,8 @@ def trace_level(path, partition_masters, module=None):
             if step[1] in seen:
                 raise ScanError("chain %d runs into a loop at %s" % (chain, step[1]))
             seen.add(step[1])
-            if step[0] == "flop":
-                steps.append(step)
+            if step[0] in ("flop", "stage"):
+                steps.append(("flop", step[1], step[2], step[0] == "flop"))
                 net = pin_net.get((step[1], "QN"))
             else:
                 if step[3] != "scan_in[%d]" % chain:
@@ -184,16 +277,18 @@ def stitched_lengths(count):
 
 def expand(level, traces, chain, partitions=()):
     """The flops of one chain of a level in order, each as (partitions, flat name,
-    inverters ahead of its SI), and the inverters of the whole chain."""
+    inverters ahead of its SI, whether it inverts), and the inverters of the whole chain."""
     flops = []
     inversions = 0
-    for kind, name, count in traces[level]["chains"][chain]:
+    for step in traces[level]["chains"][chain]:
+        kind, name, count = step[:3]
         inversions += count
         if kind == "flop":
-            flops.append((partitions, name, inversions))
+            flops.append((partitions, name, inversions, step[3]))
         elif kind == "partition":
             inner, inner_inversions = expand(traces[level]["partitions"][name], traces, chain, partitions + (name,))
-            flops.extend((path, flat, inversions + count_before) for path, flat, count_before in inner)
+            flops.extend((path, flat, inversions + count_before, inverting)
+                         for path, flat, count_before, inverting in inner)
             inversions += inner_inversions
         else:
             return flops, inversions
@@ -216,7 +311,7 @@ def port_declarations(path, module):
 
 
 def reference(flop):
-    partitions, flat, _ = flop
+    partitions, flat = flop[:2]
     return "dut." + "".join(name + "." for name in partitions) + "\\" + flat + " .QN"
 
 
@@ -270,7 +365,7 @@ def write_bench(path, module, ports, chains):
               "    scan_in <= (edges < %d) ? pattern[edges] : 8'b0;" % edges]
     for chain, (flops, inversions) in enumerate(chains):
         length = len(flops)
-        polarity = (length + inversions) % 2
+        polarity = (sum(flop[3] for flop in flops) + inversions) % 2
         bit = "pattern[edges - %d][%d]" % (length, chain)
         lines += ["    if (edges >= %d && edges < %d) begin" % (length, edges),
                   "      if (scan_out[%d] === (1'b%d ^ %s) && %s) arrival[%d] = edges;"
@@ -283,13 +378,16 @@ def write_bench(path, module, ports, chains):
 
     # FLOP BY FLOP
     # Each flop must hold the walking one at its edge and a zero at the next. A flop that
-    # stands earlier in its chain than the layout says holds zeros at both edges.
+    # stands earlier in its chain than the layout says holds zeros at both edges. The value
+    # is flipped by every inverting flop up to this one and every inverter ahead of it.
     checks = {}
     for chain, (flops, _) in enumerate(chains):
+        flips = 0
         for position, flop in enumerate(flops, start=1):
+            flips += flop[3]
             arrival = ALTERNATING + chain + position
-            checks.setdefault(arrival, []).append((chain, position, flop, (1 + position + flop[2]) % 2))
-            checks.setdefault(arrival + 1, []).append((chain, position, flop, (position + flop[2]) % 2))
+            checks.setdefault(arrival, []).append((chain, position, flop, (1 + flips + flop[2]) % 2))
+            checks.setdefault(arrival + 1, []).append((chain, position, flop, (flips + flop[2]) % 2))
     lines.append("    case (edges)")
     for edge in sorted(checks):
         lines.append("      %d: begin" % edge)
@@ -346,7 +444,7 @@ def cell_models(work):
 
 # LEVELS
 
-def run_level(level, netlists, layouts, cells, work):
+def run_level(level, netlists, layouts, cells, work, used_lists):
     module = LEVELS[level]["module"]
     folder = os.path.join(work, level)
     os.makedirs(folder, exist_ok=True)
@@ -359,7 +457,8 @@ def run_level(level, netlists, layouts, cells, work):
         definition = layouts.get(name, os.path.join(BUILD, "flow", name, "placed.def"))
         if not os.path.isfile(definition):
             raise ScanError("%s is missing" % definition)
-        flops, partitions, chains = trace_level(definition, LEVELS[name]["partitions"])
+        used = read_used_spares(used_lists[name]) if name in used_lists else None
+        flops, partitions, chains = trace_level(definition, LEVELS[name]["partitions"], used=used)
         traces[name] = {"chains": chains,
                         "partitions": {inst: LEVELS[name]["partitions"][master] for inst, master in partitions.items()}}
         own = [sum(1 for step in steps if step[0] == "flop") for steps in chains]
@@ -367,8 +466,9 @@ def run_level(level, netlists, layouts, cells, work):
         # command line need not keep the bands, but it must still chain every flop.
         if name in layouts:
             if sum(own) != len(flops):
-                raise ScanError("%s: chains of %s flops hold %d of its %d scan flip-flops"
-                                % (name, own, sum(own), len(flops)))
+                raise ScanError("%s: chains of %s flops hold %d of its %d %s"
+                                % (name, own, sum(own), len(flops),
+                                   "scan and used spare flip-flops" if used else "scan flip-flops"))
         elif own != stitched_lengths(len(flops)):
             raise ScanError("%s: chains of %s flops, the stitching by bands gives %s"
                             % (name, own, stitched_lengths(len(flops))))
@@ -378,7 +478,7 @@ def run_level(level, netlists, layouts, cells, work):
         # A difference is reported, and the simulation still runs.
         netlist = netlists[LEVELS[name]["module"]]
         try:
-            _, _, netlist_chains = trace_level(netlist, LEVELS[name]["partitions"], LEVELS[name]["module"])
+            _, _, netlist_chains = trace_level(netlist, LEVELS[name]["partitions"], LEVELS[name]["module"], used)
         except ScanError as error:
             problems.append("%s: the netlist %s" % (name, error))
             continue
@@ -430,6 +530,8 @@ def main():
                         help="simulate FILE in place of the placed netlist of MODULE")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DEF",
                         help="take the chains of LEVEL from DEF in place of its placed layout")
+    parser.add_argument("--used-spares", action="append", default=[], metavar="LEVEL=LIST",
+                        help="walk the scan multiplexers of the spares that LIST names as used in LEVEL")
     parser.add_argument("--out", default=os.path.join(BUILD, "checks", "scan_shift"), help="work folder")
     arguments = parser.parse_args()
     levels = arguments.levels or list(LEVELS)
@@ -447,6 +549,12 @@ def main():
         if name not in LEVELS:
             parser.error("unknown level %s in --layout" % name)
         layouts[name] = os.path.abspath(path)
+    used_lists = {}
+    for entry in arguments.used_spares:
+        name, _, path = entry.partition("=")
+        if name not in LEVELS or not path:
+            parser.error("--used-spares takes LEVEL=LIST, with a level of %s" % ", ".join(LEVELS))
+        used_lists[name] = os.path.abspath(path)
     # A partition needs its own netlist, the top every level's.
     needed = set()
     for level in levels:
@@ -460,7 +568,8 @@ def main():
     failed = 0
     # One simulation a level, three at most side by side.
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        futures = {level: pool.submit(run_level, level, netlists, layouts, cells, arguments.out) for level in levels}
+        futures = {level: pool.submit(run_level, level, netlists, layouts, cells, arguments.out, used_lists)
+                   for level in levels}
         for level in levels:
             try:
                 passed, lines = futures[level].result()
