@@ -1,5 +1,5 @@
 .PHONY: handoff handoff-bad-input handoff-1.1 handoff-1.1-bad-input handoff-release-bad-input \
-  handoff-2.0 handoff-2.0-bad-input handoff-spares-bad-input
+  handoff-2.0 handoff-2.0-bad-input handoff-spares-bad-input handoff-2.1 handoff-2.1-bad-input handoff-used-spares-bad-input
 
 # HANDOFF
 # Every view that chip integration takes, for the top and each partition, in build/handoff
@@ -13,21 +13,33 @@
 # and cfr_top_1_1, and the projection partition as in release 1.0. Release 2.0 (make
 # handoff-2.0) is the derivative G4: its lane and top from build/g4/flow, release 1.0's
 # projection partition, and the runs cfr_lane_g4, cfr_projection_g4 and cfr_top_g4. It
-# also hands over the spare cells of the lane and the top.
+# also hands over the spare cells of the lane and the top. Release 2.1 (make handoff-2.1)
+# takes the lane of its ECO and the 2.0 top with its GDS merged again, both from
+# build/pulse_select, the 2.0 projection partition, and the runs cfr_lane_2_1,
+# cfr_projection_g4 and cfr_top_2_1. Its lane's spare table leaves out the spares that the
+# ECO used.
 HANDOFF_RELEASE := 1.0
 handoff_eco_levels.1.0 :=
 handoff_eco_levels.1.1 := lane top
 handoff_g4_levels.2.0 := lane top
+handoff_pulse_levels.2.1 := lane top
 handoff_folder.1.0 := build/handoff
 handoff_folder.1.1 := build/handoff_1_1
 handoff_folder.2.0 := build/handoff_2_0
+handoff_folder.2.1 := build/handoff_2_1
 handoff_previous.1.1 := 1.0
 handoff_previous.2.0 := 1.1
+handoff_previous.2.1 := 2.0
 handoff_run_levels.1.1 := lane top
 handoff_run_levels.2.0 := lane projection top
+handoff_run_levels.2.1 := lane projection top
 handoff_run_suffix.1.1 := _1_1
 handoff_run_suffix.2.0 := _g4
+handoff_run_suffix.2.1 := _2_1
+handoff_run_suffix.2.1.projection := _g4
 handoff_spare_levels.2.0 := lane top
+handoff_spare_levels.2.1 := lane top
+handoff_used_spares.2.1.lane = $(PULSE_BUILD)/lane/used_spares.tsv
 
 HANDOFF := $(handoff_folder.$(HANDOFF_RELEASE))
 HANDOFF_WORK := $(HANDOFF)/work
@@ -44,17 +56,20 @@ below_top = $(macros_lane) $(macros_projection)
 
 # LAYOUTS OF A RELEASE
 # Each level is built by the flow rules (flow), the ECO stages (eco) or the derivative's
-# rules (g4), each in a build folder of its own with the same layout inside.
+# rules (g4) or the 2.1 ECO (pulse), each in a build folder of its own with the same layout
+# inside.
 # $(1) level, $(2) release if not the selected one
 handoff_eco = $(filter $(1),$(handoff_eco_levels.$(or $(2),$(HANDOFF_RELEASE))))
-handoff_variant = $(if $(filter $(1),$(handoff_g4_levels.$(or $(2),$(HANDOFF_RELEASE)))),g4,$(if $(call handoff_eco,$(1),$(2)),eco,flow))
+handoff_variant = $(if $(filter $(1),$(handoff_pulse_levels.$(or $(2),$(HANDOFF_RELEASE)))),pulse,$(if $(filter $(1),$(handoff_g4_levels.$(or $(2),$(HANDOFF_RELEASE)))),g4,$(if $(call handoff_eco,$(1),$(2)),eco,flow)))
 handoff_build.flow = $(BUILD)
 handoff_build.eco = $(ECO_BUILD)
 handoff_build.g4 = $(G4_FLOW)
+handoff_build.pulse = $(PULSE_BUILD)
 handoff_layout = $(handoff_build.$(call handoff_variant,$(1),$(2)))/$(1)
 handoff_database = $(call handoff_layout,$(1),$(2))/orfs/results/asap7/$(top_$(1))/final/6_final.odb
 handoff_run_release = $(if $(filter $(1),$(handoff_run_levels.$(or $(2),$(HANDOFF_RELEASE)))),$(or $(2),$(HANDOFF_RELEASE)))
-handoff_run = build/signoff/$(top_$(1))$(handoff_run_suffix.$(call handoff_run_release,$(1),$(2)))
+handoff_run_suffix = $(or $(handoff_run_suffix.$(call handoff_run_release,$(1),$(2)).$(1)),$(handoff_run_suffix.$(call handoff_run_release,$(1),$(2))))
+handoff_run = build/signoff/$(top_$(1))$(call handoff_run_suffix,$(1),$(2))
 # $(1) level, $(2) stage of the flow (gds, views), as make target gds-lane, eco-gds-lane or g4-gds-lane
 handoff_stage = $(call handoff_variant,$(1)):$(patsubst flow-%,%,$(call handoff_variant,$(1))-$(2)-$(1))
 handoff_view_libs_top = $(foreach level,lane projection,$(call handoff_layout,$(level))/views/$(top_$(level))_$(1).lib)
@@ -106,8 +121,9 @@ handoff_spare_prefix := spare_
 handoff_spare_table_file = $(HANDOFF_WORK)/$(1)/$(top_$(1)).spares.tsv
 handoff_spare_row = $(if $(filter $(1),$(handoff_spare_levels)), '$(top_$(1))|spares|-|-|$(call handoff_stage,$(1),gds)+write_spare_table.tcl|$(call handoff_spare_table_file,$(1))|$(top_$(1)).spares.tsv')
 handoff_required = $(foreach level,$(handoff_spare_levels),--require $(top_$(level)):spares )
-# $(1) level, $(2) table, $(3) database if not the release's
+# $(1) level, $(2) table, $(3) database if not the release's, $(4) list of used spares if not the release's
 handoff_spare_table = DATABASE=$(or $(3),$(call handoff_database,$(1))) SPARE_PREFIX=$(handoff_spare_prefix) TABLE_FILE=$(2) \
+  USED_SPARES=$(or $(4),$(handoff_used_spares.$(HANDOFF_RELEASE).$(1))) \
   $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/write_spare_table.tcl
 
 # GDS
@@ -153,6 +169,9 @@ handoff-1.1:
 # handoff before anything is copied.
 handoff-2.0:
 	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=2.0
+
+handoff-2.1:
+	@$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=2.1
 
 # BAD INPUTS
 # The top's GDS with the lane's cell emptied, the top's LEF with its M9 supply shapes under
@@ -233,3 +252,23 @@ handoff-spares-bad-input:
 
 handoff-2.0-bad-input:
 	@$(MAKE) --no-print-directory handoff-bad-input handoff-release-bad-input handoff-spares-bad-input HANDOFF_RELEASE=2.0
+
+# The 2.1 lane's spare table with a list of used spares that leaves out one used NAND2, whose
+# inputs are then off their tie net, and with a list that names a spare the lane lacks.
+handoff_used_spares_bad = $(handoff_bad)/used_spares
+
+handoff-used-spares-bad-input:
+	@[ -n "$(handoff_used_spares.$(HANDOFF_RELEASE).lane)" ] || { echo "handoff: release $(HANDOFF_RELEASE) has no list of used spares"; exit 1; }
+	@rm -rf $(handoff_used_spares_bad) && mkdir -p $(handoff_used_spares_bad)
+	@left_out=$$(awk -F'\t' '$$2 ~ /^NAND2x1/ { print $$1; exit }' $(handoff_used_spares.$(HANDOFF_RELEASE).lane)); \
+	  awk -F'\t' -v cell=$$left_out '$$1 != cell' $(handoff_used_spares.$(HANDOFF_RELEASE).lane) > $(handoff_used_spares_bad)/short.tsv; \
+	  $(call refuses,$(call handoff_spare_table,lane,$(handoff_used_spares_bad)/short.table,,$(handoff_used_spares_bad)/short.tsv) \
+	    > $(handoff_used_spares_bad)/short.log 2>&1,spare table (used spare not listed)); \
+	  grep "^FAIL" $(handoff_used_spares_bad)/short.log; \
+	  grep -q "^FAIL spare inputs not on a tie net: $$left_out/" $(handoff_used_spares_bad)/short.log || \
+	    { echo "spare table (used spare not listed): failed for another reason"; exit 1; }
+	@{ cat $(handoff_used_spares.$(HANDOFF_RELEASE).lane); printf 'spare_g99_4_nand2x1\tNAND2x1_ASAP7_75t_R\t99\tnone\tNAND\tscan\t\n'; } > $(handoff_used_spares_bad)/extra.tsv
+	@$(call handoff_refuses,$(call handoff_spare_table,lane,$(handoff_used_spares_bad)/extra.table,,$(handoff_used_spares_bad)/extra.tsv),$(handoff_used_spares_bad)/extra.log,spare table (listed spare absent),used spares not in cfr_lane: spare_g99_4_nand2x1)
+
+handoff-2.1-bad-input:
+	@$(MAKE) --no-print-directory handoff-bad-input handoff-release-bad-input handoff-spares-bad-input handoff-used-spares-bad-input HANDOFF_RELEASE=2.1

@@ -3,14 +3,14 @@
 # ECO's list of used spares. They start no flow step, so run make pulse-select-lane first. A
 # missing file fails them.
 .PHONY: pulse-select-checks pulse-select-floorplan-check pulse-select-floorplan-bad-input pulse-select-scan-shift-check \
-  pulse-select-scan-shift-bad-input pulse-select-reset-x-check pulse-select-reset-x-bad-input
+  pulse-select-scan-shift-bad-input pulse-select-reset-x-check pulse-select-reset-x-bad-input pulse-select-top-scan-shift-check
 
 pulse_lane_def = $(PULSE_LANE)/final.def
 pulse_lane_netlist = $(PULSE_ORFS_RESULTS)/6_final.v
 pulse_used_spares = $(PULSE_LANE)/used_spares.tsv
 
 pulse_checks := pulse-select-floorplan-check pulse-select-floorplan-bad-input pulse-select-scan-shift-check \
-  pulse-select-scan-shift-bad-input pulse-select-reset-x-check pulse-select-reset-x-bad-input
+  pulse-select-scan-shift-bad-input pulse-select-reset-x-check pulse-select-reset-x-bad-input pulse-select-top-scan-shift-check
 
 # Every check runs, also after one has failed.
 pulse-select-checks:
@@ -130,3 +130,11 @@ pulse-select-reset-x-bad-input: pulse-select-source
 	@grep -q '^reset X: u_lane[0-3].select_odd_0 (spare_g13_8_dffhqnx1) is x' $(PULSE_RESET_X_BAD)/check.log || \
 	  { cat $(PULSE_RESET_X_BAD)/check.log; echo "reset X: FAIL, the bad input failed, but not on the held odd select"; exit 1; }
 	@grep -E '^reset X: ([0-9]+ values|FAIL)' $(PULSE_RESET_X_BAD)/check.log; grep -m 3 '^reset X: u_lane' $(PULSE_RESET_X_BAD)/check.log
+
+# TOP CHAINS WITH THE 2.1 LANE
+# The 2.0 top's netlist and chains with the 2.1 lane in its four places: every chain of the
+# block, the lanes' new stages among them. The bad inputs of the lane's check cover the rules.
+pulse-select-top-scan-shift-check:
+	@scripts/check_scan_shift.py lane top --netlist cfr_lane=$(pulse_lane_netlist) --layout lane=$(pulse_lane_def) \
+	  --netlist cfr_top=$(G4_TOP_RESULTS)/6_final.v --layout top=$(G4_FLOW)/top/final.def --used-spares lane=$(pulse_used_spares) \
+	  --out $(CHECKS_BUILD)/pulse_select_top_scan_shift

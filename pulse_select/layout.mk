@@ -167,7 +167,7 @@ pulse_top_record = status=0; \
     else echo "top record: FAIL, $$new differs from $$old"; status=1; fi; \
   done; \
   for design in cfr_top_g4 cfr_top_2_1; do \
-    hash=$$(python3 -c 'import json, sys; files = json.load(open(sys.argv[1])).get("files", {}); print(files.get(sys.argv[2], ""))' \
+    hash=$$(python3 -c 'import json, sys; inputs = json.load(open(sys.argv[1])).get("inputs", {}); print(inputs.get(sys.argv[2], ""))' \
       build/signoff/$$design/report.json $(G4_FLOW)/top/final.def 2>/dev/null); \
     echo "top record: sign-off run $$design read $(G4_FLOW)/top/final.def with sha256 $${hash:-(not recorded)}"; \
     eval "hash_$$design=$$hash"; \
@@ -205,7 +205,7 @@ pulse-select-release-checks:
 	  $(MAKE) --no-print-directory pulse-select-equiv-lane pulse-select-equiv-lane-bad-input pulse-select-eco-hold-bad-input || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-checks || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-top-record pulse-select-top-record-bad-input || status=1; \
-	  $(MAKE) --no-print-directory pulse-select-flat-timing || status=1; \
+	  $(MAKE) --no-print-directory pulse-select-flat-timing pulse-select-clock-sinks || status=1; \
 	  exit $$status
 
 # The ECO's hold gate on a bad input: the same run against a margin of 50 ps, above the new
@@ -218,3 +218,20 @@ pulse-select-eco-hold-bad-input: $(PULSE_START)
 	  HOLD_SLACK_MARGIN=50 REPORT_FILE=$(PULSE_HOLD_BAD)/eco.txt $(pulse_eco_env) $(PNR_EXE) -threads $(PNR_THREADS) -exit pulse_select/eco_lane.tcl \
 	  > $(PULSE_HOLD_BAD)/eco.log 2>&1,ECO hold gate)
 	@grep '^eco: FAIL, hold on the new paths' $(PULSE_HOLD_BAD)/eco.log
+
+# CLOCK AT THE NEW SINKS
+# The clock arrival at the six new flip-flops against their leaves and the whole lane, at SS
+# and FF, from the sign-off runs of the 2.1 lane and, for the same leaves, of the 2.0 lane.
+# $(1) release suffix of the run, $(2) corner, $(3) list of used spares
+pulse_clock_sinks = RUN_DIR=build/signoff/cfr_lane_$(1) CORNER=$(2) LIBS='$(call kit_libs,$(2)) $(call macro_libs,lane)' \
+  USED_SPARES=$(3) REPORT_FILE=$(PULSE_BUILD)/clock_sinks/$(1)_$(2).txt \
+  $(call run_pnr_script,pulse_select/clock_sinks.tcl,$(PULSE_BUILD)/clock_sinks/$(1)_$(2).log) && \
+  echo "cfr_lane_$(1) at $(2)" && cat $(PULSE_BUILD)/clock_sinks/$(1)_$(2).txt
+
+.PHONY: pulse-select-clock-sinks
+pulse-select-clock-sinks:
+	@mkdir -p $(PULSE_BUILD)/clock_sinks
+	@$(call pulse_clock_sinks,g4,SS,)
+	@$(call pulse_clock_sinks,2_1,SS,$(PULSE_LANE)/used_spares.tsv)
+	@$(call pulse_clock_sinks,g4,FF,)
+	@$(call pulse_clock_sinks,2_1,FF,$(PULSE_LANE)/used_spares.tsv)

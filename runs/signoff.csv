@@ -30,6 +30,23 @@ cfr_lane_1_1,setup_slack_ns,0.02721
 cfr_lane_1_1,synth_cells,23684
 cfr_lane_1_1,timed_endpoints,22654
 cfr_lane_1_1,wire_length_um,149839
+cfr_lane_2_1,bench_cycles_per_sample,3.997
+cfr_lane_2_1,bench_latency_cycles,269
+cfr_lane_2_1,bench_null_leak_clear_db,-64.49
+cfr_lane_2_1,bench_null_leak_db,-15.13
+cfr_lane_2_1,bench_null_leak_worst_db,-4.78
+cfr_lane_2_1,cell_area_um2,5410.83
+cfr_lane_2_1,core_area_um2,11733.3
+cfr_lane_2_1,die_area_um2,12207.4
+cfr_lane_2_1,excepted_endpoints,0
+cfr_lane_2_1,exceptions,2
+cfr_lane_2_1,hold_slack_ns,0.014411
+cfr_lane_2_1,period_ns,1
+cfr_lane_2_1,power_mw,32.2442
+cfr_lane_2_1,setup_slack_ns,0.035463
+cfr_lane_2_1,synth_cells,30263
+cfr_lane_2_1,timed_endpoints,26938
+cfr_lane_2_1,wire_length_um,186550
 cfr_lane_g4,bench_cycles_per_sample,3.997
 cfr_lane_g4,bench_latency_cycles,269
 cfr_lane_g4,bench_null_leak_clear_db,-64.49
@@ -109,6 +126,23 @@ cfr_top_1_1,setup_slack_ns,0.051614
 cfr_top_1_1,synth_cells,5259
 cfr_top_1_1,timed_endpoints,15170
 cfr_top_1_1,wire_length_um,112077
+cfr_top_2_1,bench_cycles_per_sample,3.997
+cfr_top_2_1,bench_latency_cycles,269
+cfr_top_2_1,bench_null_leak_clear_db,-64.49
+cfr_top_2_1,bench_null_leak_db,-15.13
+cfr_top_2_1,bench_null_leak_worst_db,-4.78
+cfr_top_2_1,cell_area_um2,2161.51
+cfr_top_2_1,core_area_um2,72100
+cfr_top_2_1,die_area_um2,72100
+cfr_top_2_1,excepted_endpoints,0
+cfr_top_2_1,exceptions,2
+cfr_top_2_1,hold_slack_ns,0.013953
+cfr_top_2_1,period_ns,1
+cfr_top_2_1,power_mw,155.045
+cfr_top_2_1,setup_slack_ns,0.067102
+cfr_top_2_1,synth_cells,5259
+cfr_top_2_1,timed_endpoints,15170
+cfr_top_2_1,wire_length_um,122113
 cfr_top_g4,bench_cycles_per_sample,3.997
 cfr_top_g4,bench_latency_cycles,269
 cfr_top_g4,bench_null_leak_clear_db,-64.49

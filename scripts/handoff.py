@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Usage: printf '%s\n' ROW ... | scripts/handoff.py [--release NAME] [--require LEVEL:KIND ...] OUT_DIR
 # ROW: level|kind|corner|mode|source|file|name, where source is flow:TARGET[+SCRIPT],
-# eco:TARGET[+SCRIPT] or g4:TARGET[+SCRIPT] (+SCRIPT when the view is written here from the
-# target's database), signoff:RUN_FOLDER or repository.
+# eco:TARGET[+SCRIPT], g4:TARGET[+SCRIPT] or pulse:TARGET[+SCRIPT] (+SCRIPT when the view is
+# written here from the target's database), signoff:RUN_FOLDER or repository.
 
 import argparse
 import functools
@@ -96,7 +96,7 @@ def check_layouts(rows, read, judge):
                         level, run, "read" if was_read(run, row) else "did not read", row["file"]))
 
         taken = [row for row in own if row["kind"] in ("gds", "lef", "liberty") and digest(row) is not None
-                 and row["source"].split(":", 1)[0] in ("flow", "eco", "g4") and "+" not in row["source"]]
+                 and row["source"].split(":", 1)[0] in ("flow", "eco", "g4", "pulse") and "+" not in row["source"]]
         unread = [row["file"] for row in taken if not any(was_read(run, row) for run in read)]
         if unread:
             judge(False, "%s: no sign-off run of this handoff read %s" % (level, " ".join(unread)))

@@ -43,6 +43,28 @@ foreach inst [$block getInsts] {
   }
 }
 set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
+
+# USED SPARES
+# After an ECO, the cells that its list names are no longer spares, and the table leaves
+# them out. Each must still exist, and the tie cells of their groups stay in the table.
+set used {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set list_file [open $::env(USED_SPARES)]
+  gets $list_file
+  set missing {}
+  while {[gets $list_file line] >= 0} {
+    lassign [split $line \t] name master group role
+    if {$role eq "tie"} continue
+    if {[$block findInst $name] eq "NULL"} {
+      lappend missing $name
+    }
+    lappend used $name
+  }
+  close $list_file
+  judge [expr {![llength $missing]}] [expr {[llength $missing] ? "used spares not in $design: [some $missing]" \
+    : "[llength $used] used spares of $::env(USED_SPARES) are left out"}]
+  set spares [lmap inst $spares {expr {[lsearch -exact $used [$inst getName]] < 0 ? $inst : [continue]}}]
+}
 set ties 0
 foreach inst $spares {
   incr ties [string match TIE* [[$inst getMaster] getName]]
