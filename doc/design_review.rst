@@ -276,3 +276,88 @@ RTL. Row D1 is its serious finding and D2 to D4 its minor ones.
      - ``make g4-bench`` on the derivative's cases; ``g4-bench-bad-input``,
        in which exactly the 10 entries that drop a coefficient fail on the
        1.x cases
+
+Release 2.1 change
+------------------
+
+The pulse select per antenna of release 2.1, a metal-only ECO on the routed
+2.0 lane, was reviewed before its design, against the requirements, the plan
+and release 2.0's specification, records and layout. Rows F1 to F3 are its
+serious findings and F4 and F5 its minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - F1
+     - 2.0's case of ignored register writes writes 3 to lane register 4 in
+       every lane and to addresses 4 to 7 in lane 1, with only pulse 1
+       written, and expects pulse 1 on every antenna. On 2.1 antennas 1, 3,
+       5 and 7 play pulse 3, which was never written, so a claim that every
+       2.0 case passes, or that any 2.0 source sees 2.0's behaviour, is false.
+     - serious
+     - Compatibility is claimed only for sources that write addresses 0 to
+       3. The case is generated again from the 2.1 model, and its 2.0 copy is
+       a case that the 2.1 bench must fail.
+     - ``make pulse-select-bench`` on the regenerated case;
+       ``pulse-select-bench-bad-input``, in which the 2.0 copy fails on odd
+       antennas alone; ``pulse-select-cases-check``, which holds the 16 other
+       2.0 runs unchanged
+   * - F2
+     - The plan made a whole synthesis of the patched RTL the equivalence
+       reference. In release 1.1 such a reference left 120 of 5,363
+       registers behind the multipliers undecided after 45 minutes, and the
+       2.0 lane has eight generators with their own multipliers.
+     - serious
+     - Sign-off's reference is the 2.0 lane's synthesis netlist with the
+       ECO's gates added by the same script, and ``rtl`` compares with the
+       patched RTL. The whole synthesis serves only as hints for the
+       equivalence tool's own proof.
+     - sign-off ``equiv`` and ``rtl`` on ``cfr_lane_2_1``; ``make
+       pulse-select-equiv-lane`` and its bad input, which ends in a
+       difference
+   * - F3
+     - The spare budget counted flip-flops. A group has one NAND2, one NOR2,
+       one AOI21 and one OAI21, and each new flip-flop needs an enable, an
+       output inverter and a scan multiplexer, so about 40 gates need 10 to
+       12 groups over about 60 x 80 um, where the groups beside the two
+       registers hold 8 to 16 such gates.
+     - serious
+     - A budget by cell type against named groups within reach, with the
+       longest net that each x1 spare drives and its slew, is made before
+       the script. If the spares within reach could not carry the function,
+       the work would stop for a decision with the budget, and no function is
+       dropped.
+     - ``make pulse-select-budget`` and its record (Runs, release 2.1 lane
+       ECO); sign-off slew, capacitance and timing on ``cfr_lane_2_1``
+   * - F4
+     - The floorplan and scan check, unchanged, fails a correct 2.1 lane: a
+       used spare's inputs leave its tie net, the chain trace stops at a NAND2
+       of a scan multiplexer, and the spare prefix that the check skips hides
+       the new functional flip-flops.
+     - minor
+     - The ECO writes a list of used spares and their roles. The check judges
+       unused spares as before, holds used flip-flops to a chain and walks a
+       multiplexer from its scan input.
+     - ``make pulse-select-checks``: the floorplan and scan check, the scan
+       shift simulation and the four-state reset simulation on the 2.1 lane,
+       with bad inputs for each new rule (a used flip-flop off its chain, a
+       scan multiplexer's inputs swapped, a used spare missing from the list,
+       a listed cell of another master, an unused spare off its tie net, an
+       inverter ahead of a new stage, the lane without its list)
+   * - F5
+     - Sign-off's ``layers`` key names layers that must stay unchanged, so
+       listing the metal and via layers fails on the first rewired net, and a
+       top whose layout is the 2.0 file itself can't be its own ``frozen``
+       start.
+     - minor
+     - The lane keeps base layers, pins, pin order and outline with no
+       touched layer listed. The top has no ``[frozen]`` table, and its record
+       shows that its files are 2.0's.
+     - the lane's ``frozen`` check and goals; ``make pulse-select-top-record``
+       and its bad input

@@ -883,3 +883,107 @@ the two sides. The Floorplan table once gave 72,099.1 um2, a slip in the
 product, not another outline. The locked goal bounds the die at 72,100.1
 um2, the frozen area rounded up to one decimal as at every other level, so
 the frozen outline meets it.
+
+Release 2.1: pulse select per antenna
+-------------------------------------
+
+The two antennas of a lane feed subarrays whose transmit filters differ, so
+release 2.1 lets each antenna of a lane play its own cancellation pulse.
+Release 2.0 is taped out, and the change is made in metal alone on its routed
+lane, from the spare cells that 2.0 carries.
+
+Registers
+~~~~~~~~~
+
+Lane register 4 holds the pulse select of antenna 2k+1. Register 2 keeps its
+address and now sets the select of both antennas of the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - data
+     - reset
+   * - 2
+     - pulse select of antennas 2k and 2k+1
+     - [2:0]
+     - 0
+   * - 4
+     - pulse select of antenna 2k+1
+     - [2:0]
+     - 0
+
+Lane writes come one a slot in packet order, so two select writes never meet
+in one cycle, and the later word wins: a write to register 4 after one to
+register 2 leaves the two antennas on different pulses, and a write to
+register 2 after one to register 4 sets both again. A write to a lane register
+address above 4 is ignored (above 3 in releases 1.1 and 2.0). A source that
+writes only addresses 0 to 3 sees exactly the behaviour of 2.0. A source that
+wrote address 4, which 2.0 ignores, does not: 2.0's case of ignored register
+writes writes 3 there and expects pulse 1 on every antenna, and 2.1 plays
+pulse 3 on antennas 2k+1.
+
+Antenna 2k's generators take the select of antenna 2k when they are armed,
+and antenna 2k+1's that of antenna 2k+1, so the arming copy of the select is
+kept for each antenna. A select write takes effect for coefficients armed from
+the next token on, as in 2.0: a write in slots up to 8w+27 counts for window
+w's arming, and a write in the arming slot 8w+28 counts from window w+1's.
+Reset clears both selects. Ports, the stream, the latency, the throughput,
+the projection partition and the top's function are those of 2.0.
+
+The sources of 1.0, 1.1 and 2.0 are not changed. Release 2.1's RTL, model and
+bench changes are patches applied after those of 2.0 to a copy, and its cases
+are written by the patched model into a folder of their own. Every 2.0 case
+that writes no lane register above address 3 is unchanged, and the case of
+ignored register writes is generated again.
+
+Lane ECO
+~~~~~~~~
+
+The ECO is a script on the routed 2.0 lane that connects spare cells and
+rewires nets. No cell is added, removed, moved or resized, and the fill stays,
+so the base layers are those of 2.0 and only metal and via layers change. It
+uses 45 spare cells of 13 of the lane's 30 groups:
+
+- six flip-flops, three for the select of antenna 2k+1 and three for its
+  arming copy;
+- for each flip-flop, a NAND for its hold term, a NAND for the scan input, a
+  NAND that joins them and an AOI21 into D (24 gates);
+- the register-4 decode and the write and hold enables of both registers,
+  with reset folded into the select's enables (nine gates and two inverters);
+- two buffers and two inverters that drive antenna 2k+1's 28 select loads
+  in bank 1, with their polarity.
+
+A spare flip-flop has only QN and no scan input, so each new flip-flop stores
+the inverse of its next state and QN is the register's value. Its D is
+~(write & data | hold & q | scan_en & scan_in). A spare OAI21 with A2 left on
+its tie-low net, or an AOI21 with B left on it, serves as a NAND. The new
+flip-flops are clocked by the ungated leaf of the lane's tree that clocks the
+register they copy. The spare budget, the cells chosen and the routed figures
+are in the run record (Runs, release 2.1 lane ECO).
+
+Scan
+~~~~
+
+The scan target stays every functional flip-flop. Each new flip-flop enters
+a chain through its own scan multiplexer of spare gates, and with
+``scan_en`` high a new stage passes its scan input on without inversion,
+where every other stage of the lane inverts. The three odd selects sit
+between ``u_config.pulse_select[0]`` and ``[1]``, and the three arming copies
+between ``u_canceller.u_queue.arm_select[0]`` and ``[1]``.
+Both pairs of registers lie on chain 5, so that chain grows by six and the
+others keep their 2.0 lengths. The lane's 6,437 scan flip-flops stand in
+chains of 803, 804, 804, 804, 804, 810, 804 and 804, and the three arming
+stages follow ``arm_select[0]`` at positions 157 to 159, the three select
+stages ``pulse_select[0]`` at 645 to 647. At the top, chain 5 passes
+through chain 5 of each lane, so it holds 4,327 flip-flops, 24 more than in
+2.0, and the other chains keep their 2.0 lengths (integration notes,
+Release 2.1).
+
+The ECO writes a list of the spares that it used, with their roles. The
+floorplan and scan check reads it: unused spares are judged as before, used
+flip-flops count as functional flip-flops that must be on a chain behind the
+scan input that the list gives, and the chain trace walks a scan multiplexer
+from its scan input. The scan shift simulation expects no inversion at a new
+stage.
