@@ -212,7 +212,7 @@ plus the number of data words before it.
      - {pulse[2:0], word[4:0]}, 8 bits
      - pulse samples 2·word [15:0] and 2·word+1 [31:16]; both copies are written
    * - 2 lane registers
-     - 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select, 3 bypass (release 1.1)
+     - 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select, 3 bypass (release 1.1), 4 pulse select of antenna 2k+1 (release 2.1)
      - threshold [15:0] (unsigned), pulse select [2:0], bypass [1:0] (bit 0 antenna 2k, bit 1 antenna 2k+1)
    * - 3 matrix P
      - {set[4:0], k[2:0], half}, 9 bits
@@ -224,7 +224,8 @@ plus the number of data words before it.
 A complex entry holds I at [15:0] and Q at [31:16] of its 32 bits. Addresses
 wrap within their width. A header with a target above 4 drops the packet, and
 a write to a lane register address above 3 is ignored (above 2 in release
-1.0). A ``beam_first`` inside
+1.0, above 4 in release 2.1, where register 2 sets the select of both
+antennas). A ``beam_first`` inside
 a packet ends that packet and starts a new one. Configuration words outside a
 packet are dropped, and after reset every word is outside a packet until one
 with ``beam_first``. A sample
