@@ -183,7 +183,7 @@ pulse-select-top-record:
 pulse-select-top-record-bad-input:
 	@mkdir -p $(PULSE_BUILD)/top_record_bad
 	@sed '0,/ N ;$$/s// FN ;/' $(PULSE_TOP)/final.def > $(PULSE_BUILD)/top_record_bad/final.def
-	@$(call refuses,{ $(call pulse_top_record,$(PULSE_BUILD)/top_record_bad/final.def); } > $(PULSE_BUILD)/top_record_bad/check.log,top record)
+	@$(call refuses,( $(call pulse_top_record,$(PULSE_BUILD)/top_record_bad/final.def) ) > $(PULSE_BUILD)/top_record_bad/check.log,top record)
 	@grep 'FAIL.*differs' $(PULSE_BUILD)/top_record_bad/check.log
 
 # RELEASE 2.1 AS A WHOLE
@@ -201,7 +201,7 @@ pulse-select-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory pulse-select-model-check pulse-select-model-bad-input pulse-select-cases-check \
 	    pulse-select-cases-bad-input pulse-select-bench pulse-select-bench-bad-input || status=1; \
-	  $(MAKE) --no-print-directory pulse-select-mutants pulse-select-mutants-bad-input || status=1; \
+	  $(MAKE) --no-print-directory pulse-select-mutants pulse-select-mutants-bad-input pulse-select-peak-loop pulse-select-peak-loop-bad-input || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-equiv-lane pulse-select-equiv-lane-bad-input pulse-select-eco-hold-bad-input || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-checks || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-top-record pulse-select-top-record-bad-input || status=1; \

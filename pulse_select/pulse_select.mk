@@ -139,3 +139,17 @@ pulse-select-mutants: pulse-select-source
 
 pulse-select-mutants-bad-input: pulse-select-source
 	@$(call refuses,pulse_select/select_mutants.py $(PULSE_SOURCE) $(PULSE_MUTANTS)_bad --jobs 2 --only odd_select_no_reset --null,select mutants)
+
+# PEAK LOOP
+# The peak-loop check of release 1.0 on the 2.1 bench and cases, run in the copy, with its
+# known bad log.
+.PHONY: pulse-select-peak-loop pulse-select-peak-loop-bad-input
+pulse-select-peak-loop: pulse-select-source
+	@mkdir -p $(PULSE_SOURCE)/scripts
+	@sed 's|tests/cases/\$$run/|tests/cases/pulse_select/$$run/|' scripts/check_peak_loop.sh > $(PULSE_SOURCE)/scripts/check_peak_loop.sh
+	@chmod +x $(PULSE_SOURCE)/scripts/check_peak_loop.sh
+	@grep -q 'tests/cases/pulse_select/' $(PULSE_SOURCE)/scripts/check_peak_loop.sh || { echo "peak loop: FAIL, the copy's check does not read the 2.1 cases"; exit 1; }
+	@$(PULSE_SOURCE)/scripts/check_peak_loop.sh > $(PULSE_BUILD)/peak_loop.log 2>&1; status=$$?; grep '^peak loop' $(PULSE_BUILD)/peak_loop.log | tail -4; exit $$status
+
+pulse-select-peak-loop-bad-input: pulse-select-peak-loop
+	@$(call refuses,$(PULSE_SOURCE)/scripts/check_peak_loop.sh $(CURDIR)/tests/cases/peak_loop_bad.log > $(PULSE_BUILD)/peak_loop_bad.log 2>&1,peak loop)
