@@ -1,7 +1,7 @@
 Open items
 ==========
 
-Releases 1.0, 1.1 and 2.0 of Teruel-CFR are signed off (Release notes). The
+Releases 1.0, 1.1, 2.0 and 2.1 of Teruel-CFR are signed off (Release notes). The
 items below stay open or are known weaknesses of those releases. Each gives
 its figure and the run that made it, or the reason it stands. ``signoff/pending``
 is empty, so no sign-off run depends on any of them.
@@ -93,6 +93,40 @@ Verification
 - The RTL's invariants are immediate assertions compiled only under
   ``CFR_CHECKS``. Our bench runs check them, but sign-off's gate simulation
   does not (verification plan, Assertions).
+
+Release 2.1
+-----------
+
+- Compatibility with 2.0 holds only for sources that write lane register
+  addresses 0 to 3. A source that wrote address 4, which 2.0 ignores, sets
+  antenna 2k+1's pulse (specification, Release 2.1).
+- The hold of the new paths is judged by the ECO script in mode ``func`` at
+  FF (worst +35.9 ps), and by sign-off in both modes. The script stops below
+  15 ps instead of inserting spare delay buffers, since none were needed.
+- The worst hold of the 2.1 lane fell from +15.2 to +14.4 ps at FF (runs 76
+  and 75). The two clock leaves that took the new flip-flops are about
+  2.5 ps later, and the worst path is now a scan hop into bank 1's generator
+  0 on one of them (Runs, release 2.1 lane ECO).
+- The detailed router moved the wires of three nets whose pins did not
+  change (``_13872_``, ``net1124``, ``net974``), beyond the ECO's own 79
+  nets, and the first estimate of 79 failed in run 73. The goal allows one
+  such net for every ten of the ECO's own, 87, and 82 were rerouted.
+- The odd select's x1 spares drive up to 61 um; the budget's estimate of
+  their slew at SS is 228 ps at most, against the kit's 320 ps. Sign-off's
+  electrical check passed on the routed lane, and the routed slews of the
+  new nets are not reported apart.
+- The odd arming copies have no reset, as the even ones of 2.0, so the
+  four-state reset check judges the three odd selects only.
+- The floorplan check's bad inputs name the spares that this ECO chose. If
+  a later ECO chooses others, those targets stop with an error, not a pass.
+- No drawn mutant falls in the new logic, so its eleven decisions are
+  broken by hand (``make pulse-select-mutants``). Four of them are killed by
+  one run each: ``odd_address_low_bits`` and ``odd_enable_any_target`` by
+  ``select_registers``, ``odd_select_no_reset`` by ``select_reset`` and
+  ``arm_odd_live`` by ``select_arming``.
+- The new scan stages do not invert, so chain 5 at the top holds 24 more
+  flip-flops than in 2.0 but inverts as often (integration notes, Release
+  2.1).
 
 Physical checks
 ---------------

@@ -660,3 +660,102 @@ same testbench on the copy with the mutation, which fails six checks, three
 in the reset and three after it. Sign-off's draw runs only the top's bench,
 so it still counts mutant 102 as a survivor. The generator is release 1.x's,
 and the testbench fails in the same way on the 1.x RTL with its mutant 98.
+
+Release 2.1
+-----------
+
+The pulse select per antenna (specification, Release 2.1: pulse select per
+antenna) is verified by the 2.0 bench with its case folder moved to
+``tests/cases/pulse_select``, where the model with the 2.1 patch writes every
+run (``make pulse-select-cases``). The sixteen 2.0 runs that write no lane
+register above address 3 come out file for file as in ``tests/cases/g4``,
+and ``make pulse-select-cases-check`` holds them to that. ``bypass_registers``
+writes 3 to lane register 4, so its 2.1 run is generated again, writes pulse
+3 and expects it on antennas 2k+1. The 2.1 bench must fail the 2.0 copy of
+that run on odd antennas alone (``make pulse-select-bench-bad-input``).
+
+The bench keeps to twelve entries, so the four new runs join entries of 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - entry
+     - what it covers
+   * - ``select_traffic``
+     - ``radio_rate,select_traffic``
+     - register 4 written while both antennas play, bit-exact on all eight
+       antennas; register 2 after register 4 setting both again; one packet
+       writing registers 2, 3 and 4; register 4 followed by register 2
+   * - ``select_registers``
+     - ``set_change,bypass_registers,select_registers``
+     - a broadcast write of register 4 and a lane write; writes to
+       addresses 5 to 7, 12 and 0x84 ignored; weight and pulse-table words at
+       addresses 2 to 4, which set no select
+   * - ``select_arming``
+     - ``matrix_rewrite,bypass_slots,select_arming``
+     - register 4 in the arming slot 8w+28 and in slot 8w+27, register 2 in
+       an arming slot
+   * - ``select_reset``
+     - ``reset_traffic,bypass_reset,select_reset``
+     - a reset while 16 pulses play, after which both selects read 0; a
+       header in the first cycle after reset with its register-4 word in the
+       next slot
+
+The generator also runs each new case through the model with the rules
+changed (one select for the lane as in 2.0, register 2 setting one antenna,
+an arming that counts its own slot's write, a reset that keeps the odd
+select) and requires each to change the output.
+
+Sign-off's draw on the patched lane (run 75) caught 27 of 30 mutants and 18
+of 20 in control logic, and the bench covered 100% of lines and branches.
+The survivors are lane 11, 17, 29, 99 and 105, those of 2.0, in logic that
+2.0 already had. No drawn mutant fell in the new logic, so each of its
+decisions is broken by hand (``pulse_select/select_mutants.py``, ``make
+pulse-select-mutants``), and the 2.1 bench kills all eleven. The bad input
+adds an edit that changes nothing, which survives, so the script fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it breaks
+     - killed by
+   * - ``odd_address_low_bits``
+     - register 4 decoded on address bits [2:0] only
+     - ``select_registers``
+   * - ``odd_address_five``
+     - register 4 decoded at address 5
+     - the four new runs
+   * - ``odd_enable_no_register_two``
+     - register 2 no longer sets antenna 2k+1
+     - every entry
+   * - ``odd_enable_no_register_four``
+     - register 4 ignored, as in 2.0
+     - the four new runs
+   * - ``odd_enable_any_target``
+     - weight and pulse-table words at addresses 2 and 4 set the select
+     - ``select_registers``
+   * - ``odd_data_bits``
+     - two data bits swapped
+     - nearly every entry
+   * - ``odd_select_no_reset``
+     - reset leaves the odd select
+     - ``select_reset``
+   * - ``arm_odd_from_even``
+     - the arming copy takes the even select
+     - the four new runs
+   * - ``arm_odd_live``
+     - antenna 2k+1's generators read the register, not the copy taken at
+       arming
+     - ``select_arming``
+   * - ``odd_bank_even_select``
+     - antenna 2k+1's generators take antenna 2k's select
+     - the four new runs
+   * - ``banks_swapped``
+     - each antenna takes the other's select
+     - the four new runs
+
+Four mutants are killed by one run each, which is a weakness of the draw on
+the new logic (Open items). The lane's gate simulation in sign-off runs the
+same bench on the routed 2.1 netlist.

@@ -742,6 +742,66 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 73
+     - lane 2.1
+     - d8e69f0
+     - sign-off, FAIL (rtl, goals, record)
+     - +35.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 5,411
+   * - 74
+     - lane 2.1
+     - d8e69f0
+     - sign-off ``rtl`` and ``frozen`` only, PASS
+     - n/m
+     - n/m
+     - n/m
+     - 0
+     - n/m
+     - 5,411
+   * - 75
+     - lane 2.1
+     - d8e69f0
+     - sign-off, PASS
+     - +35.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 5,411
+   * - 76
+     - lane G4
+     - 06020be
+     - sign-off, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 77
+     - projection G4
+     - 06020be
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 78
+     - top 2.1
+     - 06020be
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -850,7 +910,20 @@ checks passed, ``lock`` and ``record`` (19 of 19) in each, ``levels`` in
 the top's (2 of 2, reading runs 70 and 71) and not applicable in the
 partitions', which hold no hardened block, and the top's die goal met.
 
+Runs 73 to 78 are release 2.1's first sign-off runs in the working build,
+on the lane ECO of ``pulse_select/eco_lane.tcl`` as committed in d3f13db,
+on the 2.0 lane of commit 06020be, with the RTL patch of commit d8e69f0.
+Runs 73 and 74 came before that commit, with the script as the run record
+gives it at each step. Run 73 read SIGNOFF FAIL on ``rtl`` (the odd arming copies were
+not paired), ``goals`` (82 nets rerouted against the first estimate of 79)
+and ``record`` (no row yet). Run 74 read ``rtl`` and ``frozen`` alone on
+the ECO with the new registers' output nets named after the RTL's. Runs 75
+to 78 are whole runs with ``--record``: ``cfr_lane_2_1``, ``cfr_lane_g4``,
+``cfr_projection_g4`` and ``cfr_top_2_1``, each SIGNOFF PASS, the top's
+``levels`` reading runs 75 and 77. Runs 76 and 77 left the derivative's
+rows of ``runs/signoff.csv`` unchanged.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (runs 50 to 72).
+``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 78).
