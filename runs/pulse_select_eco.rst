@@ -276,6 +276,38 @@ and 106.0 to 116.8 ps at FF (10.8 ps), against 17.2 and 11.0 ps in 2.0, so
 the new sinks lie inside the tree's spread. The 54 spare flip-flops left keep
 their clock pins on their tie nets.
 
+Flat timing
+-----------
+
+``make pulse-select-flat-timing`` reads the 2.1 lane in its four places with
+the 2.0 projection partition and top flat from runs 75, 77 and 78, and
+``make g4-flat-timing`` reads 2.0 from runs 76, 77 and 79 in the same build.
+Every bus has a path and positive slack in both modes. The least bus margins
+are those of the east antenna chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - 2.0
+     - 2.1
+   * - east antenna chain, setup at SS, mode ``func``
+     - +209.7
+     - +202.2
+   * - east antenna chain, hold at FF
+     - +23.7
+     - +23.7
+   * - whole block, setup at SS and hold at FF
+     - +23.3, +14.0
+     - +23.3, +14.0
+   * - credit return stations, least setup and hold
+     - +140.7, +72.5
+     - +140.7, +72.5
+
+The east antenna chain lost 7.5 ps of setup at SS. Its path was not traced,
+so the cause is not known. The leaves that took the new flip-flops are about
+5 ps later at SS, and one of them clocks ``ant_out_slot``.
+
 Unchecked
 ---------
 

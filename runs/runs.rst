@@ -802,6 +802,16 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 79
+     - top G4
+     - 06020be
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -918,12 +928,12 @@ gives it at each step. Run 73 read SIGNOFF FAIL on ``rtl`` (the odd arming copie
 not paired), ``goals`` (82 nets rerouted against the first estimate of 79)
 and ``record`` (no row yet). Run 74 read ``rtl`` and ``frozen`` alone on
 the ECO with the new registers' output nets named after the RTL's. Runs 75
-to 78 are whole runs with ``--record``: ``cfr_lane_2_1``, ``cfr_lane_g4``,
-``cfr_projection_g4`` and ``cfr_top_2_1``, each SIGNOFF PASS, the top's
-``levels`` reading runs 75 and 77. Runs 76 and 77 left the derivative's
-rows of ``runs/signoff.csv`` unchanged.
+to 79 are whole runs with ``--record``: ``cfr_lane_2_1``, ``cfr_lane_g4``,
+``cfr_projection_g4``, ``cfr_top_2_1`` and ``cfr_top_g4``, each SIGNOFF
+PASS, the 2.1 top's ``levels`` reading runs 75 and 77. Runs 76, 77 and 79
+left the derivative's rows of ``runs/signoff.csv`` unchanged.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 78).
+``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 79).
