@@ -633,3 +633,61 @@ and DEF orientation in the final layout. A table is written only if the level
 has spares and every spare is placed, do-not-touch and has each input on a
 tie net. As for 1.x, nothing is handed over unless every run reads SIGNOFF
 PASS: the handoff stops on any other verdict before anything is copied.
+
+Release 2.1
+-----------
+
+Release 2.1 adds lane register 4, the pulse select of antenna 2k+1, so that
+the two antennas of a lane can play different pulses (specification,
+Release 2.1: pulse select per antenna). A write to register 2 now sets the
+select of both antennas, and a write to register 4 that of antenna 2k+1
+alone. A source that writes lane register addresses 0 to 3 only sees the
+behaviour of 2.0. Ports, the stream, the latency, the reset and the
+projection partition are those of 2.0. Release 2.1 is commit 859716a,
+signed off in release runs 90 (``cfr_lane_2_1``) and 91 (``cfr_top_2_1``)
+after a whole ``make signoff`` of that commit passed all ten configurations
+of releases 1.0 to 2.1 (runs 80 to 89).
+
+- The change is a metal-only ECO on the routed 2.0 lane from its spare
+  cells: no cell of 2.0 is added, removed, moved or resized, and the fill is
+  kept. The lane's LEF is that of 2.0, byte for byte. Its Liberty and GDS are
+  new.
+- The top is the 2.0 top: its DEF and netlist are the 2.0 files, byte for
+  byte, and its GDS is merged again with the 2.1 lane in all four places.
+- The lane draws 32.24 mW at the workload (32.23 mW in 2.0), and the block
+  155.05 mW (154.98 mW). The drop is 1.76% of VDD at the top and 0.83%
+  inside a lane, as in 2.0.
+- Each lane has six more scan flip-flops, all on chain 5, whose stages do
+  not invert. At the top chain 5 holds 4,327 flip-flops, 24 more than in
+  2.0, and inverts as often as in 2.0, so a pattern's polarity at
+  ``scan_out[5]`` is that of 2.0 while its length grows by 24. The other
+  chains are those of 2.0.
+
+.. list-table:: Top chains of release 2.1
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - flip-flops
+     - 4,242
+     - 4,247
+     - 4,302
+     - 4,303
+     - 4,302
+     - 4,327
+     - 4,302
+     - 4,303
+
+``make handoff-2.1`` gathers the views of release 2.1 into
+``build/handoff_2_1``: the 2.1 lane's views, the 2.0 top with its GDS merged
+again and the 2.0 projection partition, from the runs of ``cfr_lane_2_1``,
+``cfr_projection_g4`` and ``cfr_top_2_1``. The lane's spare table leaves out
+the 45 spare cells that the ECO used, so 285 of its 330 spares remain, the
+30 tie cells among them. The top's table is that of 2.0.

@@ -4,9 +4,11 @@ Release notes
 Teruel-CFR is released as a commit of this repository together with the
 sign-off runs that judged it. Release 1.0 is the frozen design. Release 1.1
 adds antenna bypass by ECO on the routed 1.0 databases, and release 2.0, the
-derivative G4, has four pulse generators per antenna. Every release is built
-and signed off from the same checkout by ``make signoff``, and a release is
-signed off only where the sign-off command read SIGNOFF PASS. Run numbers are
+derivative G4, has four pulse generators per antenna. Release 2.1 gives each
+antenna of a lane its own pulse select by a metal-only ECO on the 2.0 lane.
+Every release is built and signed off from the same checkout by ``make
+signoff``, and a release is signed off only where the sign-off command read
+SIGNOFF PASS. Run numbers are
 those of the run table (Runs).
 
 Release 1.0
@@ -526,6 +528,119 @@ The figures come from these runs and jobs:
 Release 2.1
 -----------
 
-Release 2.1 adds lane register 4, the pulse select of antenna 2k+1, by a
-metal-only ECO on the routed 2.0 lane, and its record will follow the
-sign-off of that 2.1 lane ECO.
+Release 2.1 is commit 859716a. It adds lane register 4, the pulse select of
+antenna 2k+1, so that the two antennas of a lane can play different pulses
+(specification, Release 2.1: pulse select per antenna). Release 2.0 is taped
+out, so the change is a metal-only ECO on its routed lane, from the spare
+cells that 2.0 carries. The top and the projection partition keep their 2.0
+layouts.
+
+The released sources stay as they are. ``make pulse-select-source`` applies
+the patches of 1.1, 2.0 and then those in ``pulse_select/`` to a copy, the
+patched model writes the 2.1 cases into ``tests/cases/pulse_select``, and
+``make pulse-select-build`` runs the ECO on the 2.0 lane that ``make
+g4-build`` rebuilt, writes its views and the equivalence reference, and
+merges the 2.0 top's GDS again with the 2.1 lane. The configurations are
+``signoff/cfr_lane_2_1.toml``, with a ``[frozen]`` table against the 2.0 lane
+and the ECO's own goals, and ``signoff/cfr_top_2_1.toml``, with the locked
+limits of ``cfr_lane_g4`` and ``cfr_top_g4``. ``make
+pulse-select-release-checks`` runs release 2.1's own checks, and ``make
+handoff-2.1`` gathers its views (``make handoff-2.1-bad-input``).
+
+The ECO connects 45 spare cells of 13 groups and rewires 28 select loads of
+bank 1, with no cell added, removed, moved or resized and the fill kept, and
+reroutes 82 nets against its estimate of 87. The spare budget, the script's
+steps, what failed on the way and the figures are in the run record (Runs,
+release 2.1 lane ECO).
+
+Sign-off
+~~~~~~~~
+
+At commit 859716a, ``make signoff`` from a clean checkout with an empty
+build folder (``SIGNOFF_CORES=7``, ``--record``, the reference copy of the
+locked limits beside it) built every release and read SIGNOFF PASS at all
+ten configurations in runs 80 to 89, with ``lock`` compared in each. Every
+own check and bad input behaved as it must (59 bad inputs failed), and the
+make ended with exit 0 after 134 minutes. The records left
+``runs/signoff.csv`` as committed, so runs 88 and 89 equal runs 75 and 78 of
+the working build in every recorded figure, and runs 80 to 87 the rows of
+releases 1.0 to 2.0. Runs 90 (``cfr_lane_2_1``) and 91 (``cfr_top_2_1``)
+are the release runs in the same checkout and build: SIGNOFF PASS, the
+lane's ``frozen`` check (base layers, pins, pin order, outline) and its goals
+passed, and the top's ``levels`` read runs 90 and 86. ``make handoff-2.1``
+then wrote 41 files (552.8 MB) from runs 90, 86 and 91, its manifest tied to
+commit 859716a with a clean tree, and all 20 bad inputs of ``make
+handoff-2.1-bad-input`` failed as they must. Both release runs passed 30
+checks, ``record`` comparing 19 figures in each.
+
+- The lane's goals: 0 cells added, removed, moved and resized, 82 nets
+  rerouted against the estimate of 87.
+- Equivalence: sign-off's ``equiv`` against the 2.0 synthesis netlist with
+  the ECO's gates, ``rtl`` against the patched RTL, and the equivalence
+  tool's own proof (``make pulse-select-equiv-lane``), EQUIVALENT, with a bad
+  input that ends NOT-EQUIVALENT.
+- The top's DEF, netlist and database are those of 2.0, byte for byte
+  (``make pulse-select-top-record``), and runs 87 and 89 read one DEF.
+- Flat timing on the 2.1 netlists meets every bus in both modes (``make
+  pulse-select-flat-timing``).
+
+2.0 against 2.1
+~~~~~~~~~~~~~~~
+
+Figures for lane, projection partition and top, from release runs 70 to
+72 (2.0) and 90, 86 and 91 (2.1). The projection partition is the same
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup at SS (ps)
+     - +35.7, +23.9, +67.1
+     - +35.5, +23.9, +67.1
+   * - hold at FF (ps)
+     - +15.2, +15.4, +14.0
+     - +14.4, +15.4, +14.0
+   * - power (mW)
+     - 32.23, 23.77, 154.98 in all
+     - 32.24, 23.77, 155.05 in all
+   * - static IR drop
+     - 0.83%, 0.46%, 1.76%
+     - 0.83%, 0.46%, 1.76%
+   * - outline (um2)
+     - 12,207.40, 13,000.34, 72,100.04
+     - 12,207.40, 13,000.34, 72,100.04
+   * - registers of the lane
+     - 6,431
+     - 6,437
+   * - synthesized cells
+     - 30,205, 21,415, 5,259
+     - 30,263 (the 2.0 netlist with the ECO's 58 spare cells), 21,415, 5,259
+   * - cells added, removed, moved, resized; nets rerouted (lane)
+     - 
+     - 0, 0, 0, 0; 82
+   * - least flat bus margin, setup / hold (ps)
+     - +209.7 / +23.7
+     - +202.2 / +23.7
+   * - credit return stations, setup / hold (ps)
+     - +140.7 / +72.5
+     - +140.7 / +72.5
+   * - lane clock skew at SS (ps), arrival at the new sinks
+     - 17.2
+     - 16.9, new sinks 197.1 to 199.7 ps inside the tree's 188.7 to 205.7 ps
+   * - top scan chain 5
+     - 4,303
+     - 4,327
+   * - mutants caught, all / control
+     - 27 / 18, 29 / 19, 28 / 17
+     - 27 / 18, 29 / 19, 28 / 17
+   * - coverage, lines / branches
+     - 100% / 100%, 98.9% / 98.6%, 99.7% / 99.6%
+     - 100% / 100%, 98.9% / 98.6%, 99.7% / 99.6%
+
+The flat figures come from the same make as runs 80 to 89: ``make
+g4-flat-timing`` on runs 85 to 87 for 2.0 and ``make pulse-select-flat-timing``
+on runs 88, 86 and 89 for 2.1. The skews are those of ``make
+pulse-select-clock-sinks`` on runs 85 and 88 (Runs, release 2.1 lane ECO).

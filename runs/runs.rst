@@ -812,6 +812,126 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 80
+     - lane
+     - 859716a
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 81
+     - projection
+     - 859716a
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 82
+     - top
+     - 859716a
+     - sign-off, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 83
+     - lane 1.1
+     - 859716a
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 84
+     - top 1.1
+     - 859716a
+     - sign-off, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 85
+     - lane G4
+     - 859716a
+     - sign-off, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 86
+     - projection G4
+     - 859716a
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 87
+     - top G4
+     - 859716a
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
+   * - 88
+     - lane 2.1
+     - 859716a
+     - sign-off, PASS
+     - +35.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 5,411
+   * - 89
+     - top 2.1
+     - 859716a
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
+   * - 90
+     - lane 2.1
+     - 859716a
+     - release, PASS
+     - +35.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 5,411
+   * - 91
+     - top 2.1
+     - 859716a
+     - release, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -933,7 +1053,18 @@ to 79 are whole runs with ``--record``: ``cfr_lane_2_1``, ``cfr_lane_g4``,
 PASS, the 2.1 top's ``levels`` reading runs 75 and 77. Runs 76, 77 and 79
 left the derivative's rows of ``runs/signoff.csv`` unchanged.
 
+Runs 80 to 89 are the whole runs of ``make signoff`` from a clean checkout
+of commit 859716a (release 2.1) with an empty build folder,
+``SIGNOFF_CORES=7`` and ``--record``, with the reference copy of the locked
+limits beside it. All ten configurations read SIGNOFF PASS with ``lock``
+compared, every own check and bad input behaved as it must, and the make
+ended with exit 0 after 134 minutes. The records left ``runs/signoff.csv``
+byte for byte as committed. Runs 90 and 91 are the release runs of
+``cfr_lane_2_1`` and then ``cfr_top_2_1`` in the same checkout and build at
+the same commit, with ``lock``, ``frozen`` and goals (lane), ``levels``
+(top, reading runs 90 and 86) and ``record``.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 79).
+``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 91).
