@@ -26,6 +26,7 @@ include handoff.mk
 include eco/eco.mk
 include g4/g4.mk
 include pulse_select/pulse_select.mk
+include power_recovery/power_recovery.mk
 
 # LEVELS
 top_lane := cfr_lane
@@ -326,15 +327,17 @@ pictures: $(foreach level,$(LEVELS),doc/$(top_$(level)).png)
 
 # SIGN-OFF
 # Every level from the RTL to GDS, release 1.0, the ECO stages of release 1.1, the
-# derivative G4 (release 2.0) and the lane ECO of release 2.1, then the sign-off command at
-# each level of every release, the partitions first, and the project's own checks. A failed build stops it. After that every run and
-# check goes ahead, and the target fails if any of them failed.
-SIGNOFF_CORES := 8
+# derivative G4 (release 2.0), the lane ECO of release 2.1 and the respin of release 3.0,
+# then the sign-off command at each level of every release, the partitions first, and the
+# project's own checks. A failed build stops it. After that every run and check goes ahead,
+# and the target fails if any of them failed.
+SIGNOFF_CORES := 5
 # --release applies the release bars, --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS :=
 signoff_levels := cfr_lane cfr_projection cfr_top cfr_lane_1_1 cfr_top_1_1
 g4_signoff_levels := cfr_lane_g4 cfr_projection_g4 cfr_top_g4
 pulse_signoff_levels := cfr_lane_2_1 cfr_top_2_1
+power_signoff_levels := cfr_lane_3_0 cfr_projection_3_0 cfr_top_3_0
 
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 signoff:
@@ -354,24 +357,29 @@ signoff-build:
 	$(MAKE) --no-print-directory eco-gds-top
 	$(MAKE) --no-print-directory g4-build
 	$(MAKE) --no-print-directory pulse-select-build
+	$(MAKE) --no-print-directory power-build
 
-# Release 1.x and the derivative run side by side, each release's runs one after another,
-# release 2.1 after the derivative, whose projection run its top reads,
-# with SIGNOFF_CORES each: a top's run takes much of the machine's memory. Each stream's
-# output is kept in its own log and shown when both have ended. A run fails the make unless it
-# reads SIGNOFF PASS, since an open item also ends with exit status 0.
+# Release 1.x, the derivative and release 3.0 run in three streams side by side, each
+# release's runs one after another, release 2.1 after the derivative, whose projection run
+# its top reads, with SIGNOFF_CORES each: a top's run takes much of the machine's memory.
+# Each stream's output is kept in its own log and shown when all have ended. A run of a
+# released level fails the make unless it reads SIGNOFF PASS, since an open item also ends
+# with exit status 0. Release 3.0 is not yet released, so its runs may also read SIGNOFF
+# OPEN, where every failed item stands in signoff/pending.
 signoff_stream = status=0; for design in $(1); do \
   signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$design || status=1; \
-  grep -q '"verdict": *"PASS"' build/signoff/$$design/report.json || { echo "make signoff: $$design is not SIGNOFF PASS"; status=1; }; \
+  grep -qE '"verdict": *"($(or $(2),PASS))"' build/signoff/$$design/report.json || \
+    { echo "make signoff: $$design is not SIGNOFF $(subst |, or SIGNOFF ,$(or $(2),PASS))"; status=1; }; \
   done; exit $$status
 
 signoff-runs:
 	@mkdir -p build/signoff
 	@( $(call signoff_stream,$(signoff_levels)) ) > build/signoff/runs_1_x.log 2>&1 & first=$$!; \
 	  ( $(call signoff_stream,$(g4_signoff_levels) $(pulse_signoff_levels)) ) > build/signoff/runs_g4.log 2>&1 & second=$$!; \
-	  status=0; wait $$first || status=1; wait $$second || status=1; \
-	  cat build/signoff/runs_1_x.log build/signoff/runs_g4.log; \
-	  grep -h '^SIGNOFF' build/signoff/runs_1_x.log build/signoff/runs_g4.log; exit $$status
+	  ( $(call signoff_stream,$(power_signoff_levels),PASS|OPEN) ) > build/signoff/runs_3_0.log 2>&1 & third=$$!; \
+	  status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	  cat build/signoff/runs_1_x.log build/signoff/runs_g4.log build/signoff/runs_3_0.log; \
+	  grep -h '^SIGNOFF' build/signoff/runs_1_x.log build/signoff/runs_g4.log build/signoff/runs_3_0.log; exit $$status
 
 signoff-checks:
 	@mkdir -p build/signoff
@@ -386,6 +394,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory eco-release-checks || status=1; \
 	  $(MAKE) --no-print-directory g4-release-checks || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-release-checks || status=1; \
+	  $(MAKE) --no-print-directory power-release-checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION

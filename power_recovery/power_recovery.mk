@@ -1,0 +1,89 @@
+# RELEASE 3.0
+# Release 2.1's function with lower power on the same workload, respun from RTL. The released
+# sources stay as they are: the 3.0 RTL patch is applied after the 2.1 patches to a copy under
+# build/power_recovery/source, whose model, bench and cases are 2.1's. The three levels are
+# built by the project's flow rules in build/power_recovery/flow, with the 3.0 flow settings
+# in power_recovery/flow.
+
+POWER_BUILD := build/power_recovery
+POWER_SOURCE := $(POWER_BUILD)/source
+POWER_FLOW := $(POWER_BUILD)/flow
+power_patches := power_recovery/rtl.patch
+power_inputs = $(pulse_inputs) $(power_patches)
+
+.PHONY: power-source
+
+$(POWER_BUILD)/source.stamp: FORCE
+	$(call stamp,$@,$(power_inputs),release 3.0)
+
+# The copy holds rtl/, model/, tb/ and the design descriptions, patched for 1.1, 2.0 and 2.1
+# and then for 3.0; tests/ and tools/ are the checkout's own. A failed step removes the copy.
+# The design descriptions beside the copy name its files for the 3.0 sign-off configurations;
+# their bench sections are 2.1's (make power-bench-section).
+$(POWER_SOURCE)/rtl/cfr_lane.sv: $(POWER_BUILD)/source.stamp
+	@rm -rf $(POWER_SOURCE) && mkdir -p $(POWER_SOURCE)
+	@cp -r rtl model tb designs design.json $(POWER_SOURCE)/
+	@ln -s $(CURDIR)/tests $(POWER_SOURCE)/tests
+	@ln -s $(CURDIR)/tools $(POWER_SOURCE)/tools
+	@for patch in $(eco_patches) $(g4_patches) $(pulse_patches) $(power_patches); do \
+	  patch -s -p1 -d $(POWER_SOURCE) < $$patch || { echo "release 3.0: FAIL, $$patch does not apply"; rm -rf $(POWER_SOURCE); exit 1; }; \
+	done
+	@python3 eco/designs.py $(POWER_SOURCE) $(POWER_BUILD) || { rm -rf $(POWER_SOURCE); exit 1; }
+	@grep -q 'u_macro_gate' $(POWER_SOURCE)/rtl/cfr_weight_ram.sv || \
+	  { echo "release 3.0: FAIL, the copy's weight SRAM has no clock gate"; rm -rf $(POWER_SOURCE); exit 1; }
+	@echo "release 3.0 sources in $(POWER_SOURCE)"
+
+power-source: $(POWER_SOURCE)/rtl/cfr_lane.sv
+
+# LEVELS
+# The project's flow rules on the copy's RTL with the 3.0 settings: release 2.0's for the lane
+# and the top, release 1.0's for the projection partition, each with the SRAM clock gates
+# hung on the register tree and spare cells (power_recovery/flow). The top places the 3.0
+# partitions and keeps 2.0's ECO settings.
+power_flow = $(MAKE) --no-print-directory BUILD=$(POWER_FLOW) FLOW_DIR=power_recovery/flow \
+  FLOW_EXTRA='g4/flow/common.mk g4/flow/scripts/spare_cells.tcl g4/flow/scripts/cts_post.tcl g4/flow/cfr_lane/config.mk \
+    flow/cfr_projection/config.mk power_recovery/flow/common.mk power_recovery/flow/scripts/cts_pre.tcl power_recovery/flow/scripts/cts_post.tcl' \
+  FLOW_EXTRA_top='g4/flow/cfr_top/config.mk tools/estimate_rules.tcl g4/flow/scripts/cts_pre_top.tcl g4/flow/scripts/top_regions.tcl g4/flow/scripts/scan_stitch_top.tcl g4/flow/scripts/place_top.tcl g4/flow/scripts/regions_adopt.tcl g4/flow/scripts/regions_release.tcl' \
+  FILES_lane='$(addprefix $(POWER_SOURCE)/,$(call files_of,$(design_lane)))' \
+  FILES_projection='$(addprefix $(POWER_SOURCE)/,$(call files_of,$(design_projection)))' \
+  FILES_top='$(addprefix $(POWER_SOURCE)/,$(call files_of,$(design_top)))' \
+  ECO_SETUP_MARGIN_top=80 PNR_ECO_REPAIR_top=tools/eco_repair_func.tcl
+POWER_STEPS := synth place equiv cts grt route eco gds floorplan-check
+
+define power_step_rule
+.PHONY: power-$(1)-$(2)
+power-$(1)-$(2): power-source
+	@$$(power_flow) $(1)-$(2)
+endef
+$(foreach level,lane projection top,$(foreach step,$(POWER_STEPS),$(eval $(call power_step_rule,$(step),$(level)))))
+
+.PHONY: power-views power-build
+power-views: power-source
+	@$(power_flow) views-lane views-projection
+
+# Every stage of release 3.0, the partitions and their views first.
+power-build: power-source
+	@$(power_flow) gds-lane gds-projection
+	@$(power_flow) views-lane views-projection
+	@$(power_flow) gds-top
+	@$(power_flow) $(POWER_FLOW)/lane/placed.v $(POWER_FLOW)/projection/placed.v $(POWER_FLOW)/top/placed.v
+
+# CHECKS OF RELEASE 3.0
+# Every own check of release 3.0 after the sign-off runs of every release, each even after
+# another failed: the sources' checks (bench section, bench, generator reset, peak loop,
+# model and the top's own power share), the equivalence of the placed partitions, the
+# layout checks (floorplan and scan, scan shift, reset, SLVT share, channels and IR shares),
+# flat timing and the bus layers, each with its bad input.
+.PHONY: power-release-checks
+power-release-checks:
+	@status=0; \
+	  $(MAKE) --no-print-directory power-source-checks || status=1; \
+	  $(MAKE) --no-print-directory power-equiv-lane || status=1; \
+	  $(MAKE) --no-print-directory power-equiv-projection || status=1; \
+	  $(MAKE) --no-print-directory power-layout-checks || status=1; \
+	  $(MAKE) --no-print-directory power-flat-timing power-flat-timing-bad-input || status=1; \
+	  $(MAKE) --no-print-directory power-bus-layers power-bus-layers-bad-input || status=1; \
+	  exit $$status
+
+# CHECKS AND ESTIMATES
+-include power_recovery/checks.mk power_recovery/layout_checks.mk power_recovery/flat.mk power_recovery/power.mk
