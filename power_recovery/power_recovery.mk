@@ -87,3 +87,23 @@ power-release-checks:
 
 # CHECKS AND ESTIMATES
 -include power_recovery/checks.mk power_recovery/layout_checks.mk power_recovery/flat.mk power_recovery/power.mk
+
+# POWER BREAKDOWN
+# Sign-off's power of a level by group, kind, unit and SRAM clock pin, with the top's own
+# cells apart: release 2.1's runs (the baseline) and release 3.0's, from build/signoff.
+POWER_BREAKDOWN := $(POWER_BUILD)/breakdown
+power_breakdown = power_recovery/breakdown.py $(1) build/signoff/$(2) $(foreach config,$(3),--config signoff/$(config).toml) \
+  $(if $(4),--partition cfr_lane=build/signoff/$(word 1,$(4)) --partition cfr_projection=build/signoff/$(word 2,$(4))) --out $(5)
+
+.PHONY: power-breakdown power-breakdown-3-0
+power-breakdown:
+	@mkdir -p $(POWER_BREAKDOWN)
+	@$(call power_breakdown,lane,cfr_lane_2_1,cfr_lane_2_1,,$(POWER_BREAKDOWN)/lane_2_1.txt)
+	@$(call power_breakdown,projection,cfr_projection_g4,cfr_projection_g4,,$(POWER_BREAKDOWN)/projection_2_1.txt)
+	@$(call power_breakdown,top,cfr_top_2_1,cfr_top_2_1 cfr_lane_2_1 cfr_projection_g4,cfr_lane_2_1 cfr_projection_g4,$(POWER_BREAKDOWN)/top_2_1.txt)
+
+power-breakdown-3-0:
+	@mkdir -p $(POWER_BREAKDOWN)
+	@$(call power_breakdown,lane,cfr_lane_3_0,cfr_lane_3_0,,$(POWER_BREAKDOWN)/lane_3_0.txt)
+	@$(call power_breakdown,projection,cfr_projection_3_0,cfr_projection_3_0,,$(POWER_BREAKDOWN)/projection_3_0.txt)
+	@$(call power_breakdown,top,cfr_top_3_0,cfr_top_3_0 cfr_lane_3_0 cfr_projection_3_0,cfr_lane_3_0 cfr_projection_3_0,$(POWER_BREAKDOWN)/top_3_0.txt)

@@ -1,0 +1,213 @@
+Release 3.0 power recovery
+==========================
+
+Release 3.0 respins release 2.1 from RTL to draw less power on the same
+workload, with the function of 2.1.
+
+Baseline breakdown
+------------------
+
+We measured the power of release 2.1 as sign-off reported it. The runs are
+90 (lane), 86 (projection partition) and 91 (top), at the typical corner on
+the workload's activity (7,677 ns at the 1 ns clock). Each run's power check
+gives the total with a split by group and by kind. Its instance table holds
+the internal, switching and leakage power of every leaf instance. Sign-off
+adds the configuration's ``macro_mw`` constant to every SRAM, which is 1.2 mW
+for each of the lane's three masters and 2.0 mW for ``fakeram_256x64``. The
+top counts each partition copy at the power of that partition's own run.
+
+``power_recovery/breakdown.py`` tabulates a run by group, kind, unit and SRAM
+clock pin, and ``make power-breakdown`` writes its tables for the three runs
+to ``build/power_recovery/breakdown``. The tables below are cut from that
+output. Units are module paths to depth 2, and the cells that the tools
+inserted are grouped by their names (``clkbuf``, ``hold``, ``rebuffer``,
+``load_slew``, fill, tap and tie). The script fails if a group or kind
+differs from the report by more than 0.5 % or 0.01 mW, whichever is larger,
+or if a row, file or figure can't be read. It failed on each of ten bad
+inputs: a garbled number, a row whose total is not its sum, 0.1 mW added to
+a clock buffer, a missing SRAM row, a missing activity file, a missing
+figure, a clock energy that depends on slew, missing constants, and a top
+run without its partitions or with the wrong one.
+
+Groups
+~~~~~~
+
+We form the groups as follows:
+
+* macro holds the masters of the run's macro Liberty (the SRAMs, and in the
+  top the partitions).
+* clock holds the ICG cells and the clock tree buffers (``clkbuf_*``, with
+  the ``clkbuf_sram_*`` buffers at the SRAM clocks).
+* sequential holds the flip-flops and latches (``DFF*``, ``SDF*``, ``DHL*``,
+  ``DLL*``), spare flip-flops included.
+* combinational holds the rest.
+
+On all three runs, this rule puts every instance in the same group as the
+run's own record of clock and register instances. Every group and kind
+agrees with the report to 0.0001 mW. The pad group is empty at every level.
+
+Lane, run 90 (mW):
+
+=============  ========  =========  =======  ========  ======
+group          internal  switching  leakage  macro_mw   total
+=============  ========  =========  =======  ========  ======
+clock             0.785      1.809    0.001             2.595
+sequential        6.718      0.394    0.006             7.119
+combinational     1.436      2.229    0.043             3.708
+macro            13.472      0.034    0.516     4.800  18.822
+total            22.412      4.466    0.566     4.800  32.244
+=============  ========  =========  =======  ========  ======
+
+Projection partition, run 86 (mW):
+
+=============  ========  =========  =======  ========  ======
+group          internal  switching  leakage  macro_mw   total
+=============  ========  =========  =======  ========  ======
+clock             0.479      0.791    0.002             1.271
+sequential        2.461      0.081    0.004             2.546
+combinational     0.224      0.405    0.036             0.665
+macro            10.761      0.011    0.516     8.000  19.288
+total            13.925      1.288    0.557     8.000  23.769
+=============  ========  =========  =======  ========  ======
+
+Top, run 91 (mW). The macro group holds only the partitions, four lanes at
+32.244 mW and the projection partition at 23.769 mW. The report of each
+partition run is byte for byte the one that run 91 lists among its inputs.
+
+=============  ========  =========  =======  ==========  =======
+group          internal  switching  leakage  partitions    total
+=============  ========  =========  =======  ==========  =======
+clock             0.258      0.348    0.001               0.606
+sequential        0.797      0.046    0.001               0.844
+combinational     0.368      0.469    0.012               0.849
+macro                                           152.746  152.746
+total             1.423      0.863    0.014     152.746  155.045
+=============  ========  =========  =======  ==========  =======
+
+Units
+~~~~~
+
+The largest units of each partition (mW, share of the level's power). The
+SRAM instances count in their units without the ``macro_mw`` constant.
+
+===========================  =====  ==========  =============  ======  ======  ====
+unit                         clock  sequential  combinational   macro   total     %
+===========================  =====  ==========  =============  ======  ======  ====
+lane
+u_delay_line.u_delay_ram                 0.183                  5.531   5.714  17.7
+u_canceller.antenna[1]                   1.585                  2.825   4.409  13.7
+u_canceller.antenna[0]                   1.581                  2.824   4.405  13.7
+u_beamformer.u_weight_ram                0.168                  2.842   3.010   9.3
+unnamed logic                                           2.962           2.962   9.2
+clkbuf (clock tree)          2.502                                      2.502   7.8
+u_beamformer (own)                       1.078                          1.078   3.3
+rebuffer*                                               0.560           0.560   1.7
+projection
+g_ram[0..3].u_ram, mean                  0.166                  2.822   2.988  12.6
+clkbuf (clock tree)          1.196                                      1.196   5.0
+cfr_projection (own)                     0.667                          0.667   2.8
+u_engine (own)                           0.562                          0.562   2.4
+u_gather                                 0.503                          0.503   2.1
+unnamed logic                                           0.472           0.472   2.0
+===========================  =====  ==========  =============  ======  ======  ====
+
+Outside its partitions, the top draws most in its clock tree (0.598 mW), the
+output merge (0.452 mW) and repair buffers (``load_slew`` 0.296 mW, ``hold``
+0.154 mW).
+
+The ``unnamed`` rows are synthesis-named cells (``_NNNNN_``) that carry no
+module path. Their 2.962 mW in the lane can't be given to a unit by name, and
+we did not trace them through the netlist.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+A pin's power is the Liberty's energy per edge times the toggle rate that the
+power session annotated on that pin. Each SRAM copy of a run's Liberty
+charges 1.345 pJ on the rise and on the fall of every clock pin. The figure
+has no ``when`` condition and does not depend on slew.
+
+.. code-block:: text
+
+   pin(clk)   {
+       direction : input;
+       capacitance : 0.025;
+       clock : true;
+       min_period           : 0.157 ;
+       internal_power(){
+           rise_power(fakeram7_128x64_energy_template_clkslew) {
+               index_1 ("0.009, 0.227");
+               values ("1.345, 1.345")
+
+Every SRAM clock pin toggles 2.000 times per ns in the activity, which is
+the full clock over the whole workload. No SRAM clock is gated in 2.1.
+
+============================================  ==================  ====  =======  ==========  =====
+instance                                      master              pin   pJ/edge  toggles/ns     mW
+============================================  ==================  ====  =======  ==========  =====
+u_beamformer.u_weight_ram.u_macro             fakeram7_128x64     clk     1.345       2.000  2.690
+u_canceller.antenna[0].u_table.u_ram.u_macro  fakeram7_256x32     clk     1.345       2.000  2.690
+u_canceller.antenna[1].u_table.u_ram.u_macro  fakeram7_256x32     clk     1.345       2.000  2.690
+u_delay_line.u_delay_ram.u_macro              fakeregfile_128x64  rclk    1.345       2.000  2.690
+u_delay_line.u_delay_ram.u_macro              fakeregfile_128x64  wclk    1.345       2.000  2.690
+g_ram[0..3].u_ram.u_ram (projection), each    fakeram_256x64      clk     1.345       2.000  2.690
+============================================  ==================  ====  =======  ==========  =====
+
+The rest of each SRAM is 0.130 to 0.152 mW. Most of it is leakage
+(0.129 mW per SRAM), with output switching of up to 0.023 mW and at most
+0.013 mW of internal power on the other pins. The report's lines:
+
+.. code-block:: text
+
+   u_beamformer.u_weight_ram.u_macro	fakeram7_128x64	0.00269005773589015	2.3388469344354235e-5	0.00012889999197795987	0.002842346206307411
+   u_canceller.antenna[0].u_table.u_ram.u_macro	fakeram7_256x32	0.0026945925783365965	6.611282969970489e-7	0.00012889999197795987	0.0028241537511348724
+   u_canceller.antenna[1].u_table.u_ram.u_macro	fakeram7_256x32	0.0026945925783365965	1.4038949984751525e-6	0.00012889999197795987	0.0028248964808881283
+   u_delay_line.u_delay_ram.u_macro	fakeregfile_128x64	0.005392956547439098	8.83469601831166e-6	0.00012889999197795987	0.005530691239982843
+   g_ram[0].u_ram.u_ram	fakeram_256x64	0.0026902712415903807	3.959926289098803e-6	0.00012889999197795987	0.0028231311589479446
+
+Split against the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 was planned on an estimate from the Liberty and the reports.
+Each SRAM clock pin takes 1.345 pJ per edge, about 2.69 mW at 1 GHz. A lane
+has five such pins (about 13.5 mW) and cells of about 14 mW. The projection
+partition has four pins (about 10.8 mW) and cells of about 5 mW, and the
+top's own cells draw 2.30 mW.
+
+======================  ===============  =======  ===============  =======
+part (mW)                          lane  4 lanes       projection     chip
+======================  ===============  =======  ===============  =======
+standard cells                   13.422   53.689            4.482   60.469
+SRAM clock pins         13.450 (5 pins)   53.800  10.760 (4 pins)   64.560
+SRAM rest                         0.572    2.288            0.528    2.816
+``macro_mw`` constants  4.800 (4 SRAMs)   19.200  8.000 (4 SRAMs)   27.200
+total                            32.244  128.977           23.769  155.045
+======================  ===============  =======  ===============  =======
+
+The chip column adds the top's own cells (2.299 mW) to the standard cells.
+
+The estimate's SRAM figures hold. Every edge of every SRAM clock pin costs
+1.345 pJ whatever the enable, which is 2.690 mW per pin at 1 GHz. The lane's
+five pins draw 13.450 mW and the projection partition's four draw
+10.760 mW. The top's own share is 155.045 - 4 x 32.244 - 23.769 = 2.299 mW,
+as estimated. Over the chip, the 24 SRAM clock pins draw 64.56 mW
+(41.6 %) and the 20 ``macro_mw`` constants 27.2 mW (17.5 %).
+
+The estimate's cell figures are high, because they are what is left once the
+clock pins and constants are taken away, and that remainder still holds the
+SRAMs' leakage, switching and other pins. A lane's standard cells draw
+13.422 mW, not about 14 mW (13.994 mW less the SRAM rest of 0.572 mW, 4.1 %
+lower). The projection partition's standard cells draw 4.482 mW, not about
+5 mW (5.009 mW less 0.528 mW, 10.5 % lower). Over the chip, the cells draw
+60.47 mW, and the SRAM rest, 2.82 mW, is its own part.
+
+Not checked
+~~~~~~~~~~~
+
+* The activity comes from a simulation without cell delays, so sign-off
+  leaves glitch power out. This breakdown does the same.
+* The ``macro_mw`` constants (27.2 mW over the chip) are configuration
+  values, not Liberty ones. They stay as they are whatever the RTL does,
+  unless the configuration changes.
+* The synthesis-named cells are not traced to units (2.962 mW in the lane,
+  0.472 mW in the projection partition and 0.130 mW in the top).
