@@ -104,5 +104,22 @@ check pulse_select_mutants_bad_input make pulse-select-mutants-bad-input
 check pulse_select_signoff_lane signoff run signoff/cfr_lane_2_1.toml --only lock,design,bench --out build/ci/signoff_2_1_lane
 check pulse_select_signoff_top signoff run signoff/cfr_top_2_1.toml --only lock,design,bench --out build/ci/signoff_2_1_top
 
+# RELEASE 3.0
+# The 3.0 sources, their bench section and bench, sign-off's function checks of the three
+# levels, and the placement of both 3.0 partitions with the lane's equivalence.
+check power_source make power-source
+check power_bench_section make power-bench-section
+check power_bench_section_bad_input make power-bench-section-bad-input
+check power_bench make power-bench
+check power_bench_bad_input make power-bench-bad-input
+check power_generator_reset make power-generator-reset-check
+check power_generator_reset_bad_input make power-generator-reset-bad-input
+check power_signoff_lane signoff run signoff/cfr_lane_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_lane
+check power_signoff_projection signoff run signoff/cfr_projection_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_projection
+check power_signoff_top signoff run signoff/cfr_top_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_top
+check power_place_lane make power-place-lane
+check power_place_projection make power-place-projection
+check power_equiv_lane make power-equiv-lane
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
