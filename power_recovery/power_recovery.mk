@@ -107,3 +107,27 @@ power-breakdown-3-0:
 	@$(call power_breakdown,lane,cfr_lane_3_0,cfr_lane_3_0,,$(POWER_BREAKDOWN)/lane_3_0.txt)
 	@$(call power_breakdown,projection,cfr_projection_3_0,cfr_projection_3_0,,$(POWER_BREAKDOWN)/projection_3_0.txt)
 	@$(call power_breakdown,top,cfr_top_3_0,cfr_top_3_0 cfr_lane_3_0 cfr_projection_3_0,cfr_lane_3_0 cfr_projection_3_0,$(POWER_BREAKDOWN)/top_3_0.txt)
+
+# SRAM PATHS BEFORE AND AFTER
+# The worst slack into each SRAM, out of it, on from its wrapper's read data register into
+# the multiply-accumulate and peak logic, and into its clock gates' enables, at SS (setup)
+# and FF (hold), for release 2.1's routed partitions and release 3.0's, on the parasitics of
+# their sign-off runs.
+POWER_SRAM_PATHS := $(POWER_BUILD)/sram_paths
+power_sram_levels := lane_2_1 projection_2_1 lane_3_0 projection_3_0
+power_sram_lane_2_1 = lane $(PULSE_ORFS_RESULTS)/6_final.odb cfr_lane_2_1
+power_sram_projection_2_1 = projection $(call final_results,projection)/6_final.odb cfr_projection_g4
+power_sram_lane_3_0 = lane $(POWER_FLOW)/lane/orfs/results/asap7/cfr_lane/final/6_final.odb cfr_lane_3_0
+power_sram_projection_3_0 = projection $(POWER_FLOW)/projection/orfs/results/asap7/cfr_projection/final/6_final.odb cfr_projection_3_0
+
+# $(1) case, $(2) corner
+power_sram_paths = LIBS='$(call kit_libs,$(2)) $(call macro_libs,lane) $(call macro_libs,projection)' \
+  DATABASE=$(word 2,$(power_sram_$(1))) MODE_SDC=constraints/cfr_$(word 1,$(power_sram_$(1))).func.sdc \
+  SPEF_FILE=build/signoff/$(word 3,$(power_sram_$(1)))/parasitics/$(2).spef CORNER=$(2) REPORT_FILE=$(POWER_SRAM_PATHS)/$(1)_$(2).txt \
+  $(call run_pnr_script,power_recovery/sram_paths.tcl,$(POWER_SRAM_PATHS)/$(1)_$(2).log)
+
+.PHONY: power-sram-paths
+power-sram-paths:
+	@mkdir -p $(POWER_SRAM_PATHS)
+	@$(foreach case,$(power_sram_levels),$(foreach corner,SS FF,$(call power_sram_paths,$(case),$(corner)) && )) true
+	@for case in $(power_sram_levels); do echo "$$case"; cat $(POWER_SRAM_PATHS)/$${case}_SS.txt $(POWER_SRAM_PATHS)/$${case}_FF.txt; done
