@@ -71,13 +71,14 @@ power-build: power-source
 # CHECKS OF RELEASE 3.0
 # Every own check of release 3.0 after the sign-off runs of every release, each even after
 # another failed: the sources' checks (bench section, bench, generator reset, peak loop,
-# model and the top's own power share), the equivalence of the placed partitions, the
+# model and the top's own power share), the SRAM clock gates' own bench, the equivalence of the placed partitions, the
 # layout checks (floorplan and scan, scan shift, reset, SLVT share, channels and IR shares),
 # flat timing and the bus layers, each with its bad input.
 .PHONY: power-release-checks
 power-release-checks:
 	@status=0; \
 	  $(MAKE) --no-print-directory power-source-checks || status=1; \
+	  $(MAKE) --no-print-directory power-sram-gate-check power-sram-gate-bad-input || status=1; \
 	  $(MAKE) --no-print-directory power-equiv-lane || status=1; \
 	  $(MAKE) --no-print-directory power-equiv-projection || status=1; \
 	  $(MAKE) --no-print-directory power-layout-checks || status=1; \
@@ -86,7 +87,7 @@ power-release-checks:
 	  exit $$status
 
 # CHECKS AND ESTIMATES
--include power_recovery/checks.mk power_recovery/layout_checks.mk power_recovery/flat.mk power_recovery/power.mk
+-include power_recovery/checks.mk power_recovery/gate_checks.mk power_recovery/layout_checks.mk power_recovery/flat.mk power_recovery/power.mk
 
 # POWER BREAKDOWN
 # Sign-off's power of a level by group, kind, unit and SRAM clock pin, with the top's own
@@ -131,3 +132,15 @@ power-sram-paths:
 	@mkdir -p $(POWER_SRAM_PATHS)
 	@$(foreach case,$(power_sram_levels),$(foreach corner,SS FF,$(call power_sram_paths,$(case),$(corner)) && )) true
 	@for case in $(power_sram_levels); do echo "$$case"; cat $(POWER_SRAM_PATHS)/$${case}_SS.txt $(POWER_SRAM_PATHS)/$${case}_FF.txt; done
+
+# PICTURES
+# The 3.0 top with its partitions' macros, drawn as release 2.0's is.
+POWER_TOP_PARTS = cfr_lane $(POWER_FLOW)/lane/final.def cfr_projection $(POWER_FLOW)/projection/final.def
+
+.PHONY: power-pictures
+power-pictures: doc/cfr_top_3_0.png
+
+doc/cfr_top_3_0.png: $(POWER_FLOW)/top/final.def $(POWER_FLOW)/lane/final.def $(POWER_FLOW)/projection/final.def scripts/layout_picture.tcl
+	@$(call g4_picture,$<,$(kit_lefs) $(POWER_FLOW)/lane/views/cfr_lane.lef $(POWER_FLOW)/projection/views/cfr_projection.lef \
+	  $(foreach macro,$(macros_lane) $(macros_projection),$(PLATFORM_DIR)/lef/$(macro).lef),$(POWER_TOP_PARTS),0.27,$(POWER_FLOW)/top/picture.png)
+	@cp $(POWER_FLOW)/top/picture.png $@

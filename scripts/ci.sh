@@ -114,6 +114,8 @@ check power_bench make power-bench
 check power_bench_bad_input make power-bench-bad-input
 check power_generator_reset make power-generator-reset-check
 check power_generator_reset_bad_input make power-generator-reset-bad-input
+check power_sram_gate make power-sram-gate-check
+check power_sram_gate_bad_input make power-sram-gate-bad-input
 check power_signoff_lane signoff run signoff/cfr_lane_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_lane
 check power_signoff_projection signoff run signoff/cfr_projection_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_projection
 check power_signoff_top signoff run signoff/cfr_top_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_top
