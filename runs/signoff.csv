@@ -47,6 +47,23 @@ cfr_lane_2_1,setup_slack_ns,0.035463
 cfr_lane_2_1,synth_cells,30263
 cfr_lane_2_1,timed_endpoints,26938
 cfr_lane_2_1,wire_length_um,186550
+cfr_lane_3_0,bench_cycles_per_sample,3.997
+cfr_lane_3_0,bench_latency_cycles,269
+cfr_lane_3_0,bench_null_leak_clear_db,-64.49
+cfr_lane_3_0,bench_null_leak_db,-15.13
+cfr_lane_3_0,bench_null_leak_worst_db,-4.78
+cfr_lane_3_0,cell_area_um2,5417.59
+cfr_lane_3_0,core_area_um2,11733.3
+cfr_lane_3_0,die_area_um2,12207.4
+cfr_lane_3_0,excepted_endpoints,0
+cfr_lane_3_0,exceptions,2
+cfr_lane_3_0,hold_slack_ns,0.015317
+cfr_lane_3_0,period_ns,1
+cfr_lane_3_0,power_mw,24.0201
+cfr_lane_3_0,setup_slack_ns,0.034826
+cfr_lane_3_0,synth_cells,30342
+cfr_lane_3_0,timed_endpoints,26960
+cfr_lane_3_0,wire_length_um,186844
 cfr_lane_g4,bench_cycles_per_sample,3.997
 cfr_lane_g4,bench_latency_cycles,269
 cfr_lane_g4,bench_null_leak_clear_db,-64.49
@@ -78,6 +95,23 @@ cfr_projection,setup_slack_ns,0.023919
 cfr_projection,synth_cells,21415
 cfr_projection,timed_endpoints,23460
 cfr_projection,wire_length_um,189167
+cfr_projection_3_0,bench_cycles_per_sample,3.997
+cfr_projection_3_0,bench_latency_cycles,269
+cfr_projection_3_0,bench_null_leak_clear_db,-64.49
+cfr_projection_3_0,bench_null_leak_db,-15.13
+cfr_projection_3_0,bench_null_leak_worst_db,-4.78
+cfr_projection_3_0,cell_area_um2,4347.09
+cfr_projection_3_0,core_area_um2,12414.5
+cfr_projection_3_0,die_area_um2,13000.3
+cfr_projection_3_0,excepted_endpoints,0
+cfr_projection_3_0,exceptions,2
+cfr_projection_3_0,hold_slack_ns,0.015407
+cfr_projection_3_0,period_ns,1
+cfr_projection_3_0,power_mw,13.7
+cfr_projection_3_0,setup_slack_ns,0.030876
+cfr_projection_3_0,synth_cells,21497
+cfr_projection_3_0,timed_endpoints,23468
+cfr_projection_3_0,wire_length_um,186748
 cfr_projection_g4,bench_cycles_per_sample,3.997
 cfr_projection_g4,bench_latency_cycles,269
 cfr_projection_g4,bench_null_leak_clear_db,-64.49
@@ -143,6 +177,23 @@ cfr_top_2_1,setup_slack_ns,0.067102
 cfr_top_2_1,synth_cells,5259
 cfr_top_2_1,timed_endpoints,15170
 cfr_top_2_1,wire_length_um,122113
+cfr_top_3_0,bench_cycles_per_sample,3.997
+cfr_top_3_0,bench_latency_cycles,269
+cfr_top_3_0,bench_null_leak_clear_db,-64.49
+cfr_top_3_0,bench_null_leak_db,-15.13
+cfr_top_3_0,bench_null_leak_worst_db,-4.78
+cfr_top_3_0,cell_area_um2,2192.89
+cfr_top_3_0,core_area_um2,72100
+cfr_top_3_0,die_area_um2,72100
+cfr_top_3_0,excepted_endpoints,0
+cfr_top_3_0,exceptions,2
+cfr_top_3_0,hold_slack_ns,0.014615
+cfr_top_3_0,period_ns,1
+cfr_top_3_0,power_mw,112.099
+cfr_top_3_0,setup_slack_ns,0.068509
+cfr_top_3_0,synth_cells,5259
+cfr_top_3_0,timed_endpoints,15170
+cfr_top_3_0,wire_length_um,125890
 cfr_top_g4,bench_cycles_per_sample,3.997
 cfr_top_g4,bench_latency_cycles,269
 cfr_top_g4,bench_null_leak_clear_db,-64.49
