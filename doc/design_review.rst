@@ -361,3 +361,89 @@ serious findings and F4 and F5 its minor ones.
        shows that its files are 2.0's.
      - the lane's ``frozen`` check and goals; ``make pulse-select-top-record``
        and its bad input
+
+Release 3.0 change
+------------------
+
+The power recovery of release 3.0, respun from RTL, was reviewed before its
+design, against the requirements, the plan and release 2.1's specification,
+records, scripts and RTL and sign-off's power check. Rows G1 to G3 are its
+serious findings and G4 to G6 its minor ones, and the goals were set from the
+corrected split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - G1
+     - Isolating idle generators by holding their operands breaks the
+       function. An idle generator's operands are already zero, and the bank
+       subtracts every generator's products in every cycle without a mask.
+       In the reset run with 16 pulses playing, held mid-pulse operands leave
+       a nonzero product that is subtracted from every later beat.
+     - serious
+     - No generator operand is isolated. Wherever results are summed without
+       a mask, a zero operand stays (specification, Release 3.0, Generators).
+     - the locked bench's reset runs on the 3.0 RTL (``make power-bench``) and
+       on the 3.0 netlists (sign-off ``bench`` and ``gatesim`` of
+       ``cfr_lane_3_0``); ``make power-generator-reset-check`` on the 3.0
+       copy, with mutant 102 as its bad input
+   * - G2
+     - The plan counted macro power as a constant and the rest as cells. The
+       SRAM Liberty charges 1.345 pJ on every clock edge whatever the enable,
+       2.69 mW for each clock pin on the ungated ``clk``, so a lane's cells
+       draw about 14 mW, not 27.4, and the projection partition's about 5 mW,
+       not 15.8. A projection goal of 21.4 mW needed 47% of its cells' power.
+     - serious
+     - SRAM clock gating per port in the SRAM wrappers, enabled by the
+       registered request, is the main change, and its saving is marked as an
+       estimate on the abstract SRAM model. The goals are set from the
+       corrected split (lane 25.8, projection partition 16.6, top 121.9 mW).
+     - the baseline breakdown of runs 90, 86 and 91 before any change
+       (``make power-breakdown``, run record Release 3.0 power recovery);
+       sign-off ``power`` and ``goals`` of the 3.0 runs; the SRAM paths
+       before and after (``make power-sram-paths``)
+   * - G3
+     - Holding the beat bus on empty slots adds an enable whose stuck-open
+       mutant restores 2.1's values on lane ports that no top port shows.
+       Sign-off's proof can't answer it, since an output changes, and the
+       locked bench can't take a better test.
+     - serious
+     - No port field is held. A surviving enable mutant of internal gating
+       gets an own test beside the locked bench, and a draw under its bar is
+       listed with its figure.
+     - sign-off ``mutants`` on the 3.0 RTL at every level (verification plan,
+       Release 3.0)
+   * - G4
+     - The top's goal assumed 2.1 mW for the top's own cells, but 2.1
+       measures 2.30 mW (155.05 - 4 x 32.24 - 23.77), so partitions exactly at
+       their goals would fail the top's goal.
+     - minor
+     - The top's own cells get a target of their own, 2.07 mW, and the top's
+       goal is the sum of the partitions' goals and that target.
+     - sign-off ``goals`` at the top; ``make power-own-share``, with its row
+       in signoff/pending while it misses
+   * - G5
+     - The interface notes state every data field, beats passed on exactly two
+       cycles later included, so an exception for data while valid is low was
+       empty, and a bus hold broke the plan's own port rule. Lane 0's antenna
+       input is tied to 0 and every lane copy counts at one lane's power, so
+       the hold could not show in any figure.
+     - minor
+     - Every port carries exactly 2.1's values, and the bus hold is dropped.
+     - the locked bench on the 3.0 RTL and netlists; the interface notes,
+       unchanged; ``make power-bench-section``
+   * - G6
+     - The placed netlist has no clock tree and no hold repair, so ideas on
+       the tree, repair and hold buffers and the gates' share of the tree
+       can't be judged at placement.
+     - minor
+     - Those ideas are judged after clock-tree synthesis and repair on the
+       same workload activity. RTL ideas are judged at placement.
+     - ``make power-estimate`` at placement and after the tree; the run
+       record's line for each idea

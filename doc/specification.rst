@@ -988,3 +988,155 @@ flip-flops count as functional flip-flops that must be on a chain behind the
 scan input that the list gives, and the chain trace walks a scan multiplexer
 from its scan input. The scan shift simulation expects no inversion at a new
 stage.
+
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is release 2.1's function at lower power on the same workload,
+respun from RTL. Every top and partition port carries in every cycle exactly
+what it carries in 2.1, and no port field is held on empty slots: the
+interface notes give every data field a value, so a held bus would change a
+port. Lane register 4 is now in the RTL, each antenna has four generators, and
+the lane carries its full complement of spare cells again. Clock, corners,
+uncertainty, port budgets, latency, throughput, peak loop, layers, SLVT share,
+IR shares, channels and 56% utilization are those of the requirements.
+
+The sources of 1.0 to 2.1 are not changed. The 3.0 RTL is a patch of its own,
+applied after the 2.1 patches to a copy, and the model, bench and cases are
+2.1's.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures power at the typical corner on the workload (7,677 ns),
+with the activity of a simulation without cell delays. In 2.1 the SRAMs
+dominate. Their Liberty charges 1.345 pJ on every edge of each clock pin
+whatever the enable, which is 2.690 mW for each clock pin on the ungated
+``clk``, and sign-off adds a constant for each SRAM (1.2 mW in the lane,
+2.0 mW in the projection partition).
+
+.. list-table:: Release 2.1 by share (mW)
+   :header-rows: 1
+
+   * - level
+     - total
+     - SRAM clock pins
+     - rest of the SRAMs
+     - SRAM constants
+     - cells
+   * - lane (run 90)
+     - 32.24
+     - 13.45 (5 pins)
+     - 0.57
+     - 4.80
+     - 13.42
+   * - projection partition (run 86)
+     - 23.77
+     - 10.76 (4 pins)
+     - 0.53
+     - 8.00
+     - 4.48
+   * - top's own cells (run 91)
+     - 2.30
+     -
+     -
+     -
+     - 2.30
+
+The top's own cells are the top's figure (155.05 mW) less four lanes and the
+projection partition at their own runs. The delay line's two ports each idle
+three cycles in four, the pulse tables about 78% of the workload and the
+projection SRAMs over 90% (the engine runs about 864 of 7,677 cycles). The
+weight SRAM is read in every cycle of a slot that holds a sample. The run
+record (Release 3.0 power recovery) gives the full breakdown by group, kind,
+unit and SRAM pin.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+This change addresses the SRAM clock pins, the largest line of the breakdown.
+Each SRAM clock pin, and each port of the delay line's two-port register file
+apart, is gated inside its wrapper by the project's clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - SRAM pin
+     - gate enable
+   * - weight SRAM (``cfr_weight_ram``)
+     - ``clk``
+     - ``request_enable``
+   * - pulse table (``cfr_pulse_ram``), one for each antenna
+     - ``clk``
+     - ``request_enable``
+   * - delay line (``cfr_delay_ram``)
+     - ``wclk``, ``rclk``
+     - ``request_write``, ``request_read``
+   * - matrix SRAM (``cfr_matrix_ram``), four in the projection partition
+     - ``clk``
+     - ``request_enable``
+
+The enable is the wrapper's registered request, which is also the SRAM's chip
+or port enable. The gate's enable therefore has a whole cycle, and the SRAM
+sees an edge exactly in the cycles in which it reads or writes, so every read
+and write is as in 2.1. As for every clock gate of the design, reset opens the
+gate and ``scan_en`` is its test enable. The wrappers gain a ``scan_en``
+input, passed down from the beamformer, delay line, canceller and projection
+partition.
+
+The gate takes the place in the SRAM's clock branch of the buffer that 1.0
+hangs on the register tree for each SRAM clock pin. Synthesis keeps the
+wrapper's one-drive gate, and placed near its enable it drove the SRAM's pin
+with a slew of 400 ps and a clock 190 ps late. Before the tree is built the
+gate's clock pin leaves the clock net, and after it the gate is made the
+eight-drive one (``ICGx8DC``), moved beside the SRAM's clock pin and hung on
+the register tree one level above the leaf buffer of the registers clocked
+nearest to it, below no other gate. The gate is about 20 ps slower than the
+buffer that it replaces, and the level up makes up for it.
+
+.. list-table:: SRAM clock arrival at SS, routed layouts (ps)
+   :header-rows: 1
+
+   * - SRAM pin
+     - 2.1
+     - 3.0
+   * - lane weight SRAM
+     - 209.4
+     - 206.8
+   * - lane pulse tables
+     - 208.7, 211.6
+     - 201.9, 219.2
+   * - lane delay line ``rclk``, ``wclk``
+     - 209.3, 209.3
+     - 216.2, 215.9
+   * - projection matrix SRAMs 0 to 3
+     - 261.5, 258.5, 266.4, 260.4
+     - 256.0, 265.8, 256.7, 256.4
+
+The saving rests on the kit's abstract SRAM model, which charges every clock
+edge whatever the enable. It is an estimate: a compiled SRAM draws less while
+deselected, so gating its clock would save less.
+
+Generators
+~~~~~~~~~~
+
+The generators keep their zero operands. An idle generator's multiplier
+operands are already zero, and the bank subtracts every generator's products
+in every cycle without a mask, so a held mid-pulse operand would leave its
+product in every later beat. Wherever results are summed without a mask, a
+zero operand stays, and no generator operand is isolated.
+
+Floorplan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 places at 55.8% in the lane and in the projection partition,
+within 56% +-1, so the 2.0 outlines are kept and 3.0 drops into 2.0's place
+in the chip: the lane 102.06 x 119.61 um, the projection partition
+212.112 x 61.29 um and the die 228.042 x 316.17 um, with the columns, the
+channels, the stations, the top's regions and the bump array of 2.0.
+
+The lane has 2.0's 30 groups of spare cells again (300 and 30 tie cells), and
+the top its 32 groups of seven. The projection partition, respun with the
+rest, now carries 12 groups of the lane's ten cells, about 35 um apart (120
+and 12 tie cells).

@@ -759,3 +759,54 @@ adds an edit that changes nothing, which survives, so the script fails.
 Four mutants are killed by one run each, which is a weakness of the draw on
 the new logic (Open items). The lane's gate simulation in sign-off runs the
 same bench on the routed 2.1 netlist.
+
+Release 3.0
+-----------
+
+Release 3.0 (specification, Release 3.0: power recovery) keeps 2.1's function
+at every port in every cycle, so it is verified by 2.1's bench, model and
+cases, unchanged. The 3.0 design descriptions carry 2.1's bench section (top,
+files, data, plusargs, seconds), and ``make power-bench-section`` compares
+them with 2.1's, with the copies' prefixes made equal and every bench file
+byte for byte. The RTL files that the lane's and the projection partition's
+bench sections name are the 3.0 copy's. Its bad inputs drop a plusarg and
+change the seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it covers
+     - bad input
+   * - ``make power-bench``
+     - the 2.1 bench's twelve entries on the 3.0 RTL
+     - the pulse table's SRAM gate tied low, which fails all twelve
+   * - sign-off ``bench`` and ``gatesim``
+     - the same entries on the 3.0 netlists of each level
+     - sign-off's own
+   * - ``make power-sram-gate-check``
+     - the four SRAM wrappers under random requests, idle runs and a reset:
+       every read against a scoreboard, and every clock edge at the macro in
+       a cycle of a registered request or reset, and none in another
+     - the pulse table's gate stuck open (a fault that no port shows), the
+       delay line's read gate stuck closed
+   * - ``make power-generator-reset-check``
+     - the generators' products clear from the fourth cycle of a reset, so
+       their zero operands stay (design review G1)
+     - the top's mutant 102
+   * - ``make power-peak-loop``
+     - the peak loop on the 2.1 cases, at most 72 cycles
+     - release 1.0's known bad log
+   * - ``make power-own-share``
+     - the top's power less its partitions', at most 2.07 mW, or listed in
+       ``signoff/pending`` while it misses
+     - made-up reports, and release 2.1's runs at 2.30 mW
+
+A gate stuck open changes no output, so the locked bench can't kill it, and
+sign-off's proof answers such a fault where its draw takes it. The gates' own
+bench counts the macro's clock edges, so it kills that fault without a
+change to the design or the locked bench. The layout checks of 3.0 (floorplan
+and scan, scan shift through every chain, four-state reset, SLVT share,
+channels, and the top's drop with the larger partition's within 3%) run on
+all three levels, the projection partition included, each with its bad
+inputs (``make power-layout-checks``).
