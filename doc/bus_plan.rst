@@ -581,3 +581,91 @@ which no longer passes through hold buffers (+26.5 ps in the second pass),
 and its worst hold is station 0's too, +72.5 ps at FF. The hop from station 1
 to station 2 is about 180 um between their registers; the specification
 (Derivative G4, Floorplan) gives the reason.
+
+Release 3.0
+~~~~~~~~~~~
+
+``make power-flat-timing`` times the 3.0 top with the 3.0 lane in its four
+places and the 3.0 projection partition under the same job and rule as
+release 2.0, the credit return's three stations included. The 3.0 figures
+come from sign-off runs 94 (``cfr_lane_3_0``) and 95
+(``cfr_projection_3_0``), each SIGNOFF PASS, and from the top's layout of run
+96 (``cfr_top_3_0``, SIGNOFF PASS), whose timing files run 97 wrote again
+(sign-off's ``slack`` alone) after run 96's folder was lost, all on the
+layouts built at commit 752ec16. The G4 columns are those of the table above.
+
+.. list-table:: Slack in ps, G4 against 3.0
+   :header-rows: 1
+
+   * - bus
+     - setup ``func``, G4
+     - setup ``func``, 3.0
+     - hold ``func``, G4
+     - hold ``func``, 3.0
+     - hold ``shift``, 3.0
+   * - beat bus, west column to lanes 0 and 2
+     - 331.5
+     - 316.9
+     - 89.2
+     - 104.5
+     - 104.5
+   * - beat bus, lane to lane
+     - 395.1
+     - 462.0
+     - 71.6
+     - 60.5
+     - 60.5
+   * - antenna chain, lane to lane
+     - 555.9
+     - 576.1
+     - 67.8
+     - 63.5
+     - 63.5
+   * - antenna chain, lanes 1 and 3 to the east column
+     - 209.7
+     - 423.8
+     - 23.7
+     - 24.6
+     - 24.6
+   * - peak
+     - 540.8
+     - 558.4
+     - 71.0
+     - 63.8
+     - 63.8
+   * - coefficient
+     - 353.9
+     - 405.1
+     - 78.6
+     - 77.6
+     - 77.6
+   * - matrix writes
+     - 470.8
+     - 456.0
+     - 87.7
+     - 102.7
+     - 102.7
+   * - credit return, worst of its stations
+     - 140.7
+     - 158.5
+     - 72.5
+     - 75.9
+     - 75.9
+   * - whole flat design
+     - 23.3
+     - 28.4
+     - 14.0
+     - 14.6
+     - 14.6
+
+Every bus is met in both modes. Setup in mode ``shift`` is at least 9,316.9
+ps on every partition bus and 7,521.3 ps over the whole design. The antenna
+chain into the east column is still the closest bus in hold (+24.6 ps at
+FF), and it now carries 672 repeaters against 399 in 2.0, over 8,759.6 um of
+wire against 8,078.5 um (``make power-bus-layers`` and ``make
+g4-bus-layers`` on the routed tops). Its setup rose from +209.7 to +423.8 ps.
+The credit return keeps its stations and route: 1,983.5 um of wire with 49
+repeaters, against 1,944.2 um with 50 in 2.0, and its worst setup and hold
+are station 0's, +158.5 ps at SS and +75.9 ps at FF. The whole design's worst
+setup is +28.4 ps at SS, against +34.8 and +30.9 ps in the partitions' own
+runs, and its worst hold +14.6 ps at FF, as in the top's own run.

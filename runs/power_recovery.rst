@@ -201,6 +201,10 @@ lower). The projection partition's standard cells draw 4.482 mW, not about
 5 mW (5.009 mW less 0.528 mW, 10.5 % lower). Over the chip, the cells draw
 60.47 mW, and the SRAM rest, 2.82 mW, is its own part.
 
+The corrections leave every goal's footing as it was. The goals rest on the
+SRAM clock pins, whose figures hold to the third decimal, and the cells
+draw less than estimated, so no goal needs more from the cells than planned.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -211,3 +215,134 @@ Not checked
   unless the configuration changes.
 * The synthesis-named cells are not traced to units (2.962 mW in the lane,
   0.472 mW in the projection partition and 0.130 mW in the top).
+
+SRAM clock gating
+-----------------
+
+The SRAM clock pins are the largest line of the baseline, 13.45 mW of a
+lane's 32.24 and 10.76 of the projection partition's 23.77. The RTL patch
+gates each pin in its wrapper by the project's clock gate on the registered
+request (specification, Release 3.0: power recovery). The bench passes its
+twelve entries on the patched RTL, and the gates' own bench finds an edge at
+the macro in every request or reset cycle and in no other.
+
+First attempts
+~~~~~~~~~~~~~~
+
+The first build hung the gates as synthesis left them, with their clock pins
+off the tree during clock-tree synthesis and on the trunk after it, as 1.0
+does with its SRAM buffers. Runs 92 (lane) and 93 (projection partition)
+failed:
+
+* ``electrical``: the one-drive gate, placed near its enable, drove the
+  SRAM's pin with a slew of up to 578 ps at SS (limit 320), and the SRAM
+  clock came 190 ps late. The lane's view then gave a clock-tree path of
+  374 ps against 182 ps in 2.0, and the top built on it read -98.1 ps of
+  setup at global route against +28.7 ps in 2.0.
+* ``equiv``, ``rtl`` and ``gatesim`` in the projection partition: the leaf
+  search took the nearest register's leaf buffer, which for ``g_ram[0]`` sat
+  below another clock gate (``u_queue.g_entry[13]``). That SRAM was then
+  clocked only when both gates were open, and the workload failed at cycle
+  905.
+
+The hook now takes only leaf buffers that trace back to the clock port
+through buffers alone, makes each gate the eight-drive ``ICGx8DC``, moves it
+beside the SRAM's clock pin and hangs it one level above the leaf buffer. A
+four-drive gate still gave 100 ps of slew and 75 ps of delay, and on the leaf
+buffer's input the SRAM was clocked 25 to 33 ps after 2.1.
+
+===========================  =========  ===========  =================
+lane SRAM clock at SS         2.1       first hook   kept hook
+===========================  =========  ===========  =================
+arrival (ps)                 208.7-211.6  369-409     201.9-219.2
+slew (ps)                    36.5-36.8    399-466     41.2-42.2
+===========================  =========  ===========  =================
+
+The SRAM-fed paths (``make power-sram-paths``, sign-off parasitics of runs
+90, 86, 94 and 95) keep their margins. The weight SRAM's read data into the
+beamformer's products reads +51.6 ps at SS against +56.2 ps, the matrix
+SRAMs' into the projection engine +31.8 to +46.1 ps against +23.2 to
++35.3 ps, and every path into an SRAM at least +17.9 ps at FF, as in 2.1.
+Every gate enable has at least +343.8 ps at SS and +134.1 ps at FF.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off's power at the workload, 2.1 (runs 90, 86, 91) against 3.0 (runs
+94, 95, 96), in mW:
+
+=======================  ======  ======  ===========  ===========  ======  ======
+group                    lane    lane    projection   projection   top     top
+                         2.1     3.0     2.1          3.0          2.1     3.0
+=======================  ======  ======  ===========  ===========  ======  ======
+clock                     2.595   2.829        1.271        1.315   0.606
+sequential                7.119   7.158        2.546        2.547   0.844
+combinational             3.708   3.675        0.665        0.659   0.849
+macro                    18.822  10.358       19.288        9.180
+internal                 22.412  14.176       13.925        3.885   1.423
+switching                 4.466   4.471        1.288        1.258   0.863
+leakage                   0.566   0.573        0.557        0.556   0.014
+SRAM clock pins          13.450   4.989       10.760        0.652
+total                    32.244  24.020       23.769       13.700  155.045  112.1
+goal                             25.8                       16.6            121.9
+=======================  ======  ======  ===========  ===========  ======  ======
+
+The gated SRAM clocks toggle in the weight SRAM's 89% of cycles, the pulse
+tables' 23%, the delay line's 25% on each port and the matrix SRAMs' 6%. The
+saving, 8.46 mW a lane and 10.11 mW in the projection partition, is
+estimated on the kit's abstract SRAM model, which charges every edge. The
+cells draw 0.24 mW more in the lane (the gates and the tree's branch to
+them) and 0.04 mW more in the projection partition. The top's own cells draw
+2.32 mW against 2.30, so the top's own share misses its 2.07 mW target and
+stands in ``signoff/pending``. The top's groups of run 96 are not given
+here: its folder was emptied by a later run before they were read, and the
+top's run of the whole make signoff gives them.
+
+Ideas not yet tried
+-------------------
+
+Each goal of the partitions and the top is met by SRAM clock gating alone,
+and these ideas wait for the closure work. Each line gives the line of the
+3.0 breakdown that it would address.
+
+* Registers loaded one cycle in four or less behind hold multiplexers, under
+  grouped clock gates. The lane's sequential group is 7.16 mW, mostly the
+  clock pins of 6,437 flip-flops, and the enable flip-flops that load rarely
+  are not yet counted. To be judged at placement and after the tree with
+  ``make power-estimate``.
+* Operand isolation of the beamformer's products on empty slots, the peak
+  scaler outside its cycles and the projection engine between windows, by
+  holding their input registers. The lane's combinational group is 3.68 mW
+  and the projection partition's 0.66 mW, so the projection engine has
+  little to give. The generators stay as they are (design review G1).
+* The top's own cells, 2.32 mW: the clock tree (0.59 mW), the output merge
+  (0.54 mW, its data registers already gated) and 0.73 mW of repair and hold
+  buffers. The antenna chain into the east column carries 672 repeaters in
+  3.0 against 399 in 2.0, most of them hold buffers, which is the first lead.
+* The lane's clock tree (2.78 mW in 359 buffers) and its repair buffers
+  (0.46 mW of ``rebuffer`` cells) after the tree, judged on the same
+  activity (design review G6).
+
+Threshold voltage swaps are not on the list: leakage is 0.57 mW of the
+lane's 24.02 mW at the typical corner.
+
+Estimate at placement and after the tree
+----------------------------------------
+
+``make power-estimate`` simulates the workload on a partition's netlist at a
+stage, annotates the activity and reports the router's power at TT with the
+SRAM constants added. On the layouts of runs 94 and 95 it reads:
+
+==========================  =====  =====  =====  ========
+partition (mW)              place  tree   final  sign-off
+==========================  =====  =====  =====  ========
+3.0 lane                    21.32  24.00  23.95     24.02
+3.0 projection partition    12.52  13.75  13.73     13.70
+2.0 lane                    29.69  32.21  32.17     32.23
+1.0 projection (2.0 bench)  22.63  23.81  23.81     23.77
+==========================  =====  =====  =====  ========
+
+At placement the estimate is 5 to 11% low, nearly all of it the clock tree
+that does not exist yet, so an RTL idea is judged there by its difference
+from the same stage's baseline, and a gating idea again after the tree,
+where the estimate is within 0.3% of sign-off.

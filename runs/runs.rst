@@ -932,6 +932,66 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,162
+   * - 92
+     - lane 3.0
+     - 752ec16
+     - sign-off, FAIL (electrical, record)
+     - +23.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 5,540
+   * - 93
+     - projection 3.0
+     - 752ec16
+     - sign-off, FAIL (equiv, rtl, gatesim, electrical, goals)
+     - +32.8
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 4,593
+   * - 94
+     - lane 3.0
+     - fd4ead3
+     - sign-off, PASS
+     - +34.8
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 5,418
+   * - 95
+     - projection 3.0
+     - fd4ead3
+     - sign-off, PASS
+     - +30.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,347
+   * - 96
+     - top 3.0
+     - fd4ead3
+     - sign-off, PASS
+     - +68.5
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 2,193
+   * - 97
+     - top 3.0
+     - 1a88243
+     - sign-off ``slack`` only, PARTIAL
+     - +68.5
+     - n/m
+     - +14.6
+     - 0
+     - n/m
+     - n/m
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -1064,7 +1124,24 @@ byte for byte as committed. Runs 90 and 91 are the release runs of
 the same commit, with ``lock``, ``frozen`` and goals (lane), ``levels``
 (top, reading runs 90 and 86) and ``record``.
 
+Runs 92 to 97 are release 3.0's first sign-off runs in the working build.
+Runs 92 and 93 came before the SRAM clock gates' hook took its committed form
+(commit 752ec16 holds the RTL, the first hook gave a gate of one drive
+strength, and its leaf search could take a gated branch): the lane failed
+``electrical`` on the gates' slew and ``record`` (no row yet), the
+projection partition ``equiv``, ``rtl`` and ``gatesim`` on a matrix SRAM
+clocked behind another gate, ``electrical``, and ``goals``, which found no
+power figure. Runs 94 to 96 are whole runs with ``--record`` on the layouts
+built at commit 752ec16 and run at fd4ead3, each SIGNOFF PASS, the top's
+``levels`` reading runs 94 and 95 and its goals 3 of 3. A mistaken ``make -n
+signoff-runs``, which runs every line that calls make, then started the
+three streams of runs in the working build and emptied run 96's folder
+before it was stopped; its log keeps the verdict and figures. Run 97 wrote
+the top's timing files again from the same layout (``slack`` alone) for the
+flat timing job.
+
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
 to 22), ``eco_1_1.rst`` (runs 23 to 35), ``g4_first_pass.rst`` (runs 36 to 49),
-``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 91).
+``g4_closure.rst`` (runs 50 to 72), ``pulse_select_eco.rst`` (runs 73 to 91),
+``power_recovery.rst`` (runs 92 on).
