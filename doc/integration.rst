@@ -691,3 +691,24 @@ again and the 2.0 projection partition, from the runs of ``cfr_lane_2_1``,
 ``cfr_projection_g4`` and ``cfr_top_2_1``. The lane's spare table leaves out
 the 45 spare cells that the ECO used, so 285 of its 330 spares remain, the
 30 tie cells among them. The top's table is that of 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is at its first full pass and is not yet handed over. It keeps
+2.1's function at every port in every cycle and 2.0's outlines (102.06 x
+119.61 um, 212.112 x 61.29 um and 228.042 x 316.17 um), so it drops into
+2.0's place in the chip. Its first pass (sign-off runs 94 to 96) draws
+24.02 mW a lane, 13.70 mW in the projection partition and 112.1 mW in all at
+the workload, against 32.24, 23.77 and 155.05 mW in 2.1, with the saving
+estimated on the kit's abstract SRAM model.
+
+- The lane's pins on its south, west and east edges keep their places, as
+  the floorplan check holds them against the 1.0 lane. The layouts are new,
+  so every view is new.
+- Scan chains are stitched by location again: the lane's eight chains hold
+  804 or 805 flip-flops, the projection partition's 699 or 700, and the top's
+  chains 4,246 to 4,307 (``make power-scan-shift-check``). Pattern lengths
+  therefore differ from 2.1's.
+- The projection partition now has 12 groups of spare cells, and the lane
+  2.0's 30 groups again, none used.

@@ -3,8 +3,9 @@ Open items
 
 Releases 1.0, 1.1, 2.0 and 2.1 of Teruel-CFR are signed off (Release notes). The
 items below stay open or are known weaknesses of those releases. Each gives
-its figure and the run that made it, or the reason it stands. ``signoff/pending``
-is empty, so no sign-off run depends on any of them.
+its figure and the run that made it, or the reason it stands. No sign-off run
+of those releases depends on any of them. Release 3.0 is at its first full
+pass, and its items close this list, with the one row of ``signoff/pending``.
 
 Timing
 ------
@@ -149,3 +150,32 @@ Own checks and handoff
 - ``make handoff`` gives the top's VDD and VSS as their 21 M9 straps each,
   cut out of the obstruction, and checks them in a trial parent. Via and bump
   cut layers and placements other than R0 are not checked.
+
+Release 3.0
+-----------
+
+- The top's own cells draw 2.32 mW against their 2.07 mW target (run 96,
+  ``signoff/pending``). No change of 3.0 addresses them yet. Their largest
+  lines are the clock tree (0.59 mW), the output merge (0.54 mW) and 0.73 mW
+  of repair and hold buffers, and the antenna chain into the east column
+  carries 672 repeaters against 399 in 2.0.
+- The saving of the SRAM clock gates is an estimate on the kit's abstract
+  SRAM model, which charges every clock edge whatever the enable. A compiled
+  SRAM that draws less while deselected would save less.
+- Register clock gating, operand isolation, the clock tree and the repair
+  buffers are not yet tried (run record, Release 3.0 power recovery, Ideas
+  not yet tried).
+- The top keeps 2.0's grid and bump array, sized for about 170 mW. A pitch
+  for 112 mW is not yet derived.
+- No drawn mutant falls in the SRAM clock gates. Their own bench (``make
+  power-sram-gate-check``) kills a gate stuck open or closed, and the
+  bench's bad input ties one gate low; the draw itself was not steered to
+  the gates.
+- The four-state reset check takes the top and the projection partition from
+  the 3.0 RTL and only the lanes from their routed netlist.
+- Run 96's folder was emptied by a mistaken make of the run streams in the
+  working build before its groups were read. Its verdict and figures stand in
+  its log and in ``runs/signoff.csv``, and the whole make signoff repeats it.
+- Mutant 102 of the top, which had no proof in 2.0, is drawn again at the
+  3.0 top and survives there with 6, 8, 96 and 100 (run 96); the generator
+  reset check kills it.

@@ -1140,3 +1140,49 @@ The lane has 2.0's 30 groups of spare cells again (300 and 30 tie cells), and
 the top its 32 groups of seven. The projection partition, respun with the
 rest, now carries 12 groups of the lane's ten cells, about 35 um apart (120
 and 12 tie cells).
+
+Power
+~~~~~
+
+The first full pass meets every goal of the locked limits, on the workload
+at the typical corner (sign-off runs 94, 95 and 96). The top counts each
+partition at its own run's power.
+
+.. list-table:: Power in mW
+   :header-rows: 1
+
+   * - level
+     - 2.1
+     - 3.0
+     - goal
+   * - lane
+     - 32.24
+     - 24.02
+     - 25.8
+   * - projection partition
+     - 23.77
+     - 13.70
+     - 16.6
+   * - top, in all
+     - 155.05
+     - 112.1
+     - 121.9
+   * - top's own cells
+     - 2.30
+     - 2.32
+     - 2.07
+
+The top's own cells miss their target, since no change yet addresses them,
+and stand in ``signoff/pending``. The lane's drop is 0.43% and the projection
+partition's 0.33% of their 1.0% shares. The top keeps 2.0's grid and bump
+array, which was sized for about 170 mW.
+
+Outline freeze
+~~~~~~~~~~~~~~
+
+Release 3.0's outlines are frozen as the first full pass measured them at
+the RTL of commit 752ec16: the lane 102.06 x 119.61 um (12,207.40 um2, run
+94), the projection partition 212.112 x 61.29 um (13,000.34 um2, run 95) and
+the die 228.042 x 316.17 um (72,100.04 um2, run 96). They are 2.0's. From
+then on a change to the 3.0 RTL needs a reason from a report, a review or a
+failing test.
