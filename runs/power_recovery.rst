@@ -319,6 +319,14 @@ and these ideas wait for the closure work. Each line gives the line of the
   (0.54 mW, its data registers already gated) and 0.73 mW of repair and hold
   buffers. The antenna chain into the east column carries 672 repeaters in
   3.0 against 399 in 2.0, most of them hold buffers, which is the first lead.
+  The 3.0 lane's timing views give a clock-tree path from 165.2 to 216.6 ps
+  at SS and from 96.8 to 134.1 ps at FF (least load), against 155.7 to 181.8
+  and 92.0 to 107.7 ps in 2.0: the gated SRAM pins, at 202 to 219 ps, now
+  count in the view's latest path, where 2.0's SRAM buffers did not. The top's
+  tree is built against those views, and the chain's setup into the east
+  column rose from +209.7 to +423.8 ps while its hold stayed at about
+  +24 ps, which points to a later clock at the east column bought with hold
+  buffers. Not yet traced path by path.
 * The lane's clock tree (2.78 mW in 359 buffers) and its repair buffers
   (0.46 mW of ``rebuffer`` cells) after the tree, judged on the same
   activity (design review G6).
