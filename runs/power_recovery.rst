@@ -307,14 +307,21 @@ and these ideas wait for the closure work. Each line gives the line of the
 
 * Registers loaded one cycle in four or less behind hold multiplexers, under
   grouped clock gates. The lane's sequential group is 7.16 mW, mostly the
-  clock pins of 6,437 flip-flops, and the enable flip-flops that load rarely
-  are not yet counted. To be judged at placement and after the tree with
-  ``make power-estimate``.
-* Operand isolation of the beamformer's products on empty slots, the peak
-  scaler outside its cycles and the projection engine between windows, by
-  holding their input registers. The lane's combinational group is 3.68 mW
-  and the projection partition's 0.66 mW, so the projection engine has
-  little to give. The generators stay as they are (design review G1).
+  clock pins of its flip-flops. The 2,648 flip-flops that synthesis mapped
+  with an enable draw 3.26 mW of it (run 94), 1,648 of them in the two
+  antennas' generator banks (2.00 mW). Their load rates on the workload are
+  not yet counted. This is the largest line left in the lane, to be judged at
+  placement and after the tree with ``make power-estimate``.
+* Isolating the beamformer's products on empty slots: the weight SRAM's
+  gated clock runs in 89% of the workload's cycles, so only about a tenth of
+  the slots are empty, and the products' switching can drop by that share at
+  most.
+* Operand isolation of the peak scaler outside its cycles and the
+  projection engine between windows, by holding their input registers. The
+  lane's combinational group is 3.68 mW and the projection partition's
+  0.66 mW, so the projection engine has at most that to give, though it runs
+  in about 864 of the 7,677 cycles. The generators stay as they are (design
+  review G1).
 * The top's own cells, 2.32 mW: the clock tree (0.59 mW), the output merge
   (0.54 mW, its data registers already gated) and 0.73 mW of repair and hold
   buffers. The antenna chain into the east column carries 672 repeaters in
