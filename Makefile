@@ -365,8 +365,9 @@ signoff-build:
 # Each stream's output is kept in its own log and shown when all have ended. A run of a
 # released level fails the make unless it reads SIGNOFF PASS, since an open item also ends
 # with exit status 0. Release 3.0 is not yet released, so its runs may also read SIGNOFF
-# OPEN, where every failed item stands in signoff/pending. The 3.0 stream has the fewest
-# runs, so release 3.0's own checks follow its runs there, while the other streams still run.
+# OPEN, where every failed item stands in signoff/pending. Release 3.0's own checks read
+# release 2.1's runs too (a bad input of the top's own power share), so they wait for every
+# stream, with the other releases' checks.
 signoff_stream = status=0; for design in $(1); do \
   signoff run signoff/$$design.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$design || status=1; \
   grep -qE '"verdict": *"($(or $(2),PASS))"' build/signoff/$$design/report.json || \
@@ -377,8 +378,7 @@ signoff-runs:
 	@mkdir -p build/signoff
 	@( $(call signoff_stream,$(signoff_levels)) ) > build/signoff/runs_1_x.log 2>&1 & first=$$!; \
 	  ( $(call signoff_stream,$(g4_signoff_levels) $(pulse_signoff_levels)) ) > build/signoff/runs_g4.log 2>&1 & second=$$!; \
-	  ( status=0; ( $(call signoff_stream,$(power_signoff_levels),PASS|OPEN) ) || status=1; \
-	    $(MAKE) --no-print-directory power-release-checks || status=1; exit $$status ) > build/signoff/runs_3_0.log 2>&1 & third=$$!; \
+	  ( $(call signoff_stream,$(power_signoff_levels),PASS|OPEN) ) > build/signoff/runs_3_0.log 2>&1 & third=$$!; \
 	  status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
 	  cat build/signoff/runs_1_x.log build/signoff/runs_g4.log build/signoff/runs_3_0.log; \
 	  grep -h '^SIGNOFF' build/signoff/runs_1_x.log build/signoff/runs_g4.log build/signoff/runs_3_0.log; exit $$status
@@ -396,6 +396,7 @@ signoff-checks:
 	  $(MAKE) --no-print-directory eco-release-checks || status=1; \
 	  $(MAKE) --no-print-directory g4-release-checks || status=1; \
 	  $(MAKE) --no-print-directory pulse-select-release-checks || status=1; \
+	  $(MAKE) --no-print-directory power-release-checks || status=1; \
 	  exit $$status
 
 # CONTINUOUS INTEGRATION
