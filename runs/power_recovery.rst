@@ -271,21 +271,26 @@ Before and after
 Sign-off's power at the workload, 2.1 (runs 90, 86, 91) against 3.0 (runs
 94, 95, 96), in mW:
 
-=======================  ======  ======  ===========  ===========  ======  ======
-group                    lane    lane    projection   projection   top     top
-                         2.1     3.0     2.1          3.0          2.1     3.0
-=======================  ======  ======  ===========  ===========  ======  ======
-clock                     2.595   2.829        1.271        1.315   0.606
-sequential                7.119   7.158        2.546        2.547   0.844
-combinational             3.708   3.675        0.665        0.659   0.849
+The top's columns give its own cells by group and kind, and its total with
+the partitions. The 3.0 top's groups are those of run 110, on the same
+layout as run 96 and with the same figures.
+
+=======================  ======  ======  ===========  ===========  =======  =======
+group                    lane    lane    projection   projection   top      top
+                         2.1     3.0     2.1          3.0          2.1      3.0
+=======================  ======  ======  ===========  ===========  =======  =======
+clock                     2.595   2.829        1.271        1.315    0.606    0.597
+sequential                7.119   7.158        2.546        2.547    0.844    0.847
+combinational             3.708   3.675        0.665        0.659    0.849    0.875
 macro                    18.822  10.358       19.288        9.180
-internal                 22.412  14.176       13.925        3.885   1.423
-switching                 4.466   4.471        1.288        1.258   0.863
-leakage                   0.566   0.573        0.557        0.556   0.014
+internal                 22.412  14.176       13.925        3.885    1.423    1.430
+switching                 4.466   4.471        1.288        1.258    0.863    0.858
+leakage                   0.566   0.573        0.557        0.556    0.014    0.030
 SRAM clock pins          13.450   4.989       10.760        0.652
-total                    32.244  24.020       23.769       13.700  155.045  112.1
-goal                             25.8                       16.6            121.9
-=======================  ======  ======  ===========  ===========  ======  ======
+own cells                                                            2.299    2.319
+total                    32.244  24.020       23.769       13.700  155.045  112.099
+goal                             25.8                       16.6             121.9
+=======================  ======  ======  ===========  ===========  =======  =======
 
 The gated SRAM clocks toggle in the weight SRAM's 89% of cycles, the pulse
 tables' 23%, the delay line's 25% on each port and the matrix SRAMs' 6%. The
@@ -294,9 +299,8 @@ estimated on the kit's abstract SRAM model, which charges every edge. The
 cells draw 0.24 mW more in the lane (the gates and the tree's branch to
 them) and 0.04 mW more in the projection partition. The top's own cells draw
 2.32 mW against 2.30, so the top's own share misses its 2.07 mW target and
-stands in ``signoff/pending``. The top's groups of run 96 are not given
-here: its folder was emptied by a later run before they were read, and the
-top's run of the whole make signoff gives them.
+stands in ``signoff/pending``. Over the chip, the SRAM clock pins fall
+from 64.56 to 20.61 mW, and the cells draw 61.49 mW against 60.47.
 
 Ideas not yet tried
 -------------------
@@ -361,3 +365,45 @@ At placement the estimate is 5 to 11% low, nearly all of it the clock tree
 that does not exist yet, so an RTL idea is judged there by its difference
 from the same stage's baseline, and a gating idea again after the tree,
 where the estimate is within 0.3% of sign-off.
+
+Whole make signoff
+------------------
+
+``make signoff SIGNOFF_CORES=5 SIGNOFF_FLAGS=--record`` ran from a clean
+checkout of commit 1a88243 with an empty build folder. It rebuilt releases
+1.0 to 3.0 and ran the thirteen configurations in three streams, runs 98 to
+110, each SIGNOFF PASS with the lock compared. Runs 108 to 110 repeat the 3.0
+runs 94 to 96 figure for figure, and the ten configurations of releases 1.0
+to 2.1 keep theirs, so ``runs/signoff.csv`` came out byte for byte as
+committed. From the 3.0 stream's log:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 782 s
+   PASS  mutants      2 of 2 items passed, 1282 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS cfr_lane_3_0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS cfr_projection_3_0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cfr_top_3_0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=112.1 period_ns=1 setup_slack_ns=0.068509 hold_slack_ns=0.014615 ...
+   own power share: OPEN, listed in signoff/pending, 2.32 mW against at most 2.07 mW (...)
+   flat timing: PASS over 32 rows
+   credit return: PASS over 12 rows
+
+Every 3.0 own check and bad input behaved as it must but one. The 3.0 checks
+then followed the 3.0 runs in their own stream, and the own power share's bad
+input that reads release 2.1's runs found no 2.1 top report, since run 107
+had not yet been written:
+
+.. code-block:: text
+
+   own power share: FAIL, the top report build/signoff/cfr_top_2_1/report.json is missing
+   own power share (release_2_1): FAIL, the bad input failed for another reason
+   release 3.0 checks: FAIL, power-own-share-bad-input
+
+Run again in the same checkout after run 107, that bad input failed on its
+2.30 mW as it must. Commit 32cfb58 runs the 3.0 checks after every stream
+again; no whole make has yet run with that order.

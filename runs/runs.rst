@@ -992,6 +992,136 @@ Cell area leaves out fill, taps and macros.
      - 0
      - n/m
      - n/m
+   * - 98
+     - lane
+     - 1a88243
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 99
+     - projection
+     - 1a88243
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 100
+     - top
+     - 1a88243
+     - sign-off, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 101
+     - lane 1.1
+     - 1a88243
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 102
+     - top 1.1
+     - 1a88243
+     - sign-off, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 103
+     - lane G4
+     - 1a88243
+     - sign-off, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 104
+     - projection G4
+     - 1a88243
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 105
+     - top G4
+     - 1a88243
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
+   * - 106
+     - lane 2.1
+     - 1a88243
+     - sign-off, PASS
+     - +35.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 5,411
+   * - 107
+     - top 2.1
+     - 1a88243
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
+   * - 108
+     - lane 3.0
+     - 1a88243
+     - sign-off, PASS
+     - +34.8
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 5,418
+   * - 109
+     - projection 3.0
+     - 1a88243
+     - sign-off, PASS
+     - +30.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,347
+   * - 110
+     - top 3.0
+     - 1a88243
+     - sign-off, PASS
+     - +68.5
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 2,193
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -1139,6 +1269,21 @@ three streams of runs in the working build and emptied run 96's folder
 before it was stopped; its log keeps the verdict and figures. Run 97 wrote
 the top's timing files again from the same layout (``slack`` alone) for the
 flat timing job.
+
+Runs 98 to 110 are the whole runs of ``make signoff`` from a clean checkout
+of commit 1a88243 with an empty build folder, ``SIGNOFF_CORES=5`` and
+``--record``, in three streams: releases 1.0 and 1.1 (runs 98 to 102),
+releases 2.0 and 2.1 (runs 103 to 107) and release 3.0 (runs 108 to 110).
+All thirteen configurations read SIGNOFF PASS with ``lock`` compared, the
+3.0 top's ``levels`` reading runs 108 and 109 and its goals 3 of 3, and the
+records left ``runs/signoff.csv`` byte for byte as committed: the ten
+configurations of releases 1.0 to 2.1 keep their figures, and runs 108 to
+110 repeat runs 94 to 96. One own check failed: the 3.0 checks then ran in
+the 3.0 stream as soon as its runs ended, and the top's own power share's bad
+input built on release 2.1's runs found no 2.1 top report yet. Run again in
+the same checkout once run 107 had written it, that bad input failed on its
+2.30 mW, as it must. Commit 32cfb58 moves the 3.0 checks back after every
+stream.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
