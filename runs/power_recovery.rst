@@ -375,7 +375,8 @@ checkout of commit 1a88243 with an empty build folder. It rebuilt releases
 110, each SIGNOFF PASS with the lock compared. Runs 108 to 110 repeat the 3.0
 runs 94 to 96 figure for figure, and the ten configurations of releases 1.0
 to 2.1 keep theirs, so ``runs/signoff.csv`` came out byte for byte as
-committed. From the 3.0 stream's log:
+committed. The make ended with exit 2 after 194 minutes, on the one check
+below. From the 3.0 stream's log:
 
 .. code-block:: text
 

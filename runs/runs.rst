@@ -1278,9 +1278,11 @@ All thirteen configurations read SIGNOFF PASS with ``lock`` compared, the
 3.0 top's ``levels`` reading runs 108 and 109 and its goals 3 of 3, and the
 records left ``runs/signoff.csv`` byte for byte as committed: the ten
 configurations of releases 1.0 to 2.1 keep their figures, and runs 108 to
-110 repeat runs 94 to 96. One own check failed: the 3.0 checks then ran in
-the 3.0 stream as soon as its runs ended, and the top's own power share's bad
-input built on release 2.1's runs found no 2.1 top report yet. Run again in
+110 repeat runs 94 to 96. One own check failed, so the make ended with exit 2 after 194 minutes: the
+3.0 checks then ran in the 3.0 stream as soon as its runs ended, and the
+top's own power share's bad input built on release 2.1's runs found no 2.1
+top report yet. Every other check and bad input of every release behaved as
+it must. Run again in
 the same checkout once run 107 had written it, that bad input failed on its
 2.30 mW, as it must. Commit 32cfb58 moves the 3.0 checks back after every
 stream.
