@@ -388,8 +388,10 @@ Reset
 other logic, the west column's reset register and its copy in the east
 column, so the block acts on a reset one cycle after the pin. A single cycle
 low is a full reset, and it holds the partitions in reset for five cycles.
-Samples and matrix writes accepted before a reset are lost, and SRAM contents
-are kept. The 550 ps input budget above ends at the two reset registers. In
+Samples accepted before a reset are lost, and SRAM contents are kept. The
+specification (Reset) gives the configuration packets that the source writes
+again after a reset. The 550 ps input budget above ends at the two reset
+registers. In
 run 16's layout the copy (``u_output_merge.rst_n_east``) was placed in the
 channel north of the projection partition, at x = 154.8 um, rather than in
 the east column. ``scan_en`` must be 0 while ``rst_n`` is low, because the
@@ -642,8 +644,9 @@ the two antennas of a lane can play different pulses (specification,
 Release 2.1: pulse select per antenna). A write to register 2 now sets the
 select of both antennas, and a write to register 4 that of antenna 2k+1
 alone. A source that writes lane register addresses 0 to 3 only sees the
-behaviour of 2.0. Ports, the stream, the latency, the reset and the
-projection partition are those of 2.0. Release 2.1 is commit 859716a,
+behaviour of 2.0. While antennas play different pulses the beam nulls leak
+(specification, Pulse generators). Ports, the stream, the latency, the reset
+and the projection partition are those of 2.0. Release 2.1 is commit 859716a,
 signed off in release runs 90 (``cfr_lane_2_1``) and 91 (``cfr_top_2_1``)
 after a whole ``make signoff`` of that commit passed all ten configurations
 of releases 1.0 to 2.1 (runs 80 to 89).

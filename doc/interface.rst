@@ -323,8 +323,9 @@ with.
   antenna 2k+1 follows register 2. One that wrote address 4, which release
   2.0 ignored, does not.
 - Reset sets both selects to 0.
-- The source rewrites only a pulse that neither antenna of the lane
-  selects, and then selects it.
+- A pulse is rewritten only when no generator plays it, and antennas on
+  different pulses make the beam nulls leak (specification, Pulse
+  generators).
 
 Projection partition ports (``cfr_projection``)
 -----------------------------------------------

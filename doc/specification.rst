@@ -199,6 +199,8 @@ plus the number of data words before it.
    * - [17:8]
      - start address
 
+Other bits of the header are ignored.
+
 .. list-table:: Targets
    :header-rows: 1
 
@@ -212,7 +214,7 @@ plus the number of data words before it.
      - {pulse[2:0], word[4:0]}, 8 bits
      - pulse samples 2·word [15:0] and 2·word+1 [31:16]; both copies are written
    * - 2 lane registers
-     - 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select, 3 bypass (release 1.1), 4 pulse select of antenna 2k+1 (release 2.1)
+     - 8 bits: 0 threshold of antenna 2k, 1 of antenna 2k+1, 2 pulse select, 3 bypass (release 1.1), 4 pulse select of antenna 2k+1 (release 2.1)
      - threshold [15:0] (unsigned), pulse select [2:0], bypass [1:0] (bit 0 antenna 2k, bit 1 antenna 2k+1)
    * - 3 matrix P
      - {set[4:0], k[2:0], half}, 9 bits
@@ -220,6 +222,8 @@ plus the number of data words before it.
    * - 4 matrix W
      - {set[4:0], k[2:0], half}, 9 bits
      - W[k][2·half] at [31:0], W[k][2·half+1] at [63:32]
+
+Other bits of a data word are ignored.
 
 A complex entry holds I at [15:0] and Q at [31:16] of its 32 bits. Addresses
 wrap within their width. A header with a target above 4 drops the packet, and
@@ -382,9 +386,27 @@ not started yet.
 
 A generator's next table word is prefetched, so a table port serves at most
 three generator reads and one configuration write in a slot at any parameter
-value up to 6. A pulse-table write to the pulse that a generator plays gives
-that generator undefined samples, so the source rewrites only a pulse that is
-not selected and then selects it.
+value up to 6.
+
+A generator plays the pulse that was selected when its coefficient was armed,
+to the pulse's end, and a pulse-table write to a pulse that a generator plays
+gives that generator undefined samples. A pulse armed before a select write
+has its reference sample before that write, so its last sample is at most the
+31st sample after the write, and that sample leaves the delay line D = 61
+slots later, at the latest in the slot of the 92nd sample after the write.
+Reset clears the generators, and no coefficient is armed until a threshold is
+written, because the thresholds' reset value makes no sample a peak. A peak in
+any lane arms coefficients in every lane. The source therefore writes a
+pulse's table words only after the 92nd sample that follows the select write
+after which no antenna of the lane selects that pulse, or between a reset and
+the first threshold write to any lane, and selects the pulse after its last
+word.
+
+The correction of antenna k is c[k]·p[o], which lies in the beams' space only
+when every antenna plays the same p. The beam nulls therefore survive only
+while all eight antennas play the same pulse, with equal tables in every lane.
+Different selects or tables make them leak, as a bypassed antenna does
+(Release 1.1: antenna bypass).
 
 Combiner
 ~~~~~~~~
@@ -559,6 +581,30 @@ stored in every lane if that token issues at the edge that ends cycle f-2 or
 earlier, and in lanes 0 and 2 alone if it issues at the edge that ends cycle
 f-1 or f. If no later token issues up to cycle f, the write is lost in every
 lane.
+
+A weight word is stored with its own token, which also reaches lanes 1 and 3
+two cycles after lanes 0 and 2. The word is stored in every lane if that
+token issues at the edge that ends cycle f-3 or earlier, and in lanes 0 and 2
+alone if it issues at the edge that ends cycle f-2 or f-1. If it issues later,
+the word is stored in no lane. After such a reset the lanes can hold
+different weights for one set.
+
+A matrix word is kept if its SRAM write comes in cycle f+4 or earlier, the
+cycle in which the projection partition takes the reset. The write waits for
+the word's window to be projected, so its time depends on when the window was
+decided and when its records arrived. Without backpressure the write comes at
+most 96 cycles after the word is accepted: up to 7 cycles to its token, 32
+from the first slot of a window to the token that decides it, and 57 from that
+token to the write when the window is projected (39 when it has no peak).
+Under backpressure a window stays undecided for as long as tokens are
+withheld, and a word held up in this way is written at most 97 cycles after
+``ant_ready`` returns to 1, if it stays 1 meanwhile.
+
+After a reset the source writes the lane registers again, and every other
+configuration packet with a word accepted in cycle s or later, where cycles s
+to s+99 are the last 100 consecutive cycles before cycle f with ``ant_ready``
+at 1. Without backpressure s = f-100. Every word accepted before s is then
+stored by cycle f-3, seven cycles before the partition takes the reset.
 
 Clock gates wrap the ASAP7 ICG cell with its test enable on ``scan_en``, and
 every wrapper's enable includes the partition's reset, so a synchronous reset
@@ -930,8 +976,10 @@ and antenna 2k+1's that of antenna 2k+1, so the arming copy of the select is
 kept for each antenna. A select write takes effect for coefficients armed from
 the next token on, as in 2.0: a write in slots up to 8w+27 counts for window
 w's arming, and a write in the arming slot 8w+28 counts from window w+1's.
-Reset clears both selects. Ports, the stream, the latency, the throughput,
-the projection partition and the top's function are those of 2.0.
+Reset clears both selects. Antennas on different pulses make the beam nulls
+leak, and a pulse is rewritten as Pulse generators gives. Ports, the stream,
+the latency, the throughput, the projection partition and the top's function
+are those of 2.0.
 
 The sources of 1.0, 1.1 and 2.0 are not changed. Release 2.1's RTL, model and
 bench changes are patches applied after those of 2.0 to a copy, and its cases
