@@ -41,7 +41,7 @@ power_spef_final = $(power_results)/final/6_final.spef
 # The flow's placed netlist is read as it is. The netlists of the later stages are written from
 # their databases, with the tree's buffers and the repairs.
 power_netlist = $(if $(filter place,$(power_stage)),$(POWER_ESTIMATE_FLOW)/$(power_level)/placed.v,$(POWER_ESTIMATE_DIR)/netlist.v)
-power_inputs = $(power_database_$(power_stage)) $(power_sdc_$(power_stage)) $(power_spef_$(power_stage)) \
+power_estimate_inputs = $(power_database_$(power_stage)) $(power_sdc_$(power_stage)) $(power_spef_$(power_stage)) \
   $(if $(filter place,$(power_stage)),$(power_netlist)) $(POWER_ESTIMATE_DESIGN) $(POWER_ESTIMATE_LIMITS) \
   $(POWER_ESTIMATE_SOURCE)/design.json
 
@@ -60,7 +60,7 @@ power-estimate: PNR_THREADS := 1
 power-estimate:
 	@case "$(power_level) $(power_stage)" in lane\ place|lane\ cts|lane\ final|projection\ place|projection\ cts|projection\ final) ;; \
 	  *) echo "estimate $(power_estimate_label): FAIL, LEVEL is lane or projection and STAGE is place, cts or final"; exit 1 ;; esac
-	@for file in $(power_inputs); do \
+	@for file in $(power_estimate_inputs); do \
 	  [ -f $$file ] || { echo "estimate $(power_estimate_label): FAIL, $$file is missing"; exit 1; }; done
 	@[ -n "$(POWER_ESTIMATE_INSTANCE)" ] && [ -n "$(power_bench_top)" ] || \
 	  { echo "estimate $(power_estimate_label): FAIL, $(POWER_ESTIMATE_DESIGN) names no bench top and instance"; exit 1; }
