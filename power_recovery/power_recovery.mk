@@ -1,14 +1,16 @@
 # RELEASE 3.0
-# Release 2.1's function with lower power on the same workload, respun from RTL. The released
-# sources stay as they are: the 3.0 RTL patch is applied after the 2.1 patches to a copy under
-# build/power_recovery/source, whose model, bench and cases are 2.1's. The three levels are
-# built by the project's flow rules in build/power_recovery/flow, with the 3.0 flow settings
-# in power_recovery/flow.
+# Release 2.1's function with lower power on the same workload, respun from RTL, and with
+# beam_ready low in the cycle after rst_n is sampled low. The released sources stay as they
+# are: the 3.0 patches are applied after the 2.1 patches to a copy under
+# build/power_recovery/source. The power patch changes the RTL alone, and the reset patch the
+# RTL, the model, the case generator and the bench's case folder (tests/cases/power_recovery).
+# The three levels are built by the project's flow rules in build/power_recovery/flow, with
+# the 3.0 flow settings in power_recovery/flow.
 
 POWER_BUILD := build/power_recovery
 POWER_SOURCE := $(POWER_BUILD)/source
 POWER_FLOW := $(POWER_BUILD)/flow
-power_patches := power_recovery/rtl.patch
+power_patches := power_recovery/rtl.patch power_recovery/reset.patch
 power_inputs = $(pulse_inputs) $(power_patches)
 
 .PHONY: power-source
@@ -19,7 +21,8 @@ $(POWER_BUILD)/source.stamp: FORCE
 # The copy holds rtl/, model/, tb/ and the design descriptions, patched for 1.1, 2.0 and 2.1
 # and then for 3.0; tests/ and tools/ are the checkout's own. A failed step removes the copy.
 # The design descriptions beside the copy name its files for the 3.0 sign-off configurations;
-# their bench sections are 2.1's (make power-bench-section).
+# their bench sections are 2.1's, and the bench differs only in its case folder (make
+# power-bench-section).
 $(POWER_SOURCE)/rtl/cfr_lane.sv: $(POWER_BUILD)/source.stamp
 	@rm -rf $(POWER_SOURCE) && mkdir -p $(POWER_SOURCE)
 	@cp -r rtl model tb designs design.json $(POWER_SOURCE)/
@@ -31,6 +34,8 @@ $(POWER_SOURCE)/rtl/cfr_lane.sv: $(POWER_BUILD)/source.stamp
 	@python3 eco/designs.py $(POWER_SOURCE) $(POWER_BUILD) || { rm -rf $(POWER_SOURCE); exit 1; }
 	@grep -q 'u_macro_gate' $(POWER_SOURCE)/rtl/cfr_weight_ram.sv || \
 	  { echo "release 3.0: FAIL, the copy's weight SRAM has no clock gate"; rm -rf $(POWER_SOURCE); exit 1; }
+	@grep -q 'beam_ready <= rst_n & enable_next' $(POWER_SOURCE)/rtl/cfr_input_buffer.sv || \
+	  { echo "release 3.0: FAIL, the copy's beam_ready does not take rst_n"; rm -rf $(POWER_SOURCE); exit 1; }
 	@echo "release 3.0 sources in $(POWER_SOURCE)"
 
 power-source: $(POWER_SOURCE)/rtl/cfr_lane.sv
