@@ -43,11 +43,22 @@ reset-x-bad-input:
 	@$(call refuses,scripts/check_reset_x.sh tests/cases/reset_x_bad.patch,reset X)
 
 # SLVT SHARE
+# The final layouts that the sign-off configurations of releases 1.0 and 1.1 read, after the
+# tree, the repairs and the ECOs. The bad inputs are a made-up netlist and the 1.0 lane's
+# final layout with every RVT cell made SLVT, read through a configuration of its own.
+SLVT_BAD := build/checks/slvt_bad
+slvt_configs = $(foreach config,$(1),--config signoff/$(config).toml)
+
 slvt-check:
-	@scripts/check_slvt.py $(placed_netlists)
+	@scripts/check_slvt.py $(call slvt_configs,$(signoff_levels))
 
 slvt-bad-input:
 	@$(call refuses,scripts/check_slvt.py tests/cases/slvt_bad.v,SLVT share)
+	@rm -rf $(SLVT_BAD) && mkdir -p $(SLVT_BAD)
+	@sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/flow/lane/final.def > $(SLVT_BAD)/final.def
+	@printf '[files]\ndef = "$(SLVT_BAD)/final.def"\n' > $(SLVT_BAD)/cfr_lane.toml
+	@$(call refuses,scripts/check_slvt.py --config $(SLVT_BAD)/cfr_lane.toml > $(SLVT_BAD)/check.log,SLVT share of a final layout)
+	@grep '^FAIL cfr_lane' $(SLVT_BAD)/check.log
 
 # CHANNELS AND OUTLINES
 channels-check:

@@ -124,8 +124,9 @@ g4-reset-x-bad-input: g4-source
 	@grep -E '^reset X: ([0-9]+ values|FAIL)' $(G4_RESET_X_BAD)/check.log; grep -m 3 '^reset X: u_lane' $(G4_RESET_X_BAD)/check.log
 
 # SLVT SHARE
+# The final layouts that the sign-off configurations of releases 2.0 and 2.1 read.
 g4-slvt-check:
-	@scripts/check_slvt.py $(G4_FLOW)/lane/placed.v $(G4_FLOW)/top/placed.v
+	@scripts/check_slvt.py $(call slvt_configs,$(g4_signoff_levels) $(pulse_signoff_levels))
 
 g4-slvt-bad-input:
 	@$(call refuses,scripts/check_slvt.py tests/cases/slvt_bad.v,SLVT share)

@@ -159,8 +159,9 @@ power-reset-x-bad-input:
 	@grep -E '^reset X: ([0-9]+ values|FAIL)' $(POWER_RESET_X_BAD)/check.log; grep -m 3 '^reset X: u_lane' $(POWER_RESET_X_BAD)/check.log
 
 # SLVT SHARE
+# The final layouts that the three 3.0 sign-off configurations read.
 power-slvt-check:
-	@scripts/check_slvt.py $(foreach level,lane projection top,$(POWER_FLOW)/$(level)/placed.v)
+	@scripts/check_slvt.py $(call slvt_configs,$(power_signoff_levels))
 
 power-slvt-bad-input:
 	@$(call refuses,scripts/check_slvt.py tests/cases/slvt_bad.v,SLVT share)

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-# Usage: scripts/check_slvt.py [NETLIST.v | LAYOUT.def ...]
+# Usage: scripts/check_slvt.py [NETLIST.v | LAYOUT.def | --config SIGNOFF.toml ...]
+# A sign-off configuration stands for the final layout that it names under [files] def.
 
 import os
 import re
 import sys
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ["lane", "projection", "top"]
@@ -31,11 +33,42 @@ def masters_of_def(text):
     return [match.group(1) for match in re.finditer(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)]
 
 
+def layout_of_config(path):
+    try:
+        with open(path, "rb") as handle:
+            return os.path.join(ROOT, tomllib.load(handle)["files"]["def"]), None
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        return None, "%s names no layout under [files] def (%s)" % (path, type(error).__name__)
+
+
 def main():
-    paths = sys.argv[1:] or [os.path.join(ROOT, "build", "flow", level, "placed.v") for level in LEVELS]
+    arguments = sys.argv[1:]
+    paths = []
+    labels = []
     failed = 0
-    for path in paths:
-        name = os.path.relpath(path, ROOT)
+    missing_configs = 0
+    while arguments:
+        argument = arguments.pop(0)
+        if argument == "--config":
+            if not arguments:
+                print("FAIL --config names no configuration")
+                return 1
+            config = arguments.pop(0)
+            path, error = layout_of_config(config)
+            if error:
+                print("FAIL %s" % error)
+                failed += 1
+                missing_configs += 1
+                continue
+            paths.append(path)
+            labels.append("%s (%s)" % (os.path.splitext(os.path.basename(config))[0], os.path.relpath(path, ROOT)))
+        else:
+            paths.append(argument)
+            labels.append(os.path.relpath(argument, ROOT))
+    if not paths and not failed:
+        paths = [os.path.join(ROOT, "build", "flow", level, "placed.v") for level in LEVELS]
+        labels = [os.path.relpath(path, ROOT) for path in paths]
+    for path, name in zip(paths, labels):
         if not os.path.isfile(path):
             print("FAIL %s is missing" % name)
             failed += 1
@@ -61,7 +94,8 @@ def main():
         failed += share > LIMIT_PERCENT
         print("%s %s: %d of %d cells SLVT, %.2f%% (at most %.0f%%); LVT %d, RVT %d; %d macros or partitions left out"
               % (verdict, name, flavours["SL"], cells, share, LIMIT_PERCENT, flavours["L"], flavours["R"], others))
-    print("SLVT share: %s" % ("PASS" if failed == 0 else "FAIL, %d of %d" % (failed, len(paths))))
+    items = len(paths) + missing_configs
+    print("SLVT share: %s" % ("PASS" if failed == 0 else "FAIL, %d of %d" % (failed, items)))
     return 1 if failed else 0
 
 
