@@ -384,28 +384,25 @@ hold buffers on the beam stream (bus plan, Layers).
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It reaches two registers and no
-other logic, the west column's reset register and its copy in the east
-column, so the block acts on a reset one cycle after the pin. A single cycle
+``rst_n`` is synchronous and active low. It reaches the west column's reset
+register and its copy in the east column, and from release 3.0 also the input
+buffer's ``beam_ready`` register in the west column, through one gate. All of
+them take it at one edge, so the block acts on a reset one cycle after the
+pin. A single cycle
 low is a full reset, and it holds the partitions in reset for five cycles.
 Samples accepted before a reset are lost, and SRAM contents are kept. The
 specification (Reset) gives the configuration packets that the source writes
-again after a reset. The 550 ps input budget above ends at the two reset
-registers. In
-run 16's layout the copy (``u_output_merge.rst_n_east``) was placed in the
+again after a reset. The 550 ps input budget above ends at these registers.
+In run 16's layout the copy (``u_output_merge.rst_n_east``) was placed in the
 channel north of the projection partition, at x = 154.8 um, rather than in
 the east column. ``scan_en`` must be 0 while ``rst_n`` is low, because the
 reset acts through the registers' data inputs, which ``scan_en`` deselects.
 
-With ``rst_n`` first sampled low in cycle f, ``beam_ready``, ``ant_valid``
-and ``ant_data`` keep their values in cycles f and f+1. A beam beat
-accepted there is lost, and an antenna beat taken there is a valid beat from
-before the reset. From cycle f+2 ``beam_ready`` and ``ant_valid`` are 0 and
-``ant_ready`` has no effect. With ``rst_n`` sampled low in cycle r-1 and high
-in cycle r, the partitions leave reset in cycle r+8, ``beam_ready`` can first
-be 1 in cycle r+9, and ``ant_valid`` stays 0 until the first antenna beat
-after the reset. The specification (Reset) gives these port by port, and the
-bench run ``reset_ports`` holds the design to them.
+The specification (Reset) gives the ports' behaviour around a reset, cycle
+by cycle. Releases 1.0 to 2.1 accept a beat in the cycle after ``rst_n`` is
+sampled low and lose it, and release 3.0 holds ``beam_ready`` at 0 there.
+The bench run ``reset_ports`` of each release and, from release 3.0, the
+reset-port bench hold the design to it.
 
 Scan
 ----

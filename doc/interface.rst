@@ -33,7 +33,7 @@ Top ports
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, taken by one register in each column, so the design acts on it one cycle later
+     - synchronous reset, active low, taken by registers in the west and east columns at one edge, so the design acts on it one cycle later (specification, Reset)
    * - ``beam_valid``
      - in
      - 1

@@ -98,6 +98,14 @@ Verification
 Release 2.1
 -----------
 
+- Releases 1.0 to 2.1 accept a beat in the cycle after ``rst_n`` is sampled
+  low and lose it, although the front end is already in reset, against the
+  requirements' rule that no port accepts a transfer while the logic behind
+  it is in reset (specification, Reset). Their sources are frozen. The mend
+  is in release 3.0, the next release to be handed over. Until then a source
+  on 2.1 should treat a beat accepted in the cycle after it drives ``rst_n``
+  low as lost. The 2.1 case ``reset_ports`` expects that beat to be taken,
+  and is kept as 2.1's generator writes it.
 - Compatibility with 2.0 holds only for sources that write lane register
   addresses 0 to 3. A source that wrote address 4, which 2.0 ignores, sets
   antenna 2k+1's pulse (specification, Release 2.1).

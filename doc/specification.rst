@@ -531,41 +531,54 @@ holds the design to it.
 Reset
 -----
 
-``rst_n`` is sampled on the clock by two registers and by no other logic.
-The west column's reset register drives the front end's resets and the reset
-pipeline to every partition, and its copy in the east column resets the
-output FIFO. Both take the pin at the same edge, so the whole block acts on
-a reset one cycle after the pin, in the same order as from a single
-register. The top holds ``beam_ready`` low until every partition has left
-reset. Exactly, if ``rst_n`` is sampled low in cycle r-1 and high in cycle r,
+``rst_n`` is sampled on the clock by three registers, and no other register
+reads it. The west column's reset register drives the front end's resets and
+the reset pipeline to every partition, and its copy in the east column resets
+the output FIFO. Both take the pin directly. The input buffer's
+``beam_ready`` register, also in the west column, takes it through one gate,
+so that ``beam_ready`` falls at the edge that samples the pin low. All three
+take the pin at the same edge, so the whole block acts on a reset one cycle
+after the pin, in the same order as from a single register. The top holds
+``beam_ready`` low until every partition has left reset. Exactly, if ``rst_n`` is sampled low in cycle r-1 and high in cycle r,
 the partitions leave reset in cycle r+8 and the front end is enabled from
 cycle r + 1 + ``ENABLE_CYCLES``, with an empty input buffer, ``since`` = 3
 and eight credits. So ``beam_ready`` can first be 1 in cycle r+9, and the
 first token can issue at the edge that ends that cycle.
 
-No port takes part in a transfer while the logic behind it is in reset. If
-``rst_n`` is first sampled low in cycle f, the input buffer and the output
-FIFO reset at the edge that ends cycle f+1, and the ports behave as follows.
+No port accepts a transfer while the logic behind it is in reset. If
+``rst_n`` is first sampled low at the edge that ends cycle f, the output FIFO
+resets at the edge that ends cycle f+1 and the input buffer at the edge that
+ends cycle f+2, and the ports behave as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - cycles f and f+1
+     - cycle f
+     - cycle f+1
      - cycles f+2 to r+8
      - from cycle r+9
    * - ``beam_ready``
-     - as before the reset, and a beat accepted is lost
+     - as in normal operation, and a beat accepted is lost
+     - 0
      - 0
      - 1 while the input buffer has room
    * - ``ant_valid``, ``ant_data``
-     - as before the reset, and a beat taken is a valid beat from before it
+     - as in normal operation
+     - as in normal operation, and a beat taken is a valid beat from before
+       the reset
      - 0
      - 0 until the first antenna beat after the reset
    * - ``ant_ready``
      - read as in normal operation
+     - read as in normal operation
      - no effect
      - read as in normal operation
+
+In releases 1.0 to 2.1 the ``beam_ready`` register does not take the pin, so
+in cycle f+1 ``beam_ready`` is as in normal operation and a beat accepted
+there is lost, although the front end is already in reset. Release 3.0 is
+the first with the behaviour in the table.
 
 A pulse of one cycle on ``rst_n`` is a full reset, and it holds the
 partitions in reset for five cycles. Reset clears slot, packet, window,
@@ -1042,16 +1055,20 @@ Release 3.0: power recovery
 
 Release 3.0 is release 2.1's function at lower power on the same workload,
 respun from RTL. Every top and partition port carries in every cycle exactly
-what it carries in 2.1, and no port field is held on empty slots: the
+what it carries in 2.1, but for ``beam_ready`` in the cycle after ``rst_n`` is
+sampled low, which is 0 from release 3.0 on (Reset). No port field is held
+on empty slots: the
 interface notes give every data field a value, so a held bus would change a
 port. Lane register 4 is now in the RTL, each antenna has four generators, and
 the lane carries its full complement of spare cells again. Clock, corners,
 uncertainty, port budgets, latency, throughput, peak loop, layers, SLVT share,
 IR shares, channels and 56% utilization are those of the requirements.
 
-The sources of 1.0 to 2.1 are not changed. The 3.0 RTL is a patch of its own,
-applied after the 2.1 patches to a copy, and the model, bench and cases are
-2.1's.
+The sources of 1.0 to 2.1 are not changed. The 3.0 changes are two patches,
+applied after the 2.1 patches to a copy. The power patch changes the RTL
+alone. The reset patch changes the RTL, the model and its case generator, and
+the bench's case folder, which holds 2.1's cases with ``reset_ports``
+generated again.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

@@ -764,13 +764,32 @@ Release 3.0
 -----------
 
 Release 3.0 (specification, Release 3.0: power recovery) keeps 2.1's function
-at every port in every cycle, so it is verified by 2.1's bench, model and
-cases, unchanged. The 3.0 design descriptions carry 2.1's bench section (top,
-files, data, plusargs, seconds), and ``make power-bench-section`` compares
-them with 2.1's, with the copies' prefixes made equal and every bench file
-byte for byte. The RTL files that the lane's and the projection partition's
-bench sections name are the 3.0 copy's. Its bad inputs drop a plusarg and
-change the seconds.
+at every port in every cycle but one. In the cycle after ``rst_n`` is sampled
+low, ``beam_ready`` is 0, where 2.1 accepts a beat and loses it
+(specification, Reset). The 3.0 model has the same change, and the 3.0 cases
+in ``tests/cases/power_recovery`` are written by its generator. ``make
+power-cases-check`` holds them to it and holds every run but
+``reset_ports`` to 2.1's, file for file. The 3.0 ``reset_ports`` offers a
+register packet's header from the cycle after ``rst_n`` is sampled low and
+expects it in the first enabled cycle after the reset, so the 2.1 design
+fails it.
+
+The 3.0 design descriptions carry 2.1's bench section (top, files, data,
+plusargs, seconds), and ``make power-bench-section`` compares them with
+2.1's, with the copies' prefixes made equal. The bench files must equal
+2.1's but for the case folder, which must be ``tests/cases/power_recovery``.
+The RTL files that the lane's and the projection partition's bench sections
+name are the 3.0 copy's. Its bad inputs drop a plusarg, change the seconds
+and ask for 2.1's case folder.
+
+The reset-port bench (``tb/cfr_reset_ports_tb.sv``, ``make
+power-reset-ports``) offers a beat in every cycle and drops ``rst_n`` for one
+cycle, twenty times. Each reset falls in a cycle in which a beat is accepted
+and the input buffer keeps room after it, so that without the reset
+``beam_ready`` would stay 1. The bench checks that ``beam_ready`` is 0 from
+the next cycle to r+8, so that no beat is accepted there, that ``ant_valid``
+is 0 from f+2 to r+8, and that ``beam_ready`` is 1 again in r+9. On the 2.1
+top it fails in cycle f+1 of every reset.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +798,20 @@ change the seconds.
      - what it covers
      - bad input
    * - ``make power-bench``
-     - the 2.1 bench's twelve entries on the 3.0 RTL
+     - the 2.1 bench's twelve entries on the 3.0 RTL and cases
      - the pulse table's SRAM gate tied low, which fails all twelve
+   * - ``make power-cases-check``
+     - every 3.0 case against its generator, and all but ``reset_ports``
+       against 2.1's
+     - one accept cycle of ``reset_ports`` moved
+   * - ``make power-model-check``
+     - the model's own tests, the reset timing among them
+     - the copy's tests on the 2.0 model and on the 2.1 model, which fails
+       the reset timing alone
+   * - ``make power-reset-ports``
+     - ``beam_ready`` 0 from the cycle after ``rst_n`` is sampled low, over
+       twenty one-cycle resets with room in the input buffer
+     - the 2.1 top
    * - sign-off ``bench`` and ``gatesim``
      - the same entries on the 3.0 netlists of each level
      - sign-off's own
@@ -795,7 +826,7 @@ change the seconds.
        their zero operands stay (design review G1)
      - the top's mutant 102
    * - ``make power-peak-loop``
-     - the peak loop on the 2.1 cases, at most 72 cycles
+     - the peak loop on the 3.0 cases, at most 72 cycles
      - release 1.0's known bad log
    * - ``make power-own-share``
      - the top's power less its partitions', at most 2.07 mW, or listed in
@@ -809,4 +840,7 @@ change to the design or the locked bench. The layout checks of 3.0 (floorplan
 and scan, scan shift through every chain, four-state reset, SLVT share,
 channels, and the top's drop with the larger partition's within 3%) run on
 all three levels, the projection partition included, each with its bad
-inputs (``make power-layout-checks``).
+inputs (``make power-layout-checks``). The SLVT share is read from the final
+layouts that the sign-off configurations name, after the tree, the repairs
+and the ECOs, in every release (``make slvt-check``, ``make g4-slvt-check``
+and ``make power-slvt-check``).

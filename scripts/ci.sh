@@ -50,7 +50,7 @@ check floorplan_feedthrough_bad_input make floorplan-bad-input-lane
 # OWN CHECKS OF THE LANE
 check reset_x make reset-x-check
 check reset_x_bad_input make reset-x-bad-input
-check slvt_lane scripts/check_slvt.py build/flow/lane/placed.v
+check slvt_lane_placed scripts/check_slvt.py build/flow/lane/placed.v
 check slvt_bad_input refuses scripts/check_slvt.py tests/cases/slvt_bad.v
 check scan_shift_lane scripts/check_scan_shift.py lane --out build/ci/scan_shift
 
@@ -105,13 +105,21 @@ check pulse_select_signoff_lane signoff run signoff/cfr_lane_2_1.toml --only loc
 check pulse_select_signoff_top signoff run signoff/cfr_top_2_1.toml --only lock,design,bench --out build/ci/signoff_2_1_top
 
 # RELEASE 3.0
-# The 3.0 sources, their bench section and bench, sign-off's function checks of the three
-# levels, and the placement of both 3.0 partitions with the lane's equivalence.
+# The 3.0 sources, their bench section, model, cases, bench and reset-port bench, sign-off's
+# function checks of the three levels, and the placement of the 3.0 lane with its
+# equivalence. The projection partition's 3.0 settings are 1.0's with spare groups, so CI
+# leaves its placement to make signoff.
 check power_source make power-source
 check power_bench_section make power-bench-section
 check power_bench_section_bad_input make power-bench-section-bad-input
+check power_model make power-model-check
+check power_model_bad_input make power-model-bad-input
+check power_cases make power-cases-check
+check power_cases_bad_input make power-cases-bad-input
 check power_bench make power-bench
 check power_bench_bad_input make power-bench-bad-input
+check power_reset_ports make power-reset-ports
+check power_reset_ports_bad_input make power-reset-ports-bad-input
 check power_generator_reset make power-generator-reset-check
 check power_generator_reset_bad_input make power-generator-reset-bad-input
 check power_sram_gate make power-sram-gate-check
@@ -120,7 +128,6 @@ check power_signoff_lane signoff run signoff/cfr_lane_3_0.toml --only lock,desig
 check power_signoff_projection signoff run signoff/cfr_projection_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_projection
 check power_signoff_top signoff run signoff/cfr_top_3_0.toml --only lock,design,bench --out build/ci/signoff_3_0_top
 check power_place_lane make power-place-lane
-check power_place_projection make power-place-projection
 check power_equiv_lane make power-equiv-lane
 
 echo "$passed passed, $failed failed"
