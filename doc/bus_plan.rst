@@ -588,11 +588,9 @@ Release 3.0
 ``make power-flat-timing`` times the 3.0 top with the 3.0 lane in its four
 places and the 3.0 projection partition under the same job and rule as
 release 2.0, the credit return's three stations included. The 3.0 figures
-come from sign-off runs 94 (``cfr_lane_3_0``) and 95
-(``cfr_projection_3_0``), each SIGNOFF PASS, and from the top's layout of run
-96 (``cfr_top_3_0``, SIGNOFF PASS), whose timing files run 97 wrote again
-(sign-off's ``slack`` alone) after run 96's folder was lost, all on the
-layouts built at commit 752ec16. The G4 columns are those of the table above.
+come from sign-off runs 111 (``cfr_lane_3_0``), 112 (``cfr_projection_3_0``)
+and 113 (``cfr_top_3_0``), each SIGNOFF PASS, on the layouts of commit
+a06cd92 with the reset mend. The G4 columns are those of the table above.
 
 .. list-table:: Slack in ps, G4 against 3.0
    :header-rows: 1
@@ -605,67 +603,67 @@ layouts built at commit 752ec16. The G4 columns are those of the table above.
      - hold ``shift``, 3.0
    * - beat bus, west column to lanes 0 and 2
      - 331.5
-     - 316.9
+     - 248.6
      - 89.2
-     - 104.5
-     - 104.5
+     - 91.0
+     - 91.0
    * - beat bus, lane to lane
      - 395.1
-     - 462.0
+     - 427.2
      - 71.6
-     - 60.5
-     - 60.5
+     - 59.5
+     - 59.5
    * - antenna chain, lane to lane
      - 555.9
-     - 576.1
+     - 578.2
      - 67.8
-     - 63.5
-     - 63.5
+     - 62.5
+     - 62.5
    * - antenna chain, lanes 1 and 3 to the east column
      - 209.7
-     - 423.8
+     - 379.7
      - 23.7
-     - 24.6
-     - 24.6
+     - 24.2
+     - 24.2
    * - peak
      - 540.8
-     - 558.4
+     - 555.3
      - 71.0
-     - 63.8
-     - 63.8
+     - 71.1
+     - 71.1
    * - coefficient
      - 353.9
-     - 405.1
+     - 381.6
      - 78.6
-     - 77.6
-     - 77.6
+     - 70.4
+     - 70.4
    * - matrix writes
      - 470.8
-     - 456.0
+     - 432.9
      - 87.7
-     - 102.7
-     - 102.7
+     - 95.5
+     - 95.5
    * - credit return, worst of its stations
      - 140.7
-     - 158.5
+     - 177.7
      - 72.5
-     - 75.9
-     - 75.9
+     - 43.4
+     - 43.4
    * - whole flat design
      - 23.3
      - 28.4
      - 14.0
-     - 14.6
-     - 14.6
+     - 13.8
+     - 13.8
 
-Every bus is met in both modes. Setup in mode ``shift`` is at least 9,316.9
-ps on every partition bus and 7,521.3 ps over the whole design. The antenna
-chain into the east column is still the closest bus in hold (+24.6 ps at
-FF), and it now carries 672 repeaters against 399 in 2.0, over 8,759.6 um of
+Every bus is met in both modes. Setup in mode ``shift`` is at least 9,248.6
+ps on every partition bus and 7,516.4 ps over the whole design. The antenna
+chain into the east column is still the closest bus in hold (+24.2 ps at
+FF), and it now carries 642 repeaters against 399 in 2.0, over 8,964.1 um of
 wire against 8,078.5 um (``make power-bus-layers`` and ``make
-g4-bus-layers`` on the routed tops). Its setup rose from +209.7 to +423.8 ps.
-The credit return keeps its stations and route: 1,983.5 um of wire with 49
-repeaters, against 1,944.2 um with 50 in 2.0, and its worst setup and hold
-are station 0's, +158.5 ps at SS and +75.9 ps at FF. The whole design's worst
-setup is +28.4 ps at SS, against +34.8 and +30.9 ps in the partitions' own
-runs, and its worst hold +14.6 ps at FF, as in the top's own run.
+g4-bus-layers`` on the routed tops). Its setup rose from +209.7 to +379.7 ps.
+The credit return keeps its stations: 1,842.6 um of wire with 45 repeaters,
+against 1,944.2 um with 50 in 2.0, and its worst setup and hold are station
+0's, +177.7 ps at SS and +43.4 ps at FF. The whole design's worst setup is
++28.4 ps at SS, against +34.8 and +30.9 ps in the partitions' own runs, and
+its worst hold +13.8 ps at FF, as in the top's own run.

@@ -695,13 +695,22 @@ the 45 spare cells that the ECO used, so 285 of its 330 spares remain, the
 Release 3.0
 -----------
 
-Release 3.0 is at its first full pass and is not yet handed over. It keeps
-2.1's function at every port in every cycle and 2.0's outlines (102.06 x
-119.61 um, 212.112 x 61.29 um and 228.042 x 316.17 um), so it drops into
-2.0's place in the chip. Its first pass (sign-off runs 94 to 96) draws
-24.02 mW a lane, 13.70 mW in the projection partition and 112.1 mW in all at
-the workload, against 32.24, 23.77 and 155.05 mW in 2.1, with the saving
-estimated on the kit's abstract SRAM model.
+Release 3.0 is the next release to be handed over, and is not yet handed
+over. It keeps 2.1's function at every port in every cycle but one, where it
+mends the reset: ``beam_ready`` is 0 in the cycle after ``rst_n`` is sampled
+low, so no beat is taken and lost there (specification, Reset). It keeps
+2.0's outlines (102.06 x 119.61 um, 212.112 x 61.29 um and 228.042 x
+316.17 um), so it drops into 2.0's place in the chip. Signed off with the
+mend in runs 111 to 113, it draws 24.02 mW a lane, 13.70 mW in the
+projection partition and 112.13 mW in all at the workload, against 32.24,
+23.77 and 155.05 mW in 2.1, with the saving estimated on the kit's abstract
+SRAM model.
+
+- ``rst_n`` now also reaches the input buffer's ``beam_ready`` register in
+  the west column, through one gate. At SS its input paths have +133.7 ps
+  (``rst_n_east``) and +151.3 ps (``rst_n_west``) of setup, and
+  ``beam_ready``'s register +104.6 ps, from ``beam_valid``. At FF the pin's
+  hold is +38.9 ps into ``beam_ready``'s register (run 113).
 
 - The lane's pins on its south, west and east edges keep their places, as
   the floorplan check holds them against the 1.0 lane. The layouts are new,

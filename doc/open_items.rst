@@ -162,11 +162,12 @@ Own checks and handoff
 Release 3.0
 -----------
 
-- The top's own cells draw 2.32 mW against their 2.07 mW target (run 96,
+- The top's own cells draw 2.35 mW against their 2.07 mW target (run 113,
   ``signoff/pending``). No change of 3.0 addresses them yet. Their largest
-  lines are the clock tree (0.59 mW), the output merge (0.54 mW) and 0.73 mW
+  lines are the clock tree (0.63 mW), the output merge (0.54 mW) and 0.66 mW
   of repair and hold buffers, and the antenna chain into the east column
-  carries 672 repeaters against 399 in 2.0.
+  carries 642 repeaters against 399 in 2.0. Before the reset mend the share
+  was 2.32 mW (run 96).
 - The saving of the SRAM clock gates is an estimate on the kit's abstract
   SRAM model, which charges every clock edge whatever the enable. A compiled
   SRAM that draws less while deselected would save less.
@@ -185,5 +186,5 @@ Release 3.0
   working build before its groups were read. Its verdict and figures stand in
   its log and in ``runs/signoff.csv``, and the whole make signoff repeats it.
 - Mutant 102 of the top, which had no proof in 2.0, is drawn again at the
-  3.0 top and survives there with 6, 8, 96 and 100 (run 96); the generator
-  reset check kills it.
+  3.0 top and survives there with 6, 8, 96 and 100 (runs 96 and 113); the
+  generator reset check kills it.

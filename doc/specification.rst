@@ -1209,9 +1209,9 @@ and 12 tie cells).
 Power
 ~~~~~
 
-The first full pass meets every goal of the locked limits, on the workload
-at the typical corner (sign-off runs 94, 95 and 96). The top counts each
-partition at its own run's power.
+Release 3.0 meets every goal of the locked limits, on the workload at the
+typical corner (sign-off runs 111, 112 and 113, with the reset mend). The top
+counts each partition at its own run's power.
 
 .. list-table:: Power in mW
    :header-rows: 1
@@ -1230,11 +1230,11 @@ partition at its own run's power.
      - 16.6
    * - top, in all
      - 155.05
-     - 112.1
+     - 112.13
      - 121.9
    * - top's own cells
      - 2.30
-     - 2.32
+     - 2.35
      - 2.07
 
 The top's own cells miss their target, since no change yet addresses them,
@@ -1250,4 +1250,5 @@ the RTL of commit 752ec16: the lane 102.06 x 119.61 um (12,207.40 um2, run
 94), the projection partition 212.112 x 61.29 um (13,000.34 um2, run 95) and
 the die 228.042 x 316.17 um (72,100.04 um2, run 96). They are 2.0's. From
 then on a change to the 3.0 RTL needs a reason from a report, a review or a
-failing test.
+failing test. The reset mend (Reset) is such a change, and the top laid out
+again with it keeps the die (run 113).

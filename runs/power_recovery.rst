@@ -408,3 +408,119 @@ had not yet been written:
 Run again in the same checkout after run 107, that bad input failed on its
 2.30 mW as it must. Commit 32cfb58 runs the 3.0 checks after every stream
 again; no whole make has yet run with that order.
+
+Reset mend
+----------
+
+Releases 1.0 to 2.1 accept a beat in the cycle after ``rst_n`` is sampled
+low. The input buffer's ``beam_ready`` register took ``enable_next`` alone,
+which follows the pin through the west reset register one edge late, so in
+that cycle ``beam_ready`` was still 1, the beat was written into the buffer,
+and the buffer's reset cleared it an edge later. In 3.0 the register also
+takes the pin (``beam_ready <= rst_n & enable_next & room``), a third
+register on ``rst_n`` in the west column, beside the reset register. The
+model, its reset test, the case generator's ``reset_ports`` and the bench's
+case folder change with it (``power_recovery/reset.patch``).
+
+The new reset-port bench found the fault on the 2.1 top in all twenty resets
+and passes on the 3.0 top. It needs cycles in which a beat is accepted and
+the buffer keeps room after it: with a beat offered in every cycle the buffer
+is full in steady state, so each reset but the first follows a pause of the
+source. The 3.0 bench passes all twelve entries on the mended RTL and cases.
+
+Only the top's RTL changed, so the lanes' and the projection partition's
+synthesis stamps held and their layouts are those of the first full pass.
+The top was built again with the same settings at commit a06cd92. Synthesis
+maps the register to a flip-flop with a synchronous reset, and the cell
+count is 5,258 against 5,259.
+
+.. list-table:: The 3.0 top before and after the mend
+   :header-rows: 1
+
+   * - figure
+     - run 110
+     - run 113
+   * - setup at SS, hold at FF (ps)
+     - +68.5, +14.6
+     - +66.7, +13.8
+   * - cell area (um2)
+     - 2,193
+     - 2,244
+   * - wire (um)
+     - 125,890
+     - 125,125
+   * - power in all, own cells (mW)
+     - 112.10, 2.32
+     - 112.13, 2.35
+   * - flat least bus setup, hold (ps)
+     - +316.9, +24.6
+     - +248.6, +24.2
+   * - credit return wire, repeaters
+     - 1,983.5 um, 49
+     - 1,842.6 um, 45
+
+The pin's paths have room. At SS ``rst_n`` reaches its copy in the east
+column with +133.7 ps and the west reset register with +151.3 ps, and
+``beam_ready``'s register has +104.6 ps from ``beam_valid``. At FF the pin's
+hold into that register is +38.9 ps. The beat bus from the west column lost
+68 ps of flat setup and still has +248.6 ps. The top's cell area grew by
+51 um2 and its own share by 0.03 mW, with the clock tree at 0.63 against
+0.59 mW and repair and hold buffers at 0.66 against 0.73 mW. These changes
+come with the new placement of the whole top; they were not traced to the
+one new gate.
+
+From run 113:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  bench        15 of 15 items passed, 222 s
+   PASS  gatesim      24 of 24 items passed, 283 s
+   PASS  mutants      2 of 2 items passed, 1344 s
+   PASS  drc          3 of 3 items passed, 2684 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS cfr_top_3_0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Runs 111 and 112 repeat runs 94 and 95 figure for figure. The whole ``make
+signoff`` was not run for the mend: the 3.0 runs and every 3.0 own check ran
+one by one in the working build, and ``make power-release-checks`` has not
+run as one make since.
+
+SLVT share of the final layouts
+-------------------------------
+
+The SLVT checks of every release read the placed netlists, before the tree,
+the repairs after it and the ECOs, which may choose SLVT cells. They now read
+the final layout that each sign-off configuration names. Every level stays
+under 32%. At the tops the share rises after placement (the 1.0 top from
+2.63% to 5.93%), and in the partitions it falls (the 3.0 lane from 15.0% to
+9.51%). The cause of the fall was not traced.
+
+.. list-table:: SLVT share of the final layouts
+   :header-rows: 1
+
+   * - release
+     - lane
+     - projection partition
+     - top
+   * - 1.0 (runs 117 to 119)
+     - 8.52%
+     - 9.19%
+     - 5.93%
+   * - 1.1 (runs 120, 118, 121)
+     - 8.51%
+     - 9.19%
+     - 5.93%
+   * - 2.0 (runs 122, 114, 123)
+     - 9.32%
+     - 9.19%
+     - 2.65%
+   * - 2.1 (runs 115, 114, 116)
+     - 9.32%
+     - 9.19%
+     - 2.65%
+   * - 3.0 (runs 111 to 113)
+     - 9.51%
+     - 9.08%
+     - 6.21%

@@ -182,18 +182,18 @@ cfr_top_3_0,bench_latency_cycles,269
 cfr_top_3_0,bench_null_leak_clear_db,-64.49
 cfr_top_3_0,bench_null_leak_db,-15.13
 cfr_top_3_0,bench_null_leak_worst_db,-4.78
-cfr_top_3_0,cell_area_um2,2192.89
+cfr_top_3_0,cell_area_um2,2244.39
 cfr_top_3_0,core_area_um2,72100
 cfr_top_3_0,die_area_um2,72100
 cfr_top_3_0,excepted_endpoints,0
 cfr_top_3_0,exceptions,2
-cfr_top_3_0,hold_slack_ns,0.014615
+cfr_top_3_0,hold_slack_ns,0.013761
 cfr_top_3_0,period_ns,1
-cfr_top_3_0,power_mw,112.099
-cfr_top_3_0,setup_slack_ns,0.068509
-cfr_top_3_0,synth_cells,5259
+cfr_top_3_0,power_mw,112.129
+cfr_top_3_0,setup_slack_ns,0.066665
+cfr_top_3_0,synth_cells,5258
 cfr_top_3_0,timed_endpoints,15170
-cfr_top_3_0,wire_length_um,125890
+cfr_top_3_0,wire_length_um,125125
 cfr_top_g4,bench_cycles_per_sample,3.997
 cfr_top_g4,bench_latency_cycles,269
 cfr_top_g4,bench_null_leak_clear_db,-64.49
