@@ -711,7 +711,6 @@ SRAM model.
   (``rst_n_east``) and +151.3 ps (``rst_n_west``) of setup, and
   ``beam_ready``'s register +104.6 ps, from ``beam_valid``. At FF the pin's
   hold is +38.9 ps into ``beam_ready``'s register (run 113).
-
 - The lane's pins on its south, west and east edges keep their places, as
   the floorplan check holds them against the 1.0 lane. The layouts are new,
   so every view is new.

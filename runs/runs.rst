@@ -1122,6 +1122,136 @@ Cell area leaves out fill, taps and macros.
      - 0
      - 0
      - 2,193
+   * - 111
+     - lane 3.0
+     - 92037d1
+     - sign-off, PASS
+     - +34.8
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 5,418
+   * - 112
+     - projection 3.0
+     - 92037d1
+     - sign-off, PASS
+     - +30.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,347
+   * - 113
+     - top 3.0
+     - a06cd92
+     - sign-off, PASS
+     - +66.7
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,244
+   * - 114
+     - projection 2.0
+     - 92037d1
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 115
+     - lane 2.1
+     - 92037d1
+     - sign-off, PASS
+     - +35.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 5,411
+   * - 116
+     - top 2.1
+     - 92037d1
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
+   * - 117
+     - lane
+     - 92037d1
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 4,351
+   * - 118
+     - projection
+     - 92037d1
+     - sign-off, PASS
+     - +23.9
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 4,369
+   * - 119
+     - top
+     - 92037d1
+     - sign-off, PASS
+     - +52.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 120
+     - lane 1.1
+     - 92037d1
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,356
+   * - 121
+     - top 1.1
+     - 92037d1
+     - sign-off, PASS
+     - +51.6
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,871
+   * - 122
+     - lane 2.0
+     - 92037d1
+     - sign-off, PASS
+     - +35.7
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 5,411
+   * - 123
+     - top 2.0
+     - 92037d1
+     - sign-off, PASS
+     - +67.1
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 2,162
 
 Run 8 adds a select gate ahead of lane 0's scan inputs on each chain, so
 that the partitions take the top's chain only with scan_en high. Setup fell
@@ -1286,6 +1416,18 @@ it must. Run again in
 the same checkout once run 107 had written it, that bad input failed on its
 2.30 mW, as it must. Commit 32cfb58 moves the 3.0 checks back after every
 stream.
+
+Runs 111 to 123 ran in the working build with ``SIGNOFF_CORES=5`` and
+``--record``, in three or four streams, after the reset mend of release 3.0.
+Every level was built again from the committed sources: the 3.0 top from the
+RTL of commit a06cd92, and every other level from the unchanged inputs of
+commit 92037d1, the 3.0 partitions among them. All thirteen configurations
+read SIGNOFF PASS with ``lock`` compared. The 3.0 top (run 113) takes new
+figures. The other twelve left their rows of ``runs/signoff.csv`` byte for
+byte, so the rebuilt layouts give the figures that the earlier runs
+recorded, and the 2.1 lane's ``frozen`` and goals checks passed again (run 115). These
+runs were started one by one, not by ``make signoff``, and the own checks of
+releases 1.0 to 2.1 other than the SLVT share were not run again.
 
 Records: ``partition_routing.rst`` (runs 1 to 4), ``top_routing.rst``
 (runs 5 to 7), ``signoff_runs.rst`` (runs 9 to 12), ``closure.rst`` (runs 13
