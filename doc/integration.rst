@@ -388,12 +388,11 @@ Reset
 register and its copy in the east column, and from release 3.0 also the input
 buffer's ``beam_ready`` register in the west column, through one gate. All of
 them take it at one edge, so the block acts on a reset one cycle after the
-pin. A single cycle
-low is a full reset, and it holds the partitions in reset for five cycles.
-Samples accepted before a reset are lost, and SRAM contents are kept. The
-specification (Reset) gives the configuration packets that the source writes
-again after a reset. The 550 ps input budget above ends at these registers.
-In run 16's layout the copy (``u_output_merge.rst_n_east``) was placed in the
+pin. A single cycle low is a full reset, and it holds the partitions in reset
+for five cycles. Samples accepted before a reset are lost, and SRAM contents
+are kept. The specification (Reset) gives the configuration packets that the
+source writes again after a reset. The 550 ps input budget above ends at
+these registers. In run 16's layout the copy (``u_output_merge.rst_n_east``) was placed in the
 channel north of the projection partition, at x = 154.8 um, rather than in
 the east column. ``scan_en`` must be 0 while ``rst_n`` is low, because the
 reset acts through the registers' data inputs, which ``scan_en`` deselects.
